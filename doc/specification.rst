@@ -1,0 +1,455 @@
+.. ===========================================================================
+.. specification.rst: portree-mlse detector specification
+.. ===========================================================================
+
+==============================
+portree-mlse detector
+==============================
+
+1 Design
+========
+
+portree-mlse is the maximum-likelihood sequence detector of one 53.125 Gb/s
+PAM4 receive lane. It takes 24 equalized samples per core clock cycle,
+estimates the channel's 16 expected levels from each burst's preamble,
+decodes the payload with 32 Viterbi engines and delivers the decided symbols
+in stream order. It is built on ASAP7 at 1.107 GHz as two levels. The top,
+``portree_mlse``, holds the input aligner, the channel memory and preamble
+estimator, the output reorder and the configuration decoder. The hardened
+partition ``mlse_tile`` holds four engines and their sample buffer, and is
+placed eight times.
+
+Data flows from west to east. Samples enter on the west edge, are packed into
+windows by the aligner and written into the sample buffer of the tile that
+owns each window. Each engine decodes its window from its own tile's buffer
+and hands 64-bit words of decided symbols east to the reorder buffers, which
+emit them in stream order on the east edge. The estimator sits on the south
+side next to the scheduler and configuration pins and broadcasts each burst's
+refined levels north into every tile.
+
+The ports, their timing and every outcome that can be seen at them are given
+in the interface description (section 3 onwards of *portree-mlse interface*).
+This document gives the function and the numbers that verification needs.
+
+2 Clocks, resets and modes
+==========================
+
+The design has two clocks and two modes.
+
+=============  ===================================  ===================  ====================
+Name           Kind                                 Mode ``func``        Mode ``shift``
+=============  ===================================  ===================  ====================
+``core_clk``   clock port                           0.903 ns (1.107 GHz) 10 ns
+``fab_clk``    clock port, asynchronous             2.5 ns (400 MHz)     10 ns
+``core_rst_n`` asynchronous active-low reset, core  synchronized         held inactive
+``fab_rst_n``  asynchronous active-low reset, fab   synchronized         held inactive
+=============  ===================================  ===================  ====================
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock in every
+mode. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV for setup and at
+FF for hold.
+
+2.1 Reset synchronizers
+-----------------------
+
+Each reset pin drives a synchronizer of two flops with asynchronous reset,
+clocked by its own domain's clock, followed by two plain flops. Only the
+last plain flop drives the domain's synchronous resets and the forcing of its
+clock-gate enables. Assertion therefore reaches the logic at a clock edge, so
+an operation in flight (a channel memory write, for example) happens whole or
+not at all. Every other flop of the design has a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous reset.
+
+Counting rising edges of a domain's clock from the first edge at which its
+reset pin is sampled high (edge 1), the domain's logic leaves reset at edge
+4 and loads its first normal values at edge 5. From the first edge at which
+the pin is sampled low, the logic is in reset from edge 3 on.
+
+Every clock gate's enable is forced on while its domain's reset is asserted,
+so gated flops see the reset.
+
+2.2 Minimum reset lengths
+-------------------------
+
+The table gives the shortest reset pulse that the design is specified for.
+Each covers the synchronizer, the delay stages, and the handshake that the
+reset must clear in the other domain.
+
+==============  ==========================  ==========================
+Reset           Cycles of ``core_clk``      Cycles of ``fab_clk``
+==============  ==========================  ==========================
+``core_rst_n``  at least 8 (7.2 ns)         at least 3 (7.5 ns)
+``fab_rst_n``   at least 12 (10.8 ns)       at least 4 (10 ns)
+==============  ==========================  ==========================
+
+``core_rst_n`` must therefore be low for at least 7.5 ns and ``fab_rst_n``
+for at least 10.8 ns. The resets may be asserted alone or together, in any
+phase of either clock.
+
+2.3 Reset of one domain alone
+-----------------------------
+
+A reset of the core domain abandons every burst in progress. No word of an
+abandoned burst is emitted after the reset starts to act. The window
+counter, the level bank selector and the live configuration register
+``payload_windows`` return to their reset values (0, 0 and 8). While the core
+domain is in reset, samples and slot markers are ignored, ``dec_valid`` is
+low and ``cfg_ready`` is low (from at most three ``fab_clk`` edges after the
+core logic enters reset). The contents of the channel memory and of the
+sample and reorder buffers are kept, but the reorder buffers' written flags
+are cleared.
+
+A reset of the fabric domain discards a configuration packet that is being
+received and holds ``cfg_ready`` low. The core domain keeps decoding with its
+live configuration, because the live registers sit in the core domain and
+only ``core_rst_n`` resets them.
+
+A transfer already handed to the clock crossing when either reset acts either
+completes intact or is not performed (section 9.3).
+
+2.4 Modes
+---------
+
+In ``func``, ``scan_en`` and ``scan_mode`` are 0 by case analysis. In
+``shift``, both are 1, both clocks run at 10 ns, the reset synchronizer
+outputs are bypassed by ``scan_mode`` so every flop shifts, and every clock
+gate is opened by ``scan_en`` on its test enable. Scan outputs are gated by
+``scan_mode``, so they are constant in ``func``.
+
+3 Burst framing
+===============
+
+3.1 Positions
+-------------
+
+The input ``smp_data`` carries 24 six-bit samples per cycle in which
+``smp_valid`` is 1, lane 0 (bits 5:0) oldest. Cycles with ``smp_valid`` 0
+carry no samples and are skipped in every count below.
+
+A burst starts at its slot marker: ``sch_slot`` is 1 in a valid cycle, and
+``sch_lane`` gives the lane of the burst's first preamble symbol and
+``sch_source`` its 8-bit source ID. Sample positions are counted from that
+symbol: position 0 is lane ``sch_lane`` of the marker cycle, and each later
+sample (in lane order, then cycle order) is one position later.
+
+=====================  ==========================================
+Positions              Content
+=====================  ==========================================
+0 to 128               preamble (129 symbols)
+129 to 129 + 128N - 1  payload, N = ``payload_windows`` windows
+next 16 or more        tail, decoded only as overlap
+=====================  ==========================================
+
+N is the value of the live ``payload_windows`` register in the marker cycle,
+latched into the burst's descriptor, so a later write affects only later
+bursts.
+
+3.2 Preamble
+------------
+
+The preamble symbol at position n is D[n mod 16], where D is the de Bruijn
+sequence of order 2 over the four PAM4 symbols, starting at its first symbol:
+
+    D = 0 0 1 0 2 0 3 1 1 2 1 3 2 2 3 3
+
+Its 16 cyclic pairs (D[r-1], D[r]) are all different, so each of the 16
+two-symbol patterns occurs exactly once in every 16 positions. The
+transmitters send this sequence from this starting point.
+
+3.3 Windows
+-----------
+
+Window i of a burst (i = 0 to N-1) holds the 160 samples at positions
+113 + 128i to 272 + 128i: 16 samples of leading overlap, 128 core samples
+(payload symbols 128i to 128i + 127) and 16 samples of trailing overlap.
+Window i's sample j (0 to 159) is at position 113 + 128i + j. Its 160 samples
+are packed into 16 words of 10 samples, word k holding samples 10k to
+10k + 9, sample 10k in bits 5:0.
+
+Windows are numbered w continuously across bursts from 0 after reset,
+modulo 1024. Window w goes to global engine g = w mod 32, which is engine
+e = g div 8 of tile t = g mod 8.
+
+3.4 Early and invalid slot markers
+----------------------------------
+
+A burst ends after its last tail position, 129 + 128N + 15. A slot marker is
+accepted only if its position 0 lies after the end of the burst before it.
+An earlier marker is ignored entirely: its samples are not decoded, the
+channel memory is neither read nor written for it, and the burst in progress
+completes normally. A marker with ``sch_lane`` of 24 or more, or in a cycle
+with ``smp_valid`` 0, is ignored in the same way.
+
+4 Number formats
+================
+
+=====================  =========================================================
+Quantity               Format
+=====================  =========================================================
+sample y               6-bit two's complement, -32 to 31
+level L(c, p)          8-bit two's complement in quarter units of a sample
+branch metric BM       8-bit unsigned, BM = min(255, floor((4y - L)^2 / 16))
+path metric PM         10-bit unsigned, compared modulo 1024
+pattern sum S          9-bit two's complement, sum of 8 samples
+refined level          L' = L + floor((S - 2L + 4) / 8), always within 8 bits
+=====================  =========================================================
+
+A level L(c, p) is the expected sample, times four, when the current symbol
+is c and the previous symbol p. Its index is k = 4c + p. A level set is 128
+bits with level k in bits 8k + 7 to 8k.
+
+The modular compare takes a as less than b when bit 9 of (a - b) mod 1024 is
+1. This is exact because in a fully connected four-state trellis the path
+metrics of one step spread by at most 255, so the candidates of one step
+differ by at most 510. The refined level L' = floor((6L + S + 4) / 8) lies
+between -128 and 126, so it needs no saturation. It equals
+L + (mean - L)/4 rounded half up, with the mean S/2 in quarter units.
+
+5 Level estimation
+==================
+
+At an accepted slot marker the estimator reads the source's cached level set
+from the channel memory. It sums the preamble samples at positions 1 to 128
+by pattern: the sample at position n is added to S(k) with
+k = 4 D[n mod 16] + D[(n-1) mod 16]. Position 0 is not counted because its
+predecessor is unknown. Each pattern occurs exactly 8 times. The refined
+level of each pattern is computed from the cached level and S(k) as in
+section 4, written back to the source's row and broadcast to every tile
+with the burst's bank number.
+
+Banks alternate 0, 1, 0, ... over accepted bursts, starting at 0 after reset.
+Every window of a burst decodes with that burst's refined level set.
+
+The refined levels are usable in all 32 engines within 8 cycles of the last
+preamble sample (position 128) reaching ``smp_data``. Counting the edge that
+loads that sample into the input register as edge 1:
+
+==========  ====================================================
+Edge        Register loaded
+==========  ====================================================
+1           input register
+2           per-pattern partial sums of the cycle
+3           pattern sums complete
+4           refined levels
+5           broadcast register at the top (``lv_valid`` to tiles)
+6           tile input register ``lv_data``
+7           level bank in the tile, usable by every engine
+==========  ====================================================
+
+The refined row is written to the channel memory after edge 4. An RTL
+assertion holds edge 5 to exactly four edges after edge 1.
+
+6 Detection
+===========
+
+6.1 Trellis
+-----------
+
+The trellis has four states, the current symbol. The transition from state p
+to state c at step t, with window sample y(t), has branch metric
+BM(t, c, p) = min(255, floor((4 y(t) - L(c, p))^2 / 16)).
+
+For each window the engine runs 160 steps, t = 0 to 159:
+
+* PM(-1, s) = 0 for every state s.
+* For each state c, the candidates are
+  cand(p) = (PM(t-1, p) + BM(t, c, p)) mod 1024 for p = 0 to 3. The decision
+  d(t, c) is the p with the least candidate under the modular compare, the
+  lowest-numbered p among equal ones. PM(t, c) = cand(d(t, c)).
+* The survivor of state c holds 16 symbols. Entry 0 is d(t, c), the symbol at
+  step t-1 on the best path into c, and entry i (1 to 15) is entry i-1 of the
+  survivor of state d(t, c) after step t-1. Entry 15 is therefore the symbol
+  at step t-16. Survivors are 0 before step 0.
+* The best state b(t) is the state with the least PM(t, s) under the modular
+  compare, the lowest-numbered among equal ones.
+* The output of step t is o(t) = entry 15 of the survivor of state b(t) after
+  step t. The best state is taken from the metrics of step t and paired with
+  the survivors of the same step t.
+
+o(t) is the decision on window sample t - 16. The core symbol m (0 to 127),
+which is window sample m + 16, is o(m + 32). Steps 32 to 159 therefore emit
+the 128 core symbols in order, and earlier steps emit nothing.
+
+6.2 Result words
+----------------
+
+Core symbols are packed 32 to a 64-bit result word, oldest in bits 1:0.
+Word j (0 to 3) of window w holds core symbols 32j to 32j + 31. A symbol is
+the index of its PAM4 level, 0 the lowest.
+
+6.3 Engine occupancy
+--------------------
+
+An engine accepts a new window start 168 cycles after its previous start at
+the earliest, counted at the tile's ``ws_valid`` input. The top never sends a
+start to an engine sooner (section 7.3).
+
+7 Input aligner
+===============
+
+7.1 Packing and staging
+-----------------------
+
+The aligner registers the inputs (edge 1), tracks the burst positions of
+each lane, and packs each window's samples into its 16 words. It stages up
+to four windows whose words are still being written. Each staged window
+writes its words, in order, into its tile's sample buffer at one word per
+cycle, as soon as each is complete. A window's 160 samples arrive in about
+6.7 cycles and take 16 cycles to write, and four consecutive windows go to
+four different tiles, so four staging slots are enough at full input rate.
+An RTL assertion checks that no staged sample is overwritten before it has
+been written to its tile.
+
+7.2 Sample buffer addressing
+----------------------------
+
+Each engine owns 32 words of its tile's 128-word buffer as two halves of
+16 words. Window w uses half h = (w div 32) mod 2. Word k of window w is
+written at address 32e + 16h + k of tile t, with bits 59:0 of the row
+holding the word and bits 63:60 unused.
+
+7.3 Window start
+----------------
+
+The aligner sends a window's start to its tile (``ws_valid``, ``ws_engine``,
+``ws_half``, ``ws_bank``) in the first cycle that meets all of:
+
+* the window's 16th word was written in an earlier cycle (its ``bw_en``
+  cycle is over);
+* the burst's levels were sent on ``lv_valid`` in an earlier cycle;
+* the engine's last start was at least 168 cycles earlier.
+
+A window therefore never reads an unwritten word, even across an idle gap in
+``smp_valid``, and never copies a level bank that is about to be reloaded.
+A start that is due while its engine is still busy waits in the aligner; the
+window's words are already in the buffer, so staging is not held up. RTL
+assertions in the aligner check that no start reaches an engine within 168
+cycles of its previous start, and that the bank named by a start holds the
+levels of the window's own burst. At most one start goes to each tile per
+cycle, and the starts of one engine are sent in window order.
+
+8 Tile
+======
+
+8.1 Function
+------------
+
+Each tile holds four engines, a 128 x 64 sample buffer with one write and one
+read port, two level banks and the result selection. All tile ports are
+registered at the tile's edge.
+
+A ``lv_valid`` at the tile's input loads ``lv_data`` into bank ``lv_bank``
+one cycle later. An engine that receives a start copies bank ``ws_bank``
+into its own level register in the cycle after the start, fetches its
+window's 16 words from buffer half ``ws_half`` through the shared read port,
+and runs its 160 steps at one per cycle. An RTL assertion in the tile checks
+that no bank is reloaded in the cycle in which an engine copies it.
+
+8.2 Results
+-----------
+
+An engine offers each result word as soon as its 32 symbols are decided and
+holds it for 32 cycles. The top grants each tile one result slot every
+fourth cycle on ``rs_grant``. In the cycle after the tile registers a grant,
+it sends at most one waiting word (``rs_valid``, ``rs_engine``, ``rs_word``,
+``rs_data``). The order in which a tile's engines are served is free; the
+reorder restores window order. A word that waited 16 cycles or less is never
+lost, and at full rate no word waits longer.
+
+9 Top units
+===========
+
+9.1 Output reorder
+------------------
+
+Reorder buffer 0 holds the words of tiles 0 to 3 and buffer 1 those of
+tiles 4 to 7. Word j of window w (g = w mod 32) is written at address
+16 (g div 8) + 4 (g mod 4) + j of the buffer of its tile's row, and sets that
+address's written flag. The reader emits word j of window w when it has been
+written and every earlier word of the stream has been emitted, then clears
+the flag. ``dec_valid`` is high at most once per cycle. There is no
+back-pressure from the FEC decoder. ``dec_first`` marks word 0 of a burst's
+window 0, ``dec_last`` word 3 of its window N-1, and ``dec_source`` carries
+the burst's source ID on every word.
+
+A write to an address whose flag is still set would lose a word. An RTL
+assertion checks that this never happens.
+
+9.2 Channel memory
+------------------
+
+The channel memory is one 256 x 128 single-port SRAM, row s holding source
+s's level set. It has no reset and no initial content: the host writes each
+source's levels before that source's first burst, and a burst from a source
+never written decodes with undefined levels.
+
+The estimator owns the port from the accepted slot marker until its
+write-back. A configuration write of a row waits while the estimator owns the
+port and is performed after the write-back. When a configuration write and a
+burst meet on one source, the burst decodes with levels refined from the row
+as it was at the marker, and the configured row is what that source's next
+burst reads. Two bursts of one source in a row see each other's write-back.
+
+9.3 Configuration decoder and crossing
+--------------------------------------
+
+Packets arrive on the 32-bit valid/ready stream on ``fab_clk``. A word is
+taken at each ``fab_clk`` edge at which ``cfg_valid`` and ``cfg_ready`` are
+both 1. The first word of a packet is its header.
+
+==========  ==========================  =====================================
+Command     Header                      Data words
+==========  ==========================  =====================================
+0x01        bits 31:24 = 0x01,          none; bits 9:0 are the new
+            bits 9:0 = value            ``payload_windows`` (0 is ignored)
+0x02        bits 31:24 = 0x02,          four; word i carries levels 4i to
+            bits 23:16 = source         4i+3, level 4i+b in bits 8b+7:8b
+other       any                         none; the header is discarded
+==========  ==========================  =====================================
+
+Unused header bits are ignored. A 0x02 packet writes the whole row after its
+fourth data word; a packet cut by ``fab_rst_n`` writes nothing.
+
+Each register write or row write is handed to the core domain through a
+four-phase request and acknowledge handshake with two-flop synchronizers. The
+address and data holding registers have no reset and are loaded only while
+the crossing is idle (request low and synchronized acknowledge low), and
+``cfg_ready`` is low from the last word of a packet until the crossing is
+idle again. The core raises its acknowledge when it takes a request and
+lowers it only after the write is done and the request is low. A transfer
+cut by ``fab_rst_n`` is therefore performed intact, since the holding
+registers are not reloaded before the core's acknowledge falls. A transfer
+cut by ``core_rst_n`` is performed after the core reset ends if the request
+is still high then, and not at all if the fabric side had already seen the
+acknowledge.
+
+``cfg_ready`` is 1 only while the fabric domain is out of reset, the core
+domain is out of reset (as seen through a synchronizer), and the crossing is
+idle or a packet is still being received. After ``fab_rst_n`` rises, the
+first word is taken at the sixth rising edge of ``fab_clk`` at which the pin
+is high, at the earliest.
+
+10 Memories
+===========
+
+The design has eleven SRAM macros, each behind a wrapper. The platform's
+Liberty views are typical-only, so the timing of paths through them is an
+estimate with a 10% derate.
+
+=========================  ======================  =====  =====  ===========================
+Instance                   Macro                   Count  Level  Use
+=========================  ======================  =====  =====  ===========================
+``u_sample_buffer``        ``fakeregfile_128x64``  8      tile   2 halves x 16 words/engine
+``u_channel_memory``       ``fakeram_256x128``     1      top    levels of 256 sources
+``u_reorder_0``, ``_1``    ``fakeregfile_64x64``   2      top    64 result words each
+=========================  ======================  =====  =====  ===========================
+
+11 Throughput
+=============
+
+The 32 engines decode 32 x 128 / 168 = 24.4 or more core symbols per cycle
+against 24 arriving. The sustained workload sends one burst of at least 300
+windows at full input rate and reports ``decoded_symbols_per_kcycle``,
+1000 x 128 x 256 symbols over the cycles from the last output word of
+window 31 to the last output word of window 287 of that burst. The goal is
+at least 23,800.
