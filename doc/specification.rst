@@ -65,8 +65,10 @@ reset pin is sampled high (edge 1), the domain's logic leaves reset at edge
 4 and loads its first normal values at edge 5. From the first edge at which
 the pin is sampled low, the logic is in reset from edge 3 on.
 
-Every clock gate's enable is forced on while its domain's reset is asserted,
-so gated flops see the reset.
+The tiles' ``rst_n`` passes through one flop at the top and one at the tile's
+edge, so tile logic leaves reset at edge 6 and loads its first normal values
+at edge 7. Every clock gate's enable is forced on while its domain's reset is
+asserted, so gated flops see the reset.
 
 2.2 Minimum reset lengths
 -------------------------
@@ -97,7 +99,9 @@ domain is in reset, samples and slot markers are ignored, ``dec_valid`` is
 low and ``cfg_ready`` is low (from at most three ``fab_clk`` edges after the
 core logic enters reset). The contents of the channel memory and of the
 sample and reorder buffers are kept, but the reorder buffers' written flags
-are cleared.
+are cleared. The tiles' level banks hold no defined value after a core
+reset, since every burst broadcasts its levels before its first window
+starts.
 
 A reset of the fabric domain discards a configuration packet that is being
 received and holds ``cfg_ready`` low. The core domain keeps decoding with its
@@ -419,9 +423,10 @@ idle again. The core raises its acknowledge when it takes a request and
 lowers it only after the write is done and the request is low. A transfer
 cut by ``fab_rst_n`` is therefore performed intact, since the holding
 registers are not reloaded before the core's acknowledge falls. A transfer
-cut by ``core_rst_n`` is performed after the core reset ends if the request
-is still high then, and not at all if the fabric side had already seen the
-acknowledge.
+cut by ``core_rst_n`` is either written whole before the reset acts, or
+performed after the core reset ends if the request is still high then, or not
+performed at all. ``payload_windows`` returns to 8 with every core reset, even
+when a write of it was performed just before.
 
 ``cfg_ready`` is 1 only while the fabric domain is out of reset, the core
 domain is out of reset (as seen through a synchronizer), and the crossing is
