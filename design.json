@@ -10,6 +10,7 @@
     "rtl/config_crossing.sv",
     "rtl/config_decoder.sv",
     "rtl/config_unit.sv",
+    "rtl/fine_shifter.sv",
     "rtl/group_shifter.sv",
     "rtl/input_aligner.sv",
     "rtl/level_bank.sv",

@@ -72,8 +72,9 @@ cycle. Words are emitted in stream order: every word of window w before any
 word of window w+1, and words 0 to 3 of a window in order. A burst with N
 payload windows gives 4N words. ``dec_first`` is 1 on its first word and
 ``dec_last`` on its last, and ``dec_source`` carries its source ID on every
-word. While ``dec_valid`` is 0 the other ``dec_`` outputs hold no meaning.
-There is no back-pressure.
+word. While ``dec_valid`` is 0, ``dec_first`` and ``dec_last`` are 0, and
+``dec_source`` and ``dec_data`` hold the values of the last word emitted (0
+after a core reset). There is no back-pressure.
 
 Across a core reset, a burst that was in progress emits a prefix of its
 words before the reset acts and none after it.

@@ -1,6 +1,6 @@
-//==============================================================================
-// buffer_read_arbiter.sv  Round-robin arbiter of the buffer read port
-//==============================================================================
+// ============================================================================
+// buffer_read_arbiter.sv: round-robin arbiter of the buffer read port
+// ============================================================================
 
 module buffer_read_arbiter #(
   parameter int ENGINES = 4

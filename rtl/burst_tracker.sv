@@ -53,7 +53,7 @@ module burst_tracker (
   // ---------------------------------------------------------------------------
 
   // A window is armed in the valid cycle before the one holding its first
-  // sample, so the rotation and slot registers are loaded ahead of it.
+  // sample, so the shift and slot registers are loaded ahead of it.
   assign window_arm = sample_valid & windows_left & (start_distance >= 8'd24) & (start_distance < 8'd48);
   assign window_shift = start_distance[4:0] - 5'd24;
   assign window_burst = burst_number;

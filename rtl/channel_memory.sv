@@ -34,7 +34,7 @@ module channel_memory (
   logic [7:0]   memory_address;
   logic [127:0] memory_data;
   logic         row_written;
-  logic         read_issued;
+  logic         read_sent;
   logic         read_returned;
 
   always_ff @(posedge clk) begin
@@ -44,7 +44,7 @@ module channel_memory (
       row_taken <= 1'b0;
       row_written <= 1'b0;
       row_done <= 1'b0;
-      read_issued <= 1'b0;
+      read_sent <= 1'b0;
       read_returned <= 1'b0;
     end
     else begin
@@ -52,8 +52,8 @@ module channel_memory (
       memory_write <= ~estimate_read & (estimate_write | row_go);
       row_written <= row_go;
       row_done <= row_written;
-      read_issued <= estimate_read;
-      read_returned <= read_issued;
+      read_sent <= estimate_read;
+      read_returned <= read_sent;
       if (row_go) begin
         row_taken <= 1'b1;
       end

@@ -127,37 +127,55 @@ module input_aligner (
   end
 
   // ---------------------------------------------------------------------------
-  // Group shifters, one per window parity
+  // Group shifters
   // ---------------------------------------------------------------------------
 
   // A window starting on lane s completes group n, its samples 24n to
   // 24n+23, in the valid cycle that holds its lanes at or above the split
-  // 24 - s. The group is then lanes s to s+23 of {current, previous}. A
+  // 24 - s. The group is then lanes s to s+23 of {current, previous}, and a
   // window on lane 0 takes the whole current word (shift 24, split 0).
+  // Windows of one burst start 128 samples apart, so their shifts differ by
+  // multiples of 8 and share the fine shift. Windows of two bursts never
+  // collect samples in the same cycle.
   logic [4:0]        window_split;
-  logic [1:0][4:0]   parity_shift;
+  logic [4:0]        group_shift;
+  logic [2:0]        fine_shift;
+  logic [1:0][1:0]   parity_shift;
+  logic [287:0]      fine_shifted;
   logic [1:0][143:0] parity_group;
 
   assign window_split = (window_shift == 5'd0) ? 5'd0 : 5'd24 - window_shift;
+  assign group_shift = (window_shift == 5'd0) ? 5'd24 : window_shift;
+
+  always_ff @(posedge clk) begin
+    if (window_arm) begin
+      fine_shift <= group_shift[2:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int parity = 0; parity < 2; parity++) begin
       if (window_arm && window_number[0] == 1'(parity)) begin
-        parity_shift[parity] <= (window_shift == 5'd0) ? 5'd24 : window_shift;
+        parity_shift[parity] <= group_shift[4:3];
       end
     end
   end
 
+  fine_shifter u_fine_shifter (
+    .current  (sample_data),
+    .previous (previous_data),
+    .shift    (fine_shift),
+    .shifted  (fine_shifted)
+  );
+
   group_shifter u_group_shifter_0 (
-    .current     (sample_data),
-    .previous    (previous_data),
+    .shifted     (fine_shifted),
     .shift       (parity_shift[0]),
     .group_lanes (parity_group[0])
   );
 
   group_shifter u_group_shifter_1 (
-    .current     (sample_data),
-    .previous    (previous_data),
+    .shifted     (fine_shifted),
     .shift       (parity_shift[1]),
     .group_lanes (parity_group[1])
   );
@@ -167,8 +185,9 @@ module input_aligner (
   // ---------------------------------------------------------------------------
 
   // Window w is staged in slot w mod 4 and written to tile w mod 8, so slot q
-  // serves tiles q and q+4 and drives their shared address and data.
+  // serves tiles q and q+4 and drives one address and data for both.
   logic [3:0]      slot_open;
+  logic [3:0]      slot_collecting;
   logic [3:0][1:0] slot_write_enable;
   logic [3:0]      slot_ready;
   logic [3:0][1:0] slot_engine;
@@ -192,6 +211,7 @@ module input_aligner (
       .open_burst      (window_burst),
       .sample_valid    (sample_valid),
       .group_lanes     (parity_group[slot % 2]),
+      .collecting      (slot_collecting[slot]),
       .write_enable    (slot_write_enable[slot]),
       .write_address   (bw_addr[slot]),
       .write_data      (bw_data[slot]),
@@ -227,5 +247,18 @@ module input_aligner (
     .ws_half        (ws_half),
     .ws_bank        (ws_bank)
   );
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n && window_arm) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        assert (!slot_collecting[slot] || slot_burst[slot] == window_burst)
+        else $error("window armed while slot %0d collects a window of another burst", slot);
+      end
+    end
+  end
 
 endmodule

@@ -44,7 +44,7 @@ module portree_mlse (
     .fab_reset_n  (fab_reset_n)
   );
 
-  // One flop per tile, so that each tile's reset is a short crossing
+  // Each tile's rst_n leaves from a flop of its own, like every tile input
   always_ff @(posedge core_clk) begin
     tile_reset_n <= {8{core_reset_n}};
   end
@@ -193,6 +193,8 @@ module portree_mlse (
   logic [7:0]       rs_grant;
   logic [7:0][2:0]  tile_scan_out;
 
+  // Tiles t and t+4 share the buffer address, data and start fields of
+  // staging slot t mod 4, and only the enables are per tile
   mlse_tile u_tile_0 (
     .core_clk  (core_clk),
     .rst_n     (tile_reset_n[0]),

@@ -100,15 +100,17 @@ module preamble_estimator (
   logic signed [6:0] lane_pair [16];
   logic signed [6:0] rotate_stage [5][16];
 
+  logic signed [5:0] masked [24];
+
   always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      lane_pair[lane] = 7'sd0;
-      if (lane_mask[lane]) begin
-        lane_pair[lane] = 7'(signed'(sample_data[6*lane +: 6]));
-      end
-      if (lane < 8 && lane_mask[lane + 16]) begin
-        lane_pair[lane] = lane_pair[lane] + 7'(signed'(sample_data[6*(lane + 16) +: 6]));
-      end
+    for (int lane = 0; lane < 24; lane++) begin
+      masked[lane] = lane_mask[lane] ? signed'(sample_data[6*lane +: 6]) : 6'sd0;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_pair[lane] = 7'(masked[lane]) + 7'(masked[lane + 16]);
+    end
+    for (int lane = 8; lane < 16; lane++) begin
+      lane_pair[lane] = 7'(masked[lane]);
     end
   end
 

@@ -14,6 +14,7 @@ module staging_slot (
   input  logic [3:0]   open_burst,
   input  logic         sample_valid,
   input  logic [143:0] group_lanes,
+  output logic         collecting,
   output logic [1:0]   write_enable,
   output logic [6:0]   write_address,
   output logic [59:0]  write_data,
@@ -32,7 +33,6 @@ module staging_slot (
   // Group n is window samples 24n to 24n+23 and completes in the valid cycle
   // holding its lanes at or above the split. A window that does not start
   // on lane 0 (split above 0) completes no group in its first cycle.
-  logic       collecting;
   logic       primed;
   logic [2:0] group;
   logic [4:0] split;
@@ -86,7 +86,7 @@ module staging_slot (
 
   always_comb begin
     for (int block = 0; block < 5; block++) begin
-      block_write[block] = group_write & ((group == 3'(block)) | (group == 3'(block) + 3'd5));
+      block_write[block] = group_write & ((int'(group) == block) | (int'(group) == block + 5));
     end
   end
 
