@@ -1,0 +1,122 @@
+#==============================================================================
+# Makefile  Implementation flow of portree-mlse
+#==============================================================================
+
+SHELL      := /bin/bash
+PYTHON     ?= python3
+KLAYOUT    ?= klayout
+SIGNOFF    ?= signoff
+THREADS    ?= 6
+
+OPENROAD   := openroad -threads $(THREADS) -exit -no_init
+STAMP      := $(PYTHON) flow/tools/stamp.py
+BUILD      := build
+TOOL_VALUES = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
+
+export FLOW_SCRIPTS := flow/scripts
+
+.PHONY: help ci-flow clean-tile
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-slices tile-place
+.PHONY: tile-report tile-image tile-early tile-check tile-check-bad tile-runtimes
+
+help:
+	@echo "tile stages:  tile-synth tile-floorplan tile-pdn tile-scan tile-slices tile-place tile-report"
+	@echo "tile checks:  tile-early tile-check tile-check-bad"
+	@echo "other:        tile-image tile-runtimes ci-flow clean-tile"
+
+#------------------------------------------------------------------------------
+# Detector tile
+#------------------------------------------------------------------------------
+
+TILE          := $(BUILD)/mlse_tile
+TILE_DESIGN   := designs/mlse_tile.json
+TILE_SETTINGS := flow/settings/mlse_tile.tcl
+TILE_SDC      := constraints/mlse_tile.sdc
+TILE_RTL      := $(shell $(PYTHON) flow/tools/design_files.py $(TILE_DESIGN))
+TILE_NETLIST  := $(TILE)/synth/mlse_tile.v
+
+# $(call tile_stage,STAGE,SCRIPT,INPUT_DB,OUTPUT,MORE_INPUTS)
+define tile_stage
+	@$(STAMP) --stage $(TILE)/$(1) \
+	  --inputs flow/scripts/load.tcl flow/scripts/$(2) $(TILE_SETTINGS) $(3) $(5) \
+	  --values $(TOOL_VALUES) \
+	  --outputs $(TILE)/$(1)/$(4) -- \
+	  env FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_SDC=$(TILE_SDC) STAGE_DIR=$(TILE)/$(1) \
+	      STAGE_INPUT_DB=$(3) SYNTH_NETLIST=$(TILE_NETLIST) SLICE_SITES=$(TILE)/slices/slice_sites.txt \
+	  $(OPENROAD) -log $(TILE)/$(1)/$(1).log flow/scripts/$(2)
+endef
+
+tile: tile-report
+
+tile-synth:
+	@$(STAMP) --stage $(TILE)/synth \
+	  --inputs $(TILE_RTL) flow/scripts/synth.tcl flow/tools/cell_count.py $(TILE_SETTINGS) \
+	  --values $(TOOL_VALUES) \
+	  --outputs $(TILE_NETLIST) -- \
+	  env RTL_FILES="$(TILE_RTL)" FLOW_SETTINGS=$(TILE_SETTINGS) STAGE_DIR=$(TILE)/synth \
+	      YOSYS_MAX_THREADS=$(THREADS) \
+	  bash -c "yosys -q -l $(TILE)/synth/synth.log -c flow/scripts/synth.tcl && \
+	    $(PYTHON) flow/tools/cell_count.py $(TILE)/synth/reports/stat.json $(TILE)/synth/reports/cells.txt"
+
+tile-floorplan: tile-synth
+	$(call tile_stage,floorplan,floorplan.tcl,,floorplan.odb,$(TILE_NETLIST))
+
+tile-pdn: tile-floorplan
+	$(call tile_stage,pdn,pdn.tcl,$(TILE)/floorplan/floorplan.odb,pdn.odb)
+
+tile-scan: tile-pdn
+	$(call tile_stage,scan,scan_insert.tcl,$(TILE)/pdn/pdn.odb,scan.odb)
+
+tile-slices: tile-scan
+	$(call tile_stage,slices,slices.tcl,$(TILE)/scan/scan.odb,slices.odb)
+
+tile-place: tile-slices
+	$(call tile_stage,place,global_place.tcl,$(TILE)/slices/slices.odb,placed.odb,flow/scripts/scan_stitch.tcl $(TILE_SDC))
+
+tile-report: tile-place
+	$(call tile_stage,report,report.tcl,$(TILE)/place/placed.odb,reports/summary.txt,$(TILE_SDC) $(TILE)/slices/slice_sites.txt)
+	@$(PYTHON) flow/tools/log_check.py $(TILE)/report/report.log
+	@cat $(TILE)/report/reports/summary.txt
+
+tile-image: tile-report
+	@$(STAMP) --stage $(TILE)/image \
+	  --inputs flow/tools/layout_image.py $(TILE)/report/instances.tsv \
+	  --outputs $(TILE)/image/mlse_tile.png -- \
+	  $(KLAYOUT) -zz -rd instances=$(TILE)/report/instances.tsv -rd image=$(TILE)/image/mlse_tile.png \
+	    -r flow/tools/layout_image.py
+
+tile-early: tile-place
+	$(SIGNOFF) run signoff/mlse_tile.toml --early $(TILE)/place/placed.odb
+
+tile-check: tile-place
+	openroad -python -exit -no_init flow/checks/floorplan_check.py $(TILE)/place/placed.odb $(TILE_SETTINGS)
+
+# The check must run to its end and fail on this settings file, whose
+# targets the placed tile misses
+tile-check-bad: tile-place
+	@openroad -python -exit -no_init flow/checks/floorplan_check.py \
+	  $(TILE)/place/placed.odb tests/cases/floorplan_bad_settings.tcl > $(TILE)/check_bad.txt 2>&1; \
+	grep -E "^(FAIL|ok) " $(TILE)/check_bad.txt; \
+	if grep -qE "^floorplan check: [0-9]+ failed" $(TILE)/check_bad.txt; then \
+	  echo "floorplan check failed on the bad settings, as it must"; \
+	else \
+	  echo "floorplan check did not fail on the bad settings"; exit 1; \
+	fi
+
+tile-runtimes:
+	@cat $(TILE)/*/runtime.txt
+
+clean-tile:
+	rm -rf $(TILE)
+
+#------------------------------------------------------------------------------
+# Continuous integration
+#------------------------------------------------------------------------------
+
+ci-flow: tile-report tile-check tile-early
+
+#------------------------------------------------------------------------------
+# Top level
+#------------------------------------------------------------------------------
+
+-include flow/top.mk

@@ -1,0 +1,83 @@
+#==============================================================================
+# load.tcl  Settings, libraries and database of a stage
+#==============================================================================
+
+source $::env(FLOW_SETTINGS)
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir/reports
+
+#------------------------------------------------------------------------------
+# Shared steps
+#------------------------------------------------------------------------------
+
+# SLVT, the smallest sizes and the flops without scan twins stay out of
+# repair. A later stage may lift SLVT for the paths that need it.
+proc apply_dont_use {} {
+  foreach pattern $::repair_dont_use {
+    set_dont_use [get_lib_cells $pattern]
+  }
+}
+
+# Clock pin on an M5 track at the centre of the south edge, the other ports
+# in their groups
+proc place_pin_groups {} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {[$die dx] / double($dbu)}]
+  set height [expr {[$die dy] / double($dbu)}]
+
+  place_pin -pin_name $::clock_port -layer $::pin_layer_vertical \
+    -location [list [expr {round($width / 2 / 0.048) * 0.048 + 0.012}] 0] \
+    -pin_size {0.024 0.24} -force_to_die_boundary
+
+  foreach {edge from to patterns} $::pin_groups {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
+    }
+    set length [expr {$edge in {west east} ? $height : $width}]
+    set start [format %.3f [expr {$from * $length}]]
+    set end [format %.3f [expr {$to * $length}]]
+    set side [dict get {west left east right south bottom north top} $edge]
+    set_io_pin_constraint -pin_names $names -region $side:$start-$end
+  }
+
+  place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical \
+    -corner_avoidance 1.0 -min_distance 0.096
+}
+
+#------------------------------------------------------------------------------
+# Liberty at SS
+#------------------------------------------------------------------------------
+
+# Kit libraries come first, so that the session's units are ps and fF
+set timing_libs {}
+foreach group [concat $lib_groups $lib_groups_fast_vt] {
+  set family [lindex [split $group _] 0]
+  lappend timing_libs $lib_dir/asap7sc7p5t_${group}_SS_nldm_[dict get $lib_dates $family].lib.gz
+}
+lappend timing_libs $seq_lib $seq_lib_fast_vt $macro_lib
+
+# Timing groups on output pins of the kit Liberty, read correctly
+suppress_message STA 1212
+
+foreach lib $timing_libs {
+  read_liberty $lib
+}
+
+#------------------------------------------------------------------------------
+# Layout views or the previous stage's database
+#------------------------------------------------------------------------------
+
+if {[info exists ::env(STAGE_INPUT_DB)] && $::env(STAGE_INPUT_DB) ne ""} {
+  read_db $::env(STAGE_INPUT_DB)
+  apply_dont_use
+} else {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $macro_lef
+}

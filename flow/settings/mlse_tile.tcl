@@ -1,0 +1,136 @@
+#==============================================================================
+# mlse_tile.tcl  Flow settings of the detector tile
+#==============================================================================
+
+set design                mlse_tile
+set platform_dir          $::env(FLOW_HOME)/platforms/asap7
+set lib_dir               $platform_dir/lib/NLDM
+set lef_dir               $platform_dir/lef
+
+#------------------------------------------------------------------------------
+# Libraries
+#------------------------------------------------------------------------------
+
+# LVT maps the design, SLVT is loaded for later swaps on paths that need it
+set lib_groups            {AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT}
+set lib_groups_fast_vt    {AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT}
+set lib_dates             {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+set seq_lib               $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set seq_lib_fast_vt       $lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
+set macro_lef             $lef_dir/fakeregfile_128x64.lef
+set macro_lib             $lib_dir/fakeregfile_128x64.lib
+
+set tech_lef              $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs             [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+                                $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set tracks_script         $platform_dir/openRoad/make_tracks.tcl
+
+#------------------------------------------------------------------------------
+# Synthesis
+#------------------------------------------------------------------------------
+
+set clock_port            core_clk
+set clock_period_ps       903
+
+# Engines keep their own module, so their cells carry the instance path
+set synth_keep_modules    {mlse_engine}
+
+# DFFHQx4 has no scan twin, and the x(p) sizes crowd the pins
+set synth_dont_use        {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set synth_tie_high        {TIEHIx1_ASAP7_75t_L H}
+set synth_tie_low         {TIELOx1_ASAP7_75t_L L}
+set synth_buffer          {BUFx2_ASAP7_75t_L A Y}
+set synth_driver          BUFx2_ASAP7_75t_L
+set synth_load_ff         3.9
+set abc_script            {&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c}
+
+# Repair uses LVT cells of the synthesis set
+set repair_dont_use       {*_ASAP7_75t_SL DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* ICGx*DC* DHL* DLL*}
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+
+set site                  asap7sc7p5t
+set core_utilization      0.58
+set core_aspect_ratio     1.0
+set core_margin_um        0.54
+
+# Sample buffer at the middle of the west edge, pins facing east
+set macro_orientation     MY
+set macro_halo_um         1.08
+set macro_edge_gap_um     0.0
+
+# Engines fill the quadrants east of the buffer, with channels between
+# them for the shared logic
+set engine_quadrants {
+  u_engine_0  south_west
+  u_engine_1  north_west
+  u_engine_2  south_east
+  u_engine_3  north_east
+}
+set engine_channel_um     10.0
+
+set pin_layer_horizontal  M4
+set pin_layer_vertical    M5
+
+# Groups by edge, as fractions of the edge from its low end. The clock pin
+# sits alone at the centre of the south edge.
+set pin_groups {
+  west   0.03  0.27  {bw_en bw_addr* bw_data*}
+  west   0.74  0.97  {ws_valid ws_engine* ws_half ws_bank}
+  south  0.06  0.46  {lv_valid lv_bank lv_data*}
+  south  0.54  0.70  {rst_n scan_en scan_in* scan_out*}
+  east   0.06  0.94  {rs_valid rs_engine* rs_word* rs_data* rs_grant}
+}
+
+set tap_cell              TAPCELL_ASAP7_75t_L
+set tap_distance_um       20
+set min_routing_layer     M2
+set max_routing_layer     M5
+set clock_min_layer       M4
+
+#------------------------------------------------------------------------------
+# Power grid
+#------------------------------------------------------------------------------
+
+set rail_width_um         0.018
+set rail_pitch_um         0.54
+set strap_layer           M5
+set strap_width_um        0.12
+set strap_spacing_um      0.072
+set strap_pitch_um        2.976
+set strap_offset_um       1.5
+
+#------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+
+set scan_chain_count      3
+set scan_enable_port      scan_en
+set scan_in_port          scan_in
+set scan_out_port         scan_out
+set scan_flop_twins {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+#------------------------------------------------------------------------------
+# Bit slices
+#------------------------------------------------------------------------------
+
+set slice_states          4
+set slice_metric_bits     10
+set slice_survivor_bits   32
+set slice_column_gap_um   1.62
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+
+set place_density         0.75
+set place_pad_left        1
+set place_pad_right       1
+set clock_wire_layer      M5
