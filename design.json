@@ -76,7 +76,8 @@
       "+test=lanes",
       "+test=noisy",
       "+test=preamble_zero",
-      "+test=resets"
+      "+test=resets",
+      "+test=row_timing"
     ]
   },
   "spec": "doc/specification.rst",

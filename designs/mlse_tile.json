@@ -64,7 +64,8 @@
       "+test=lanes",
       "+test=noisy",
       "+test=preamble_zero",
-      "+test=resets"
+      "+test=resets",
+      "+test=row_timing"
     ],
     "seconds": 10
   },

@@ -90,7 +90,8 @@ the budgets.
        step before, and the wrong path is read out.
      - The best-state index is registered once to meet the survivor of its
        own step (specification, section 6.1).
-     - bench run ``test=noisy`` against the model, bit for bit
+     - bench run ``test=noisy`` against the model, bit for bit, with every
+       engine decoding random-sample windows
    * - 9
      - serious
      - Clock budgets without OCV exceed the 595 ps insertion cap.

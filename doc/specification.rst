@@ -458,3 +458,84 @@ windows at full input rate and reports ``decoded_symbols_per_kcycle``,
 1000 x 128 x 256 symbols over the cycles from the last output word of
 window 31 to the last output word of window 287 of that burst. The goal is
 at least 23,800.
+
+12 Floorplan
+============
+
+12.1 Tile
+---------
+
+The tile is sized from its first synthesis: 25,927 cells with 3,878 flops
+take 3,711 um2, or about 3,990 um2 once every flop is counted at its scan
+size, and the sample buffer adds 281 um2. At the planned 58% utilization
+that gives a core of 83.4 x 83.2 um inside a die of 84.5 x 84.2 um. The plan's
+77 um assumed 3,400 um2 of cells and about 3,200 flops. The extra flops are
+the level registers: the 128-bit input register, two banks and one 128-bit
+copy in each engine.
+
+The sample buffer stands at the middle of the west edge in orientation MY,
+so that its pins, which lie on its left edge, face the engines. The four
+engines fill the four quadrants east of it (engine 0 south-west, 1
+north-west, 2 south-east, 3 north-east), each fenced to its quadrant for
+global placement, with 10 um channels between the quadrants for the read
+arbiter, the level banks and the result selection. Each engine's 40
+path-metric and 128 survivor registers are placed by the slicing script in
+four columns at the engine's centre, one column per state with the metric
+bits at the bottom and then the survivor bits, bit 0 lowest, and are fixed
+there before global placement.
+
+The tile's pins sit on the edges that its data flow gives them: the buffer
+write and window start ports on the west edge, the level broadcast, reset and
+scan ports on the south edge with ``core_clk`` at its centre, and the result
+ports on the east edge. The tile routes on M1 to M5 only.
+
+12.2 Top
+--------
+
+The top places the eight tiles in two rows of four, all in orientation R0,
+with 10 um channels. A west strip holds the aligner, a south strip the
+estimator and the configuration decoder, and an east strip the channel
+memory and the two reorder buffers. The channel memory stands upright (R0,
+pins facing west) at the south end of the east strip, because a FinFET
+memory cannot be turned by 90 degrees, and the reorder buffers stand above
+it, one beside each tile row, also with their pins facing west. Macros take
+only the orientations R0, R180, MX and MY. Top-level signals cross the tiles
+on M6 and M7.
+
+13 Clock, power and cells
+=========================
+
+The core clock enters at the south centre. Its tree must reach every flop and
+SRAM within 595 ps at SS with at most 100 ps of skew, counted flat through
+the tiles with the 5% late derate. With that derate, a nominal insertion of
+566 ps is the most that stays under the cap (566 x 1.05 = 594 ps). The budget
+is split as at most 240 ps from a tile's clock pin to its latest flop, with
+at most 25 ps of skew inside the tile, and at most 300 ps from the clock port
+to a tile's clock pin. The top balances its own flops and SRAMs to the tiles'
+internal latency within about 50 ps of nominal skew, because OCV alone adds
+about 45 ps between a top flop and a tile flop.
+
+Clock gates sit behind the ``clock_gate`` wrapper: two per engine (its
+pipeline and its level register), one per level bank, and in the aligner
+one per staging storage block and one for the previous input word. The
+fabric clock drives only the configuration decoder.
+
+The tile's grid is M1 and M2 rails and M5 straps, which are its supply pins,
+with M5 straps over the sample buffer's M4 rails. The top adds M6 and M7
+straps, which land on the tiles' M5, and an M8 and M9 mesh fed at bumps of
+each rail on a 50 um grid. The 3% static IR budget is split as 1% inside a
+tile and 2% at the top, because the drops add. Each SRAM counts 2.0 mW.
+
+Cells are LVT, with SLVT only where a path needs it and at most 25% of each
+level's cells.
+
+14 Scan
+=======
+
+Every functional flop is a scan flop, except the reset synchronizers and
+their delay stages. Each tile has three chains of about 1,293 flops
+(``scan_in[2:0]``, ``scan_out[2:0]``), each brought to its own top-level scan
+port, and the top's own flops form four more chains, so the top has 28. Clock
+gates take ``scan_en`` as test enable. No chain ends on a synchronizer's
+first stage. ASAP7's scan flop has only an inverted output, so each chain
+inverts at every stage, which the scan shift simulation accounts for.

@@ -148,6 +148,8 @@ module portree_mlse_tb;
   int           figure_end = 0;
   bit           framing_open = 1'b0;
   logic [7:0]   framing_source = '0;
+  logic [7:0]   held_source = '0;
+  logic [63:0]  held_data = '0;
   int           seen_resets = 1;
   int           marks_passed = 0;
   int           output_waits = 0;
@@ -222,8 +224,12 @@ module portree_mlse_tb;
     return time_ps;
   endfunction
 
+  // The time is read into a real first, because an integer cast of an
+  // expression holding $realtime truncates it to whole units in Verilator
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -624,6 +630,23 @@ module portree_mlse_tb;
   always @(negedge core_clk) begin
     if (core_started && scan_out != '0) fail("scan_out not 0 in functional mode");
     if (core_in_reset && dec_valid) fail("dec_valid high while the core domain is in reset");
+
+    // Idle outputs hold the last word, or 0 from a core reset on
+    if (core_in_reset) begin
+      held_source = '0;
+      held_data = '0;
+    end
+    if ((core_started || core_in_reset) && !dec_valid) begin
+      if (dec_first || dec_last)
+        fail($sformatf("dec_first %0d dec_last %0d while dec_valid is 0", dec_first, dec_last));
+      if (dec_source != held_source || dec_data != held_data)
+        fail($sformatf("idle outputs source %0d data %h, want the last word's %0d %h",
+                       dec_source, dec_data, held_source, held_data));
+    end
+    if (dec_valid) begin
+      held_source = dec_source;
+      held_data = dec_data;
+    end
     if (core_started && core_reset_count > seen_resets) begin
       seen_resets = core_reset_count;
       skip_segment();

@@ -44,6 +44,7 @@ KIND_MARK = 0x04
 
 STIMULUS_DEPTH = 16384
 EXPECT_DEPTH = 8192
+ENGINES = 32
 
 
 # -----------------------------------------------------------------------------
@@ -64,6 +65,20 @@ class Channel:
     def sample(self, current, previous, rng, noise):
         value = self.mean(current, previous) + rng.gauss(0.0, noise)
         return max(-32, min(31, int(round(value))))
+
+
+class RandomSamples:
+    """Uniform samples that ignore the symbols sent."""
+
+    def __init__(self, bound):
+        self.bound = bound
+
+    def sample(self, current, previous, rng, noise):
+        return rng.randint(-self.bound, self.bound - 1)
+
+
+def random_levels(rng, bound):
+    return [rng.randint(-bound, bound - 1) for _ in range(16)]
 
 
 def clip_level(value):
@@ -477,7 +492,7 @@ def run_lanes(rng):
 
 
 def run_noisy(rng):
-    """Noisy windows on strong post-cursor channels, where survivors often have not merged."""
+    """Noisy and random windows in every engine, where survivors often have not merged."""
     events = []
     channels = {150: Channel(5, 5), 151: Channel(5, 4), 152: Channel(4, -4), 153: Channel(6, 5)}
     sources = {identity: (channel, cached_levels(channel, rng)) for identity, channel in channels.items()}
@@ -490,7 +505,61 @@ def run_noisy(rng):
         line.burst(source, 6, channel=channels[source],
                    payload=tied_payload(rng, 6 * WINDOW_CORE))
     events += line.events()
+
+    # Random rows, random samples and heavy noise, a fresh row for every burst
+    kinds = ((RandomSamples(32), 128, None), (Channel(5, 4), 96, 4.0),
+             (RandomSamples(16), 64, None), (Channel(6, -5), 128, 6.0))
+    plan = {}
+    for step in range(20):
+        channel, bound, noise = kinds[step % len(kinds)]
+        plan[160 + step] = (channel, random_levels(rng, bound), noise)
+    write_rows(rng, {identity: entry[:2] for identity, entry in plan.items()}, events)
+    events += [payload_packet(10, rng), ConfigWait(3)]
+    for source, (channel, _, noise) in plan.items():
+        line.filler(rng.randrange(LANES))
+        line.burst(source, 10, channel=channel, noise=noise,
+                   payload=tied_payload(rng, 10 * WINDOW_CORE))
+    events += line.events()
     return 1301, events
+
+
+ROW_TIMING_SOURCE = 170
+
+
+def run_row_timing(rng):
+    """Row writes taken at each cycle around another source's estimation, then read back."""
+    events = []
+    forward = Channel(7, 2)
+    backward = Channel(-7, -2)
+    other = 171
+    sources = {ROW_TIMING_SOURCE: (backward, cached_levels(backward, rng)),
+               other: (Channel(6, -2), cached_levels(Channel(6, -2), rng))}
+    write_rows(rng, sources, events)
+    events += [payload_packet(1, rng), ConfigWait(3)]
+    line = Line(rng, forward)
+
+    # The fourth data word is offered a fixed number of fabric cycles after
+    # the third is taken, 25 to 30 core cycles later. The other source's
+    # marker steps one core cycle at a time from about 25 cycles before that
+    # word is taken to about 20 after it, well past the burst's write-back.
+    # Rows alternate between a channel and its mirror, so the row being
+    # replaced always decodes apart.
+    trial = 0
+    for gap, lane in ((8, 0), (9, 9), (10, 19)):
+        for delay in range(46):
+            channel = forward if trial % 2 == 0 else backward
+            packet = row_packet(ROW_TIMING_SOURCE, cached_levels(channel, rng), rng)
+            packet.gaps = [0, 0, 0, 0, gap]
+            events += [packet, ConfigSync(1)]
+            line.filler(LANES * delay + lane)
+            line.burst(other, 1, channel=sources[other][0])
+            events += line.events()
+            events.append(ConfigWait(2))
+            line.filler(rng.randrange(LANES))
+            line.burst(ROW_TIMING_SOURCE, 1, channel=channel)
+            events += line.events()
+            trial += 1
+    return 1487, events
 
 
 def run_preamble_zero(rng):
@@ -637,6 +706,105 @@ SENSITIVITY = {
 }
 
 
+def relaxed_minimum_steps(samples, levels, state, winner, ignored):
+    """The minimum of one state lets winner through without its compare against ignored."""
+    metrics = [0, 0, 0, 0]
+    survivors = [[0] * model.SURVIVOR_DEPTH for _ in range(4)]
+    outputs = []
+    for sample in samples:
+        branch = [model.branch_metric(sample, level) for level in levels]
+        next_metrics = []
+        next_survivors = []
+        for current in range(4):
+            candidates = [(metrics[p] + branch[model.level_index(current, p)]) % 1024
+                          for p in range(4)]
+            decision = model.least_index(candidates)
+            if current == state and decision != winner:
+                lower = all(model.modular_less(candidates[winner], candidates[q])
+                            for q in range(winner) if q != ignored)
+                higher = all(not model.modular_less(candidates[q], candidates[winner])
+                             for q in range(winner + 1, 4) if q != ignored)
+                if lower and higher:
+                    decision = winner
+            next_metrics.append(candidates[decision])
+            next_survivors.append([decision] + survivors[decision][:model.SURVIVOR_DEPTH - 1])
+        metrics = next_metrics
+        survivors = next_survivors
+        outputs.append(survivors[model.least_index(metrics)][model.SURVIVOR_DEPTH - 1])
+    return outputs
+
+
+def minimum_faults(events):
+    """Each engine's windows expose every one-term fault of each state's minimum."""
+    windows = []
+    decode = model.decode_window
+
+    def recording(samples, levels):
+        windows.append((samples, levels, decode(samples, levels)))
+        return windows[-1][2]
+
+    model.decode_window = recording
+    try:
+        model.expected(events)
+    finally:
+        model.decode_window = decode
+
+    # The faulty winner is numbered below the true one, because a select that
+    # favours the lower state hides the other case
+    faults = [(state, winner, ignored) for state in range(4)
+              for winner in range(4) for ignored in range(winner + 1, 4)]
+    missed = []
+    for engine in range(ENGINES):
+        own = windows[engine::ENGINES]
+        for fault in faults:
+            if not any(relaxed_minimum_steps(samples, levels, *fault)[model.OUTPUT_DELAY:] != symbols
+                       for samples, levels, symbols in own):
+                missed.append((engine,) + fault)
+    if missed:
+        raise RuntimeError(f"minimum faults (engine, state, winner, ignored) not exposed: {missed}")
+    counts = sorted({len(windows[engine::ENGINES]) for engine in range(ENGINES)})
+    return (f"all {len(faults)} minimum faults exposed in each of {ENGINES} engines, "
+            f"{counts[0]} to {counts[-1]} windows each")
+
+
+class BothRows(model.Detector):
+    """Keeps the row that a write of the watched source replaces as a second option."""
+
+    watched = None
+
+    def apply_packet(self, packet, cut=False):
+        words = packet.words
+        row = self.rows[self.watched]
+        watched = (words[0] >> 24 == model.COMMAND_LEVEL_ROW
+                   and (words[0] >> 16) & 0xFF == self.watched and row is not None)
+        old = row.options[-1] if watched else None
+        super().apply_packet(packet, cut)
+        if watched:
+            self.rows[self.watched] = model.Row([old, self.rows[self.watched].options[0]])
+
+
+def rows_apart(events):
+    """Each rewritten row decodes apart from the row it replaces."""
+    BothRows.watched = ROW_TIMING_SOURCE
+    try:
+        segments = BothRows().run(events)
+    except model.ModelError as error:
+        raise RuntimeError(f"a rewritten row does not show in decoding: {error}") from error
+    apart = sum(isinstance(item, model.Alternatives) for segment in segments for item in segment.items)
+    writes = sum(1 for event in events if isinstance(event, Packet)
+                 and event.words[0] >> 24 == model.COMMAND_LEVEL_ROW
+                 and (event.words[0] >> 16) & 0xFF == ROW_TIMING_SOURCE)
+    if apart != writes - 1:
+        raise RuntimeError(f"{apart} of {writes - 1} rewritten rows decode apart")
+    return f"all {apart} rewritten rows decode apart from the row they replace"
+
+
+EXPOSED = {
+    "noisy": minimum_faults,
+    "row_timing": rows_apart,
+}
+
+
 RUNS = {
     "basic": run_basic,
     "workload": run_workload,
@@ -649,6 +817,7 @@ RUNS = {
     "noisy": run_noisy,
     "preamble_zero": run_preamble_zero,
     "resets": run_resets,
+    "row_timing": run_row_timing,
 }
 
 
@@ -779,6 +948,8 @@ def write_run(name, folder, seed):
         if changed == 0:
             raise RuntimeError(f"{name}: the run does not expose its fault")
         print(f"{name}: {changed} of {words} words change under the fault it targets")
+    if name in EXPOSED:
+        print(f"{name}: {EXPOSED[name](events)}")
     return len(stimulus), len(expect), words, estimate_cycles(events)
 
 
