@@ -54,8 +54,12 @@ FF for hold.
 
 Each reset pin drives a synchronizer of two flops with asynchronous reset,
 clocked by its own domain's clock, followed by two plain flops. Only the
-last plain flop drives the domain's synchronous resets and the forcing of its
-clock-gate enables. Assertion therefore reaches the logic at a clock edge, so
+last plain stage drives the domain's synchronous resets and the forcing of
+its clock-gate enables. In the core domain that stage is copied once for each
+top unit (configuration crossing, aligner, estimator, channel memory and
+output reorder), and the stage itself drives one further flop per tile. Each
+copy sits beside the logic it resets, so no single flop drives the reset
+across the die in one cycle. Assertion therefore reaches the logic at a clock edge, so
 an operation in flight (a channel memory write, for example) happens whole or
 not at all. Every other flop of the design has a synchronous reset or none,
 because no ASAP7 scan flop has an asynchronous reset.

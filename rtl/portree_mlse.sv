@@ -31,17 +31,21 @@ module portree_mlse (
   // ---------------------------------------------------------------------------
 
   logic       core_reset_n;
+  logic [4:0] unit_reset_n;
   logic       fab_reset_n;
   logic [7:0] tile_reset_n;
 
+  // Core reset copies: 0 configuration crossing, 1 aligner, 2 estimator,
+  // 3 channel memory, 4 output reorder
   reset_control u_reset_control (
-    .core_clk     (core_clk),
-    .fab_clk      (fab_clk),
-    .core_rst_n   (core_rst_n),
-    .fab_rst_n    (fab_rst_n),
-    .scan_mode    (scan_mode),
-    .core_reset_n (core_reset_n),
-    .fab_reset_n  (fab_reset_n)
+    .core_clk          (core_clk),
+    .fab_clk           (fab_clk),
+    .core_rst_n        (core_rst_n),
+    .fab_rst_n         (fab_rst_n),
+    .scan_mode         (scan_mode),
+    .core_reset_n      (core_reset_n),
+    .core_unit_reset_n (unit_reset_n),
+    .fab_reset_n       (fab_reset_n)
   );
 
   // Each tile's rst_n leaves from a flop of its own, like every tile input
@@ -63,7 +67,7 @@ module portree_mlse (
     .fab_clk         (fab_clk),
     .fab_reset_n     (fab_reset_n),
     .core_clk        (core_clk),
-    .core_reset_n    (core_reset_n),
+    .core_reset_n    (unit_reset_n[0]),
     .cfg_valid       (cfg_valid),
     .cfg_data        (cfg_data),
     .cfg_ready       (cfg_ready),
@@ -102,7 +106,7 @@ module portree_mlse (
 
   input_aligner u_input_aligner (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (unit_reset_n[1]),
     .scan_en         (scan_en),
     .smp_valid       (smp_valid),
     .smp_data        (smp_data),
@@ -146,7 +150,7 @@ module portree_mlse (
 
   preamble_estimator u_preamble_estimator (
     .clk                (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (unit_reset_n[2]),
     .sample_valid       (sample_valid),
     .sample_data        (sample_data),
     .marker             (marker),
@@ -168,7 +172,7 @@ module portree_mlse (
 
   channel_memory u_channel_memory (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (unit_reset_n[3]),
     .estimate_read   (memory_read),
     .estimate_write  (memory_write),
     .estimate_owned  (memory_owned),
@@ -385,7 +389,7 @@ module portree_mlse (
 
   output_reorder u_output_reorder (
     .core_clk      (core_clk),
-    .core_reset_n  (core_reset_n),
+    .core_reset_n  (unit_reset_n[4]),
     .window_valid  (window_valid),
     .window_source (window_source),
     .window_first  (window_first),

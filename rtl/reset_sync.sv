@@ -6,6 +6,7 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
+  output logic rst_n_stage,
   output logic rst_n_out
 );
 
@@ -26,6 +27,9 @@ module reset_sync (
   always_ff @(posedge clk) begin
     delay_stage <= {delay_stage[0], sync_stage[1]};
   end
+
+  // Third stage, for copies of the last stage beside their loads
+  assign rst_n_stage = delay_stage[0];
 
   // Scan bypass
   assign rst_n_out = delay_stage[1] | scan_mode;
