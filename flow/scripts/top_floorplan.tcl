@@ -1,0 +1,210 @@
+#==============================================================================
+# top_floorplan.tcl  Top outline, tiles, SRAMs, keep-outs and pins
+#==============================================================================
+
+source $::env(FLOW_SCRIPTS)/top_load.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $design
+apply_dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+#------------------------------------------------------------------------------
+# Outline from the tile's size
+#------------------------------------------------------------------------------
+
+set tile_master [$db findMaster $tile_name]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+
+# Channels grow to the next grid step, unless that passes the 12 um limit
+set pitch_x [snap_up [expr {$tile_width + $channel_um}] $tile_grid_x_um]
+set pitch_y [snap_up [expr {$tile_height + $channel_um}] $tile_grid_y_um]
+if {$pitch_y - $tile_height > $channel_max_um} {
+  set pitch_y [expr {$pitch_y - $tile_grid_y_um}]
+}
+set array_x [snap_up $west_strip_um $tile_grid_x_um]
+set array_y [snap_up $south_strip_um $tile_grid_y_um]
+set array_urx [expr {$array_x + ($tile_columns - 1) * $pitch_x + $tile_width}]
+set array_ury [expr {$array_y + ($tile_rows - 1) * $pitch_y + $tile_height}]
+
+set die_width [snap_up [expr {$array_urx + $east_strip_um}] $tile_grid_x_um]
+set die_height [snap_up [expr {$array_ury + $north_strip_um}] $tile_grid_y_um]
+set core_urx [expr {$die_width - $core_margin_um}]
+set core_ury [expr {$die_height - $core_margin_um}]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_um $core_margin_um $core_urx $core_ury] \
+  -site $site
+source $tracks_script
+
+#------------------------------------------------------------------------------
+# Tiles
+#------------------------------------------------------------------------------
+
+# Tile t sits in row t div 4 (south first) and column t mod 4 (west first)
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_name} {
+    lappend tiles [$inst getName]
+  }
+}
+set tiles [lsort -dictionary $tiles]
+if {[llength $tiles] != $tile_columns * $tile_rows} {
+  error "floorplan: [llength $tiles] tiles found"
+}
+
+foreach name $tiles {
+  set index [string range $name [string last _ $name]+1 end]
+  set column [expr {$index % $tile_columns}]
+  set row [expr {$index / $tile_columns}]
+  place_macro -macro_name $name -orientation R0 \
+    -location [list [expr {$array_x + $column * $pitch_x}] [expr {$array_y + $row * $pitch_y}]]
+}
+
+#------------------------------------------------------------------------------
+# Channel memory and reorder buffers
+#------------------------------------------------------------------------------
+
+proc place_sram {name x y} {
+  place_macro -macro_name $name -orientation $::sram_orientation -location [list $x $y]
+}
+
+proc sram_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+lassign [sram_size $channel_memory] memory_width memory_height
+set memory_x [snap [expr {$core_urx - $sram_east_gap_um - $memory_width}] $tile_grid_x_um]
+set memory_y [snap_up [expr {$core_margin_um + $sram_halo_um}] $tile_grid_y_um]
+place_sram $channel_memory $memory_x $memory_y
+
+# Each reorder buffer is centred on its tile row, and the south one is moved
+# up where it would meet the channel memory's keep-out
+set lowest [expr {$memory_y + $memory_height + 2 * $sram_halo_um}]
+foreach name $reorder_buffers row {0 1} {
+  lassign [sram_size $name] buffer_width buffer_height
+  set centre [expr {$array_y + $row * $pitch_y + $tile_height / 2}]
+  set buffer_y [snap_up [expr {max($centre - $buffer_height / 2, $lowest)}] $tile_grid_y_um]
+  set buffer_x [snap [expr {$core_urx - $sram_east_gap_um - $buffer_width}] $tile_grid_x_um]
+  place_sram $name $buffer_x $buffer_y
+  set lowest [expr {$buffer_y + $buffer_height + 2 * $sram_halo_um}]
+}
+
+#------------------------------------------------------------------------------
+# Keep-outs
+#------------------------------------------------------------------------------
+
+# Hard blockages cover every macro and its halo
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set halo [dbu [expr {[$master getName] eq $tile_name ? $tile_halo_um : $sram_halo_um}]]
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Channels between and above the tiles are soft, so that only repeaters and
+# repair buffers are legalized there
+set channels {}
+for {set column 1} {$column < $tile_columns} {incr column} {
+  set x [expr {$array_x + $column * $pitch_x}]
+  lappend channels [list [expr {$x - $pitch_x + $tile_width}] $array_y $x $array_ury]
+}
+for {set row 1} {$row < $tile_rows} {incr row} {
+  set y [expr {$array_y + $row * $pitch_y}]
+  lappend channels [list $array_x [expr {$y - $pitch_y + $tile_height}] $array_urx $y]
+}
+lappend channels [list $array_x $array_ury $array_urx $core_ury]
+
+foreach channel $channels {
+  lassign $channel llx lly urx ury
+  set blockage [odb::dbBlockage_create $block [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]]
+  $blockage setSoft
+}
+
+#------------------------------------------------------------------------------
+# Taps
+#------------------------------------------------------------------------------
+
+tapcell \
+  -distance $tap_distance_um \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x $sram_halo_um \
+  -halo_width_y $sram_halo_um
+
+#------------------------------------------------------------------------------
+# Pins
+#------------------------------------------------------------------------------
+
+# The core clock enters at the south centre, in the channel between the
+# second and third tile columns
+set clock_x [expr {[snap [expr {$die_width / 2}] 0.048] + 0.012}]
+place_pin -pin_name $clock_port -layer $pin_layer_vertical \
+  -location [list $clock_x 0] -pin_size {0.024 0.24} -force_to_die_boundary
+
+foreach {edge from to patterns} $pin_groups {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set length [expr {$edge in {west east} ? $die_height : $die_width}]
+  set start [format %.3f [expr {$from * $length}]]
+  set end [format %.3f [expr {$to * $length}]]
+  set side [dict get {west left east right south bottom north top} $edge]
+  set_io_pin_constraint -pin_names $names -region $side:$start-$end
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -corner_avoidance 2.0 -min_distance 0.096
+
+#------------------------------------------------------------------------------
+# Report
+#------------------------------------------------------------------------------
+
+set handle [open $stage_dir/reports/outline.txt w]
+puts $handle [format "%-24s %9.3f x %.3f um" "die" $die_width $die_height]
+puts $handle [format "%-24s %9.3f x %.3f um" "tile" $tile_width $tile_height]
+puts $handle [format "%-24s %9.3f um" "channel, columns" [expr {$pitch_x - $tile_width}]]
+puts $handle [format "%-24s %9.3f um" "channel, rows" [expr {$pitch_y - $tile_height}]]
+puts $handle [format "%-24s %9.3f um" "west strip" $array_x]
+puts $handle [format "%-24s %9.3f um" "south strip" $array_y]
+puts $handle [format "%-24s %9.3f um" "east strip" [expr {$die_width - $array_urx}]]
+puts $handle [format "%-24s %9.3f um" "north strip" [expr {$die_height - $array_ury}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $handle [format "%-40s %-20s %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] \
+      [um [$box xMin]] [um [$box yMin]] [$inst getOrient]]
+  }
+}
+close $handle
+
+write_db $stage_dir/floorplan.odb

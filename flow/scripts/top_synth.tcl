@@ -1,0 +1,106 @@
+#==============================================================================
+# top_synth.tcl  Yosys synthesis of the top around its macros
+#==============================================================================
+
+yosys -import
+
+source $::env(FLOW_SETTINGS)
+set out_dir $::env(STAGE_DIR)
+file mkdir $out_dir/reports
+
+#------------------------------------------------------------------------------
+# Libraries
+#------------------------------------------------------------------------------
+
+set logic_libs {}
+foreach group $lib_groups {
+  set family [lindex [split $group _] 0]
+  lappend logic_libs $lib_dir/asap7sc7p5t_${group}_SS_nldm_[dict get $lib_dates $family].lib.gz
+}
+
+foreach lib [concat $logic_libs [list $seq_lib]] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# The tile is a hardened macro, seen through its timing model only
+foreach lib $macro_lib {
+  read_liberty -overwrite -lib $lib
+}
+
+#------------------------------------------------------------------------------
+# Elaboration
+#------------------------------------------------------------------------------
+
+read_slang --top $design --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $design
+
+#------------------------------------------------------------------------------
+# Generic synthesis
+#------------------------------------------------------------------------------
+
+synth -top $design -noabc -run :fine
+chformal -remove
+delete t:\$print
+
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast
+
+# Flops are named after their register and bit inside each module, before
+# flattening, so that the constraints and equivalence checks find them.
+splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
+flatten
+opt -fast
+opt_clean -purge
+
+#------------------------------------------------------------------------------
+# Mapping
+#------------------------------------------------------------------------------
+
+set dont_use {}
+foreach cell $synth_dont_use {
+  lappend dont_use -dont_use $cell
+}
+
+dfflibmap -liberty $seq_lib {*}$dont_use
+opt
+
+setundef -zero
+
+set constraints $out_dir/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell $synth_driver"
+puts $handle "set_load $synth_load_ff"
+close $handle
+
+set lib_args {}
+foreach lib $logic_libs {
+  lappend lib_args -liberty $lib
+}
+abc -D $clock_period_ps -script +[string map {" " ","} $abc_script] \
+  {*}$lib_args {*}$dont_use -constr $constraints
+
+opt_clean -purge
+hilomap -singleton -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
+insbuf -buf {*}$synth_buffer
+opt_clean -purge
+
+#------------------------------------------------------------------------------
+# Reports and netlist
+#------------------------------------------------------------------------------
+
+set stat_libs [concat $lib_args -liberty $seq_lib]
+foreach lib $macro_lib {
+  lappend stat_libs -liberty $lib
+}
+
+tee -o $out_dir/reports/check.txt check
+check -assert -mapped
+tee -q -o $out_dir/reports/stat.json stat -json {*}$stat_libs
+tee -o $out_dir/reports/stat.txt stat {*}$stat_libs
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design.v

@@ -1,0 +1,176 @@
+#==============================================================================
+# portree_mlse.tcl  Flow settings of the detector top
+#==============================================================================
+
+set design                portree_mlse
+set platform_dir          $::env(FLOW_HOME)/platforms/asap7
+set lib_dir               $platform_dir/lib/NLDM
+set lef_dir               $platform_dir/lef
+
+#------------------------------------------------------------------------------
+# Libraries
+#------------------------------------------------------------------------------
+
+set lib_groups            {AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT}
+set lib_groups_fast_vt    {AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT}
+set lib_dates             {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+set seq_lib               $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set seq_lib_fast_vt       $lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
+set tech_lef              $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs             [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+                                $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set rc_rules              $platform_dir/rcx_patterns.rules
+set tracks_script         $platform_dir/openRoad/make_tracks.tcl
+
+# The tile comes from the views that abstract.tcl wrote from its database
+set tile_name             mlse_tile
+set tile_views            $::env(TILE_VIEWS)
+set tile_lef              $tile_views/$tile_name.lef
+set tile_lib              $tile_views/${tile_name}_SS.lib
+
+set sram_names            {fakeram_256x128 fakeregfile_64x64}
+set macro_lef             [list $tile_lef]
+set macro_lib             [list $tile_lib]
+foreach name $sram_names {
+  lappend macro_lef $lef_dir/$name.lef
+  lappend macro_lib $lib_dir/$name.lib
+}
+
+#------------------------------------------------------------------------------
+# Synthesis
+#------------------------------------------------------------------------------
+
+set clock_port            core_clk
+set clock_period_ps       903
+
+# Only the reset synchronizers keep an asynchronous flop (DFFASRHQNx1)
+set synth_dont_use        {DFFHQx4_ASAP7_75t_* DFFLQ* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set synth_tie_high        {TIEHIx1_ASAP7_75t_L H}
+set synth_tie_low         {TIELOx1_ASAP7_75t_L L}
+set synth_buffer          {BUFx2_ASAP7_75t_L A Y}
+set synth_driver          BUFx4_ASAP7_75t_L
+set synth_load_ff         5.0
+set abc_script            {&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c}
+
+set repair_dont_use       {*_ASAP7_75t_SL DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* ICGx*DC* DHL* DLL*}
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+
+set site                  asap7sc7p5t
+
+# Tiles in two rows of four, all R0. Tile x sits on the M5 and site grid,
+# tile y on the M4 and row grid, so that their pins meet the top's tracks.
+set tile_columns          4
+set tile_rows             2
+set tile_grid_x_um        0.432
+set tile_grid_y_um        2.16
+set channel_um            10.0
+set channel_max_um        12.0
+
+set west_strip_um         25.0
+set south_strip_um        30.0
+set east_strip_um         25.0
+set north_strip_um        10.0
+set core_margin_um        1.08
+
+# Channel memory at the south end of the east strip, reorder buffers above it
+# beside their tile rows. All three stand upright with their pins facing west.
+set channel_memory        u_channel_memory.u_sram
+set reorder_buffers       {u_output_reorder.u_reorder_0.u_regfile u_output_reorder.u_reorder_1.u_regfile}
+set sram_orientation      R0
+set sram_east_gap_um      1.08
+set sram_halo_um          1.08
+set tile_halo_um          0.54
+
+set pin_layer_horizontal  M4
+set pin_layer_vertical    M5
+# Groups by edge, as fractions of the edge from its low end. The decoded
+# symbols leave between the two reorder buffers, clear of the SRAMs.
+set pin_groups {
+  west   0.18  0.92  {smp_valid smp_data*}
+  east   0.58  0.68  {dec_valid dec_first dec_last dec_source* dec_data*}
+  south  0.04  0.24  {sch_slot sch_lane* sch_source*}
+  south  0.26  0.46  {scan_en scan_mode scan_in* scan_out*}
+  south  0.56  0.76  {cfg_valid cfg_data* cfg_ready}
+  south  0.48  0.54  {core_rst_n fab_rst_n fab_clk}
+}
+
+set tap_cell              TAPCELL_ASAP7_75t_L
+set tap_distance_um       20
+set min_routing_layer     M2
+set max_routing_layer     M7
+set clock_min_layer       M4
+
+#------------------------------------------------------------------------------
+# Power grid
+#------------------------------------------------------------------------------
+
+set rail_width_um         0.018
+set rail_pitch_um         0.54
+
+# M5 straps in the strips and channels, the same as inside the tiles
+set strap_layer           M5
+set strap_width_um        0.12
+set strap_spacing_um      0.072
+set strap_pitch_um        2.976
+set strap_offset_um       1.5
+
+# M6 and M7 land on the tiles' M5 pins and the strips' M5 straps
+set m6_width_um           0.288
+set m6_spacing_um         0.096
+set m6_pitch_um           5.4
+set m7_width_um           0.544
+set m7_spacing_um         0.128
+set m7_pitch_um           10.8
+
+# M8 and M9 mesh. The M9 straps are the supply pins, and each rail has a
+# bump on a 50 um grid.
+set m8_width_um           1.6
+set m8_spacing_um         0.4
+set m8_pitch_um           25.0
+set m9_width_um           1.6
+set m9_spacing_um         0.4
+set m9_pitch_um           25.0
+set bump_pitch_um         50.0
+
+# Via arrays above M5 need a wider cut pitch than pdngen gives them
+set cut_pitch_m6_m7       {0.34 0.08}
+set cut_pitch_m7_m8       {0.114 0.114}
+set cut_pitch_m8_m9       {0.114 0.114}
+
+#------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+
+set scan_chain_count      4
+set scan_chain_first      24
+set scan_enable_port      scan_en
+set scan_mode_port        scan_mode
+set scan_in_port          scan_in
+set scan_out_port         scan_out
+set scan_flop_twins {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+# Reset synchronizers stay plain flops, and no chain ends on the first
+# stage of a data synchronizer
+set scan_exclude          {u_reset_control.*}
+set scan_sync_first       {*_sync.first_stage_reg}
+set scan_output_gate      {AND2x2_ASAP7_75t_L A B Y}
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+
+set place_density         0.70
+set place_pad_left        1
+set place_pad_right       1
+set clock_wire_layer      M5
+
+# Long top-level wires get repeaters, so that the tile pins see a sharp edge
+set repair_wire_um        200
+set repair_margin_ps      20

@@ -1,0 +1,106 @@
+#==============================================================================
+# top.mk  Top-level stages of the implementation flow
+#==============================================================================
+
+.PHONY: top top-abstract top-synth top-floorplan top-pdn top-scan top-place
+.PHONY: top-report top-early top-runtimes clean-top help-top
+
+TOP          ?= $(BUILD)/portree_mlse
+TOP_SETTINGS := flow/settings/portree_mlse.tcl
+TOP_SDC      := constraints/portree_mlse.sdc
+TOP_NETLIST  := $(TOP)/synth/portree_mlse.v
+
+# The tile is read as a hardened macro, so its own RTL stays out
+TOP_RTL      := $(filter-out rtl/mlse_tile.sv,$(shell $(PYTHON) flow/tools/design_files.py design.json))
+
+# Tile database that the views are written from: placed now, routed later.
+# A placeholder serves until the tile's flow has run, with TILE_DB set to it
+# and TILE_DB_TARGET left empty.
+TILE_DB        ?= $(TILE)/place/placed.odb
+TILE_DB_TARGET ?= tile-place
+TILE_VIEWS     := $(TOP)/abstract
+TILE_CORNERS   := SS TT FF
+TILE_LEF       := $(TILE_VIEWS)/mlse_tile.lef
+TILE_LIBS      := $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/mlse_tile_$(corner).lib)
+
+TOP_VALUES      = $(TOOL_VALUES) TILE_DB=$(TILE_DB)
+
+help: help-top
+help-top:
+	@echo "top stages:   top-abstract top-synth top-floorplan top-pdn top-scan top-place top-report"
+	@echo "top checks:   top-early"
+	@echo "other:        top-runtimes clean-top (TILE_DB=... TILE_DB_TARGET= picks a tile database)"
+
+#------------------------------------------------------------------------------
+# Tile views
+#------------------------------------------------------------------------------
+
+# One session per corner, since a session with several corners gives every
+# view the slow clock-to-output. The slow session also writes the LEF.
+top-abstract: $(TILE_DB_TARGET)
+	@for corner in $(TILE_CORNERS); do \
+	  $(STAMP) --stage $(TILE_VIEWS)/$$corner \
+	    --inputs $(TILE_DB) flow/scripts/abstract.tcl $(TILE_SETTINGS) \
+	    --values $(TOOL_VALUES) \
+	    --outputs $(TILE_VIEWS)/mlse_tile_$$corner.lib $(TILE_LEF) -- \
+	    env FLOW_SETTINGS=$(TILE_SETTINGS) STAGE_DIR=$(TILE_VIEWS) ABSTRACT_CORNER=$$corner \
+	        ABSTRACT_DB=$(TILE_DB) \
+	    $(OPENROAD) -log $(TILE_VIEWS)/$$corner/abstract.log flow/scripts/abstract.tcl || exit 1; \
+	done
+
+#------------------------------------------------------------------------------
+# Top stages
+#------------------------------------------------------------------------------
+
+# $(call top_stage,STAGE,SCRIPT,INPUT_DB,OUTPUT,MORE_INPUTS)
+define top_stage
+	@$(STAMP) --stage $(TOP)/$(1) \
+	  --inputs flow/scripts/top_load.tcl flow/scripts/$(2) $(TOP_SETTINGS) $(TILE_LEF) $(TILE_LIBS) $(3) $(5) \
+	  --values $(TOP_VALUES) \
+	  --outputs $(TOP)/$(1)/$(4) -- \
+	  env FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) STAGE_DIR=$(TOP)/$(1) \
+	      STAGE_INPUT_DB=$(3) SYNTH_NETLIST=$(TOP_NETLIST) TILE_VIEWS=$(TILE_VIEWS) \
+	      QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(TOP)/$(1)/$(1).log flow/scripts/$(2)
+endef
+
+top: top-report
+
+top-synth: top-abstract
+	@$(STAMP) --stage $(TOP)/synth \
+	  --inputs $(TOP_RTL) flow/scripts/top_synth.tcl $(TOP_SETTINGS) $(TILE_LIBS) \
+	  --values $(TOP_VALUES) \
+	  --outputs $(TOP_NETLIST) -- \
+	  env RTL_FILES="$(TOP_RTL)" FLOW_SETTINGS=$(TOP_SETTINGS) STAGE_DIR=$(TOP)/synth \
+	      TILE_VIEWS=$(TILE_VIEWS) YOSYS_MAX_THREADS=$(THREADS) \
+	  yosys -q -l $(TOP)/synth/synth.log -c flow/scripts/top_synth.tcl
+
+top-floorplan: top-synth
+	$(call top_stage,floorplan,top_floorplan.tcl,,floorplan.odb,$(TOP_NETLIST))
+
+top-pdn: top-floorplan
+	$(call top_stage,pdn,top_pdn.tcl,$(TOP)/floorplan/floorplan.odb,pdn.odb)
+
+top-scan: top-pdn
+	$(call top_stage,scan,top_scan.tcl,$(TOP)/pdn/pdn.odb,scan.odb)
+
+top-place: top-scan
+	$(call top_stage,place,top_global_place.tcl,$(TOP)/scan/scan.odb,placed.odb,$(TOP_SDC))
+
+top-report: top-place
+	$(call top_stage,report,top_report.tcl,$(TOP)/place/placed.odb,reports/summary.txt,$(TOP_SDC))
+	@$(PYTHON) flow/tools/log_check.py $(TOP)/report/report.log
+	@cat $(TOP)/report/reports/summary.txt
+
+#------------------------------------------------------------------------------
+# Checks
+#------------------------------------------------------------------------------
+
+top-early: top-place
+	$(SIGNOFF) run signoff/portree_mlse.toml --early $(TOP)/place/placed.odb -D views=$(TILE_VIEWS)
+
+top-runtimes:
+	@cat $(TILE_VIEWS)/*/runtime.txt $(TOP)/*/runtime.txt
+
+clean-top:
+	rm -rf $(TOP)
