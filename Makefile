@@ -113,7 +113,31 @@ clean-tile:
 # Continuous integration
 #------------------------------------------------------------------------------
 
-ci-flow: tile-report tile-check tile-early
+ci-flow: tile-report tile-check tile-check-bad tile-early
+
+#------------------------------------------------------------------------------
+# Tests
+#------------------------------------------------------------------------------
+
+# Function checks on both levels; the tile is tested where it stands, by the
+# top's bench. Each run gets its own folder, since a run empties it.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CHECK_CORES     ?= 4
+
+.PHONY: test test-model test-function-top test-function-tile
+
+test: test-model test-function-top test-function-tile ci-flow top-early-netlist
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+test-function-top:
+	$(SIGNOFF) run signoff/portree_mlse.toml --only $(FUNCTION_CHECKS) -j $(CHECK_CORES) \
+	  --out $(BUILD)/signoff/function_top
+
+test-function-tile:
+	$(SIGNOFF) run signoff/mlse_tile.toml --only $(FUNCTION_CHECKS) -j $(CHECK_CORES) \
+	  --out $(BUILD)/signoff/function_tile
 
 #------------------------------------------------------------------------------
 # Top level

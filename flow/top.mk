@@ -3,7 +3,7 @@
 #==============================================================================
 
 .PHONY: top top-abstract top-synth top-floorplan top-pdn top-scan top-place
-.PHONY: top-report top-early top-runtimes clean-top help-top
+.PHONY: top-report top-early top-early-netlist top-runtimes clean-top help-top
 
 TOP          ?= $(BUILD)/portree_mlse
 TOP_SETTINGS := flow/settings/portree_mlse.tcl
@@ -98,6 +98,11 @@ top-report: top-place
 
 top-early: top-place
 	$(SIGNOFF) run signoff/portree_mlse.toml --early $(TOP)/place/placed.odb -D views=$(TILE_VIEWS)
+
+# The same judgement on the synthesized netlist, which CI reaches in minutes
+top-early-netlist: top-synth
+	$(SIGNOFF) run signoff/portree_mlse.toml --early $(TOP_NETLIST) -D views=$(TILE_VIEWS) \
+	  --out $(BUILD)/signoff/portree_mlse.early_netlist
 
 top-runtimes:
 	@cat $(TILE_VIEWS)/*/runtime.txt $(TOP)/*/runtime.txt
