@@ -1,0 +1,72 @@
+.. ===========================================================================
+.. integration.rst: notes for chip integration
+.. ===========================================================================
+
+==================================
+portree-mlse integration notes
+==================================
+
+1 Block
+=======
+
+``portree_mlse`` is one lane's detector and is placed 16 times on the chip.
+Each copy is a hard block of 418.6 x 220.3 um that routes signals on M1 to M7
+and carries power on M8 and M9. It holds eight copies of the hardened tile
+``mlse_tile`` and three SRAM macros of its own. The ports, their budgets and
+their timing are given in the *portree-mlse interface* description.
+
+2 Views
+=======
+
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
+SDC of both levels) are built by ``make`` once the routed databases exist.
+At this stage only placed databases exist, and no view is released. The
+tile's abstract LEF and timing models under ``build/portree_mlse/abstract``
+are written from its placed database with an ideal clock and serve only the
+top's own flow.
+
+3 Placement on the chip
+=======================
+
+The block's pins face its neighbours:
+
+==========  =====================================================
+Edge        Ports
+==========  =====================================================
+west        ``smp_valid``, ``smp_data`` from the equalizer
+east        ``dec_*`` to the FEC decoder
+south       ``sch_*``, ``cfg_*``, clocks, resets and scan ports
+==========  =====================================================
+
+The block may be placed in R0, R180, MX or MY only. A rotation by 90
+degrees is not allowed, because the FinFET SRAMs inside cannot be turned.
+
+4 Clocks and resets
+===================
+
+``core_clk`` enters at the south centre. The block's tree is planned for at
+most 595 ps of insertion at SS with at most 100 ps of skew to every flop and
+SRAM, so that the equalizer's and the FEC decoder's port registers can be
+balanced against it. The insertion actually reached is reported once the tree
+is built. ``fab_clk`` is asynchronous to ``core_clk`` and drives only the
+configuration decoder.
+
+Both resets are asynchronous, active low, and synchronized inside the block.
+Their minimum lengths and the behaviour of each domain's reset alone are in
+section 2 of the specification.
+
+5 Power
+=======
+
+The top's M8 and M9 mesh is fed at bumps of each rail on a 50 um grid. The
+IR budget of 3% per rail is shared as 2% for the top and 1% inside each tile.
+Each SRAM is counted at 2.0 mW.
+
+6 Test
+======
+
+In mode ``shift`` (``scan_mode`` and ``scan_en`` at 1, both clocks at
+10 ns) the block has 28 scan chains: ``scan_in[3t+2:3t]`` and
+``scan_out[3t+2:3t]`` for tile t, and ``scan_in[27:24]``, ``scan_out[27:24]``
+for the top's own flops. Every chain inverts at each stage, since ASAP7's scan
+flop has only an inverted output. ``scan_out`` is 0 while ``scan_mode`` is 0.

@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. runs.rst: table of implementation runs
+.. ===========================================================================
+
+====================
+Implementation runs
+====================
+
+Every run that decided something is listed below, failed ones too, with its
+record. Slacks are at SS with 5% derates early and late, 27 ps setup and 8 ps
+hold uncertainty, and ideal clocks, since no clock tree has been built yet.
+Hold is therefore an ideal-clock figure only. Overflow and DRC counts need
+global and detailed routing, which no run has reached.
+
+=====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
+Run    Commit   Level          Stage reached     WNS (ps)  TNS      Hold (ps)    Overflow  DRC    Area
+=====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
+r01    5ea4f98  ``mlse_tile``  global placement  +52.9     0        +9.2 ideal   not run   not    26,278 cells, 84.5 x 84.2 um
+                                                                                            run    die, 58.9%
+r02    0860139  top            global placement  -5.9      -40.8    +11.2 ideal  not run   not    27,410 cells, 418.6 x
+                                                                                            run    220.3 um die
+r03    2236687  top            global placement  +0.5      0        +11.1 ideal  not run   not    27,428 cells, 418.6 x
+                                                                                            run    220.3 um die
+=====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
+
+Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
+``r03_top_reset_copies.rst``.
