@@ -85,11 +85,11 @@ reset must clear in the other domain.
 Reset           Cycles of ``core_clk``      Cycles of ``fab_clk``
 ==============  ==========================  ==========================
 ``core_rst_n``  at least 8 (7.2 ns)         at least 3 (7.5 ns)
-``fab_rst_n``   at least 12 (10.8 ns)       at least 4 (10 ns)
+``fab_rst_n``   at least 12 (10.84 ns)       at least 4 (10 ns)
 ==============  ==========================  ==========================
 
 ``core_rst_n`` must therefore be low for at least 7.5 ns and ``fab_rst_n``
-for at least 10.8 ns. The resets may be asserted alone or together, in any
+for at least 10.84 ns. The resets may be asserted alone or together, in any
 phase of either clock.
 
 2.3 Reset of one domain alone
@@ -422,8 +422,10 @@ Each register write or row write is handed to the core domain through a
 four-phase request and acknowledge handshake with two-flop synchronizers. The
 address and data holding registers have no reset and are loaded only while
 the crossing is idle (request low and synchronized acknowledge low), and
-``cfg_ready`` is low from the last word of a packet until the crossing is
-idle again. The core raises its acknowledge when it takes a request and
+``cfg_ready`` is low from the last word of a packet that hands over a
+transfer (a 0x01 packet with a nonzero value, or the fourth data word of a
+0x02 packet) until the crossing is idle again. A discarded packet hands over
+nothing and leaves ``cfg_ready`` high. The core raises its acknowledge when it takes a request and
 lowers it only after the write is done and the request is low. A transfer
 cut by ``fab_rst_n`` is therefore performed intact, since the holding
 registers are not reloaded before the core's acknowledge falls. A transfer
