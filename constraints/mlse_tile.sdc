@@ -1,6 +1,6 @@
-#==============================================================================
-# mlse_tile.sdc  Detector tile constraints, modes func and shift
-#==============================================================================
+# ============================================================================
+# mlse_tile.sdc: detector tile constraints, modes func and shift
+# ============================================================================
 
 # Units are those of the ASAP7 Liberty: ps and fF
 
@@ -10,9 +10,9 @@ if {![info exists sdc_mode]} {
 
 source /opt/signoff/sdc.tcl
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Clock core_clk
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set clock_period [dict get {func 903 shift 10000} $sdc_mode]
 
@@ -20,9 +20,9 @@ create_clock -name core_clk -period $clock_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Variation
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
@@ -33,9 +33,9 @@ set_timing_derate -late  -net_delay  1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Mode
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 if {$sdc_mode eq "func"} {
   # Functional mode: the scan muxes select D and the clock gates follow their enables
@@ -45,17 +45,17 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Drivers and loads
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y \
   [get_ports {core_clk rst_n bw_* ws_* lv_* rs_grant scan_en scan_in*}]
 set_load 5 [get_ports {rs_valid rs_engine* rs_word* rs_data* scan_out*}]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Interfaces
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # Every port meets a register of the top across the tile array. The top takes
 # 550 ps of the functional cycle from the mean clock arrival (clock to output,

@@ -1,6 +1,6 @@
-#==============================================================================
-# portree_mlse.sdc  Detector top constraints, modes func and shift
-#==============================================================================
+# ============================================================================
+# portree_mlse.sdc: detector top constraints, modes func and shift
+# ============================================================================
 
 # Units are those of the ASAP7 Liberty: ps and fF
 
@@ -10,9 +10,9 @@ if {![info exists sdc_mode]} {
 
 source /opt/signoff/sdc.tcl
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Clock core_clk
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set core_period [dict get {func 903 shift 10000} $sdc_mode]
 
@@ -20,9 +20,9 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Clock fab_clk
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set fab_period [dict get {func 2500 shift 10000} $sdc_mode]
 
@@ -30,9 +30,9 @@ create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
 set_clock_uncertainty -setup 27 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Variation
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
@@ -44,9 +44,9 @@ set typical_only [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late  -cell_delay 1.10 $typical_only
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Mode
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 if {$sdc_mode eq "func"} {
   # Functional mode: scan muxes select D, clock gates follow their enables
@@ -60,16 +60,16 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports scan_mode]
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Drivers and loads
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Samples and scheduler
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set core_outside [at_mean_arrival core_clk]
 set fab_outside [at_mean_arrival fab_clk]
@@ -84,9 +84,9 @@ set_input_delay {*}$core_outside -min 0 $sample_ports
 set_input_delay {*}$core_outside -max $scheduler_delay $scheduler_ports
 set_input_delay {*}$core_outside -min 0 $scheduler_ports
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Decoded symbols
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set decoded_ports [get_ports {dec_valid dec_first dec_last dec_source* dec_data*}]
 set decoded_delay [dict get {func 360 shift 3000} $sdc_mode]
@@ -94,9 +94,9 @@ set decoded_delay [dict get {func 360 shift 3000} $sdc_mode]
 set_output_delay {*}$core_outside -max $decoded_delay $decoded_ports
 set_output_delay {*}$core_outside -min 0 $decoded_ports
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Configuration port
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set config_inputs [get_ports {cfg_valid cfg_data*}]
 set config_outputs [get_ports cfg_ready]
@@ -107,9 +107,9 @@ set_input_delay {*}$fab_outside -min 0 $config_inputs
 set_output_delay {*}$fab_outside -max $config_delay $config_outputs
 set_output_delay {*}$fab_outside -min 0 $config_outputs
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Scan ports
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
 set scan_outputs [get_ports scan_out*]
@@ -133,9 +133,9 @@ if {$sdc_mode eq "shift"} {
   set_false_path -hold -from [get_ports scan_in*]
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Asynchronous resets
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # Each reset pin reaches only the asynchronous flops of its synchronizer, in
 # any phase of its clock. The bound keeps the wire to them within one core
@@ -146,9 +146,9 @@ set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
 set_max_delay 903 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Crossing from fab_clk to core_clk
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set fab_launch [get_cells {u_config_unit.u_config_decoder.request_reg \
                            u_config_unit.u_config_decoder.hold_*_reg}]
@@ -163,9 +163,9 @@ set core_capture [get_cells {u_config_unit.u_config_crossing.u_request_sync.firs
 set_max_delay 903 -ignore_clock_latency -from $fab_launch -to $core_capture
 set_false_path -hold -from $fab_launch -to $core_capture
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Crossing from core_clk to fab_clk
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set core_launch [get_cells {u_config_unit.u_config_crossing.acknowledge_reg \
                             u_config_unit.u_config_crossing.core_running_reg}]

@@ -1,6 +1,6 @@
-#==============================================================================
-# top.mk  Top-level stages of the implementation flow
-#==============================================================================
+# ============================================================================
+# top.mk: top-level stages of the implementation flow
+# ============================================================================
 
 .PHONY: top top-abstract top-synth top-floorplan top-pdn top-scan top-place
 .PHONY: top-report top-early top-early-netlist top-runtimes clean-top help-top
@@ -31,9 +31,9 @@ help-top:
 	@echo "top checks:   top-early"
 	@echo "other:        top-runtimes clean-top (TILE_DB=... TILE_DB_TARGET= picks a tile database)"
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Tile views
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # One session per corner, since a session with several corners gives every
 # view the slow clock-to-output. The slow session also writes the LEF.
@@ -48,14 +48,14 @@ top-abstract: $(TILE_DB_TARGET)
 	    $(OPENROAD) -log $(TILE_VIEWS)/$$corner/abstract.log flow/scripts/abstract.tcl || exit 1; \
 	done
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Top stages
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # $(call top_stage,STAGE,SCRIPT,INPUT_DB,OUTPUT,MORE_INPUTS)
 define top_stage
 	@$(STAMP) --stage $(TOP)/$(1) \
-	  --inputs flow/scripts/top_load.tcl flow/scripts/$(2) $(TOP_SETTINGS) $(TILE_LEF) $(TILE_LIBS) $(3) $(5) \
+	  --inputs flow/scripts/load.tcl flow/scripts/$(2) $(TOP_SETTINGS) $(TILE_LEF) $(TILE_LIBS) $(3) $(5) \
 	  --values $(TOP_VALUES) \
 	  --outputs $(TOP)/$(1)/$(4) -- \
 	  env FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) STAGE_DIR=$(TOP)/$(1) \
@@ -68,12 +68,13 @@ top: top-report
 
 top-synth: top-abstract
 	@$(STAMP) --stage $(TOP)/synth \
-	  --inputs $(TOP_RTL) flow/scripts/top_synth.tcl $(TOP_SETTINGS) $(TILE_LIBS) \
+	  --inputs $(TOP_RTL) flow/scripts/synth.tcl flow/tools/cell_count.py $(TOP_SETTINGS) $(TILE_LIBS) \
 	  --values $(TOP_VALUES) \
 	  --outputs $(TOP_NETLIST) -- \
 	  env RTL_FILES="$(TOP_RTL)" FLOW_SETTINGS=$(TOP_SETTINGS) STAGE_DIR=$(TOP)/synth \
 	      TILE_VIEWS=$(TILE_VIEWS) YOSYS_MAX_THREADS=$(THREADS) \
-	  yosys -q -l $(TOP)/synth/synth.log -c flow/scripts/top_synth.tcl
+	  bash -c "yosys -q -l $(TOP)/synth/synth.log -c flow/scripts/synth.tcl && \
+	    $(PYTHON) flow/tools/cell_count.py $(TOP)/synth/reports/stat.json $(TOP)/synth/reports/cells.txt"
 
 top-floorplan: top-synth
 	$(call top_stage,floorplan,top_floorplan.tcl,,floorplan.odb,$(TOP_NETLIST))
@@ -82,19 +83,19 @@ top-pdn: top-floorplan
 	$(call top_stage,pdn,top_pdn.tcl,$(TOP)/floorplan/floorplan.odb,pdn.odb)
 
 top-scan: top-pdn
-	$(call top_stage,scan,top_scan.tcl,$(TOP)/pdn/pdn.odb,scan.odb)
+	$(call top_stage,scan,scan_insert.tcl,$(TOP)/pdn/pdn.odb,scan.odb)
 
 top-place: top-scan
-	$(call top_stage,place,top_global_place.tcl,$(TOP)/scan/scan.odb,placed.odb,$(TOP_SDC))
+	$(call top_stage,place,global_place.tcl,$(TOP)/scan/scan.odb,placed.odb,flow/scripts/scan_stitch.tcl $(TOP_SDC))
 
 top-report: top-place
 	$(call top_stage,report,top_report.tcl,$(TOP)/place/placed.odb,reports/summary.txt,$(TOP_SDC))
 	@$(PYTHON) flow/tools/log_check.py $(TOP)/report/report.log
 	@cat $(TOP)/report/reports/summary.txt
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Checks
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 top-early: top-place
 	$(SIGNOFF) run signoff/portree_mlse.toml --early $(TOP)/place/placed.odb -D views=$(TILE_VIEWS)

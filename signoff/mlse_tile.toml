@@ -1,6 +1,6 @@
-#==============================================================================
-# mlse_tile.toml  Sign-off configuration of the detector tile
-#==============================================================================
+# ============================================================================
+# mlse_tile.toml: sign-off configuration of the detector tile
+# ============================================================================
 
 include = "signoff/mlse_tile.limits.toml"
 design = "designs/mlse_tile.json"
@@ -10,9 +10,9 @@ synth = "build/mlse_tile/synth/mlse_tile.v"
 odb   = "build/mlse_tile/final/mlse_tile.odb"
 gds   = "build/mlse_tile/final/mlse_tile.gds"
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Port budgets
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # Drivers and loads, every port and mode
 [[timing.port]]
@@ -35,9 +35,9 @@ modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Sample buffer
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # The platform ships a typical view only, so its arcs carry a 10% derate
 [[macro]]
@@ -55,9 +55,9 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Modes
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 [[mode]]
 name = "func"
@@ -69,9 +69,9 @@ name = "shift"
 sdc  = ["constraints/mlse_tile.sdc"]
 vars = { sdc_mode = "shift" }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Scan
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 [[inserted]]
 hold   = { scan_en = 0 }

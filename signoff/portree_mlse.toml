@@ -1,6 +1,6 @@
-#==============================================================================
-# portree_mlse.toml  Sign-off configuration of the detector top
-#==============================================================================
+# ============================================================================
+# portree_mlse.toml: sign-off configuration of the detector top
+# ============================================================================
 
 include = "signoff/portree_mlse.limits.toml"
 design = "design.json"
@@ -13,9 +13,9 @@ synth = "build/portree_mlse/synth/portree_mlse.v"
 odb   = "build/portree_mlse/final/portree_mlse.odb"
 gds   = "build/portree_mlse/final/portree_mlse.gds"
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Detector tile
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # Views written from the tile's own database, one corner per session
 [[macro]]
@@ -31,9 +31,9 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Channel memory and reorder buffers
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # The platform ships typical views only, so their arcs carry a 10% derate
 [[macro]]
@@ -48,9 +48,9 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Modes
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 [[mode]]
 name = "func"
@@ -62,9 +62,9 @@ name = "shift"
 sdc  = ["constraints/portree_mlse.sdc"]
 vars = { sdc_mode = "shift" }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Crossings
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 [[crossing]]
 scheme = "reset"
@@ -100,9 +100,9 @@ scheme = "qualified"
 from   = ["u_config_unit.u_config_decoder.hold_row_reg", "u_config_unit.u_config_decoder.hold_source*", "u_config_unit.u_config_decoder.hold_data*"]
 reason = "holding registers, loaded only while the crossing is idle and taken by the core when the synchronized request rises"
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Power
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # Bumps of each rail on a 50 um grid, at the crossings of its M9 and M8
 # straps, as the power grid stage lists them for this die
@@ -130,9 +130,9 @@ sources.VSS = [
   ["M9", 413.580, 13.580], ["M9", 413.580, 63.580], ["M9", 413.580, 113.580], ["M9", 413.580, 163.580], ["M9", 413.580, 213.580],
 ]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Scan
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -1,6 +1,6 @@
-#==============================================================================
-# floorplan.tcl  Tile outline, sample buffer, taps and pins
-#==============================================================================
+# ============================================================================
+# floorplan.tcl: tile outline, sample buffer, taps and pins
+# ============================================================================
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 
@@ -11,9 +11,9 @@ apply_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Outline from the synthesized area
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # Flops are counted at the size of their scan twins, which replace them
 # before placement.
@@ -57,9 +57,9 @@ puts $handle [format "%-24s %10.3f x %.3f um" "core" $core_width $core_height]
 puts $handle [format "%-24s %10.3f x %.3f um" "die" $die_width $die_height]
 close $handle
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Sample buffer
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set macro_master [$macro_inst getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
@@ -70,9 +70,9 @@ set macro_y [expr {$core_margin_um + round(($core_height - $macro_height) / 2 / 
 place_macro -macro_name [$macro_inst getName] -location [list $macro_x $macro_y] \
   -orientation $macro_orientation
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Engine regions
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # Each engine's cells are fenced into its quadrant east of the sample buffer
 # for global placement. Channels between the quadrants and the strip beside
@@ -107,9 +107,9 @@ foreach {engine quadrant} $engine_quadrants {
   puts "floorplan: $engine holds $members cells in the $quadrant quadrant"
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Taps and keep-out
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 tapcell \
   -distance $tap_distance_um \
@@ -118,9 +118,9 @@ tapcell \
   -halo_width_x $macro_halo_um \
   -halo_width_y $macro_halo_um
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Pins
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 place_pin_groups
 

@@ -1,20 +1,31 @@
-#==============================================================================
-# load.tcl  Settings, libraries and database of a stage
-#==============================================================================
+# ============================================================================
+# load.tcl: settings, libraries and database of a stage
+# ============================================================================
 
 source $::env(FLOW_SETTINGS)
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir/reports
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Shared steps
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # SLVT, the smallest sizes and the flops without scan twins stay out of
 # repair. A later stage may lift SLVT for the paths that need it.
 proc apply_dont_use {} {
   foreach pattern $::repair_dont_use {
     set_dont_use [get_lib_cells $pattern]
+  }
+}
+
+# Functional constraints and placement parasitics. The SDC and the kit's RC
+# script are evaluated at global level, where they keep their variables.
+proc read_func_constraints {} {
+  uplevel #0 {
+    set sdc_mode func
+    read_sdc $::env(FLOW_SDC)
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
   }
 }
 
@@ -45,12 +56,12 @@ proc place_pin_groups {} {
   }
 
   place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical \
-    -corner_avoidance 1.0 -min_distance 0.096
+    -corner_avoidance $::pin_corner_gap_um -min_distance 0.096
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Liberty at SS
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # Kit libraries come first, so that the session's units are ps and fF
 set timing_libs {}
@@ -58,7 +69,7 @@ foreach group [concat $lib_groups $lib_groups_fast_vt] {
   set family [lindex [split $group _] 0]
   lappend timing_libs $lib_dir/asap7sc7p5t_${group}_SS_nldm_[dict get $lib_dates $family].lib.gz
 }
-lappend timing_libs $seq_lib $seq_lib_fast_vt $macro_lib
+lappend timing_libs $seq_lib $seq_lib_fast_vt {*}$macro_lib
 
 # Timing groups on output pins of the kit Liberty, read correctly
 suppress_message STA 1212
@@ -67,17 +78,16 @@ foreach lib $timing_libs {
   read_liberty $lib
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Layout views or the previous stage's database
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 if {[info exists ::env(STAGE_INPUT_DB)] && $::env(STAGE_INPUT_DB) ne ""} {
   read_db $::env(STAGE_INPUT_DB)
   apply_dont_use
 } else {
   read_lef $tech_lef
-  foreach lef $cell_lefs {
+  foreach lef [concat $cell_lefs $macro_lef] {
     read_lef $lef
   }
-  read_lef $macro_lef
 }

@@ -1,6 +1,6 @@
-#==============================================================================
-# scan_insert.tcl  Swap every flop for its scan twin
-#==============================================================================
+# ============================================================================
+# scan_insert.tcl: swap every flop for its scan twin
+# ============================================================================
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 
@@ -8,21 +8,28 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Scan twins
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # odb refuses a master swap that adds pins, so each flop is rebuilt under its
 # own name with its D, CLK and QN nets. QN keeps its inversion, SE joins the
 # scan enable, and SI stays open until the chains are stitched by location
-# after global placement.
+# after global placement. Flops that match scan_exclude keep their masters.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![dict exists $scan_flop_twins $name]} {
+  set inst_name [$inst getName]
+  set excluded 0
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $inst_name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded || ![dict exists $scan_flop_twins $name]} {
     if {[[$inst getMaster] isSequential]} {
-      lappend kept "[$inst getName] $name"
+      lappend kept "$inst_name $name"
     }
     continue
   }
@@ -34,7 +41,6 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
-  set inst_name [$inst getName]
   odb::dbInst_destroy $inst
 
   set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_twins $name]] $inst_name]
@@ -47,14 +53,14 @@ foreach inst [$block getInsts] {
 
 global_connect
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Report
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set handle [open $stage_dir/reports/scan_insert.txt w]
 puts $handle [format "%-28s %6d" "flops swapped" $swapped]
-puts $handle [format "%-28s %6d" "clock gates and macros" [llength $kept]]
-foreach line $kept {
+puts $handle [format "%-28s %6d" "sequential cells kept" [llength $kept]]
+foreach line [lsort $kept] {
   puts $handle "  $line"
 }
 close $handle

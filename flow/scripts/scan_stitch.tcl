@@ -1,20 +1,46 @@
-#==============================================================================
-# scan_stitch.tcl  Scan chains stitched by placed location
-#==============================================================================
+# ============================================================================
+# scan_stitch.tcl: scan chains stitched by placed location
+# ============================================================================
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Scan flops by location
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+
+# The flops of each clock in scan_clock_chains form a chain of their own, so
+# that no chain shifts from one clock to another. The rest share the others.
+set clock_flops {}
+foreach clock $scan_clock_chains {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set clock_flops [get_full_name $cell] $clock
+  }
+}
 
 set twins [dict values $scan_flop_twins]
+set groups {}
+foreach clock $scan_clock_chains {
+  dict set groups $clock {}
+}
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $twins} {
-    set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
-                              [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[[$inst getMaster] getName] ni $twins} {
+    continue
+  }
+  set box [$inst getBBox]
+  set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set clock ""
+  if {[dict size $clock_flops]} {
+    set full_name [get_full_name [get_cells [$inst getName]]]
+    if {[dict exists $clock_flops $full_name]} {
+      set clock [dict get $clock_flops $full_name]
+    }
+  }
+  if {$clock ne ""} {
+    dict lappend groups $clock $flop
+  } else {
+    lappend flops $flop
   }
 }
 
@@ -25,93 +51,112 @@ proc snake {flops upward} {
   foreach flop $flops {
     lassign $flop inst x y
     set row [expr {$y / $height}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
-  set order [lsort -integer -index 1 $keyed]
-  set order [lsort -integer -index 0 $order]
+  set order [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
   if {!$upward} {
     set order [lreverse $order]
   }
   return [lmap entry $order {lindex $entry 2}]
 }
 
-# Each chain takes a band of the tile from west to east, runs up its western
-# half and back down its eastern half, so that it starts and ends near the
-# scan pins on the south edge.
+# A band runs up its western half and back down its eastern half, so that
+# the chain starts and ends near the scan pins on the south edge
+proc band_chain {flops} {
+  set middle [expr {[llength $flops] / 2}]
+  return [concat [snake [lrange $flops 0 [expr {$middle - 1}]] 1] \
+                 [snake [lrange $flops $middle end] 0]]
+}
+
+# Clock chains first, then the remaining flops in bands from west to east
+set chains {}
+foreach clock $scan_clock_chains {
+  lappend chains [band_chain [lsort -integer -index 1 [dict get $groups $clock]]]
+}
+set band_count [expr {$scan_chain_count - [llength $scan_clock_chains]}]
 set by_x [lsort -integer -index 1 $flops]
 set total [llength $by_x]
-set chains {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set first [expr {$chain * $total / $scan_chain_count}]
-  set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
-  set band [lrange $by_x $first $last]
-  set middle [expr {[llength $band] / 2}]
-  lappend chains [concat [snake [lrange $band 0 [expr {$middle - 1}]] 1] \
-                         [snake [lrange $band $middle end] 0]]
+for {set chain 0} {$chain < $band_count} {incr chain} {
+  set first [expr {$chain * $total / $band_count}]
+  set last [expr {($chain + 1) * $total / $band_count - 1}]
+  lappend chains [band_chain [lrange $by_x $first $last]]
 }
 
-#------------------------------------------------------------------------------
-# Stitching
-#------------------------------------------------------------------------------
-
-proc output_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
-    $iterm connect $net
+# A chain never ends on a synchronizer's first stage, whose output must
+# reach only the second stage
+if {$scan_sync_first ne ""} {
+  set adjusted {}
+  foreach chain $chains {
+    if {[string match $scan_sync_first [[lindex $chain end] getName]]} {
+      set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    }
+    lappend adjusted $chain
   }
-  return $net
+  set chains $adjusted
 }
 
-set ties {}
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+# The RTL ties the scan outputs low until the chains exist. The tie goes
+# with its net once nothing else uses it. Where scan_output_gate is set,
+# each chain ends in an AND with scan_mode, as the tiles' chains do in the
+# RTL, so that the scan outputs are constant in func.
+if {$scan_output_gate ne ""} {
+  lassign $scan_output_gate gate_master gate_chain_pin gate_mode_pin gate_output_pin
+  set mode_net [[$block findBTerm $scan_mode_port] getNet]
+}
 set listing [open $stage_dir/scan_chains.txt w]
+
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set scan_input [$block findBTerm "$scan_in_port\[$chain\]"]
-  set scan_output [$block findBTerm "$scan_out_port\[$chain\]"]
+  set port [expr {$scan_chain_first + $chain}]
+  set scan_input [$block findBTerm "$scan_in_port\[$port\]"]
+  set scan_output [$block findBTerm "$scan_out_port\[$port\]"]
 
   set net [$scan_input getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
+    set net [odb::dbNet_create $block "$scan_in_port\[$port\]"]
     $scan_input connect $net
   }
 
   set position 0
   foreach inst [lindex $chains $chain] {
     [$inst findITerm SI] connect $net
-    set net [output_net $inst QN]
-    puts $listing [format "%d %5d %s" $chain $position [$inst getName]]
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_QN"]
+      [$inst findITerm QN] connect $net
+    }
+    puts $listing [format "%2d %5d %s" $port $position [$inst getName]]
     incr position
   }
 
-  # The RTL ties the scan outputs low until the chains exist
-  set old [$scan_output getNet]
-  if {$old ne "NULL"} {
+  set tie_net [$scan_output getNet]
+  if {$tie_net ne "NULL"} {
     $scan_output disconnect
-    foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend ties [$iterm getInst]
-      }
+    if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbNet_destroy $tie_net
+      odb::dbInst_destroy $tie
     }
   }
-  $scan_output connect $net
-  puts "scan: chain $chain holds $position flops"
+
+  if {$scan_output_gate eq ""} {
+    $scan_output connect $net
+  } else {
+    set gate [odb::dbInst_create $block [$db findMaster $gate_master] "scan_out_gate_$port"]
+    [$gate findITerm $gate_chain_pin] connect $net
+    [$gate findITerm $gate_mode_pin] connect $mode_net
+    set out_net [odb::dbNet_create $block "$scan_out_port\[$port\]"]
+    [$gate findITerm $gate_output_pin] connect $out_net
+    $scan_output connect $out_net
+
+    set pin_box [[lindex [$scan_output getBPins] 0] getBBox]
+    $gate setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    $gate setPlacementStatus PLACED
+  }
+
+  puts "scan: chain $port holds $position flops"
 }
 close $listing
-
-foreach tie [lsort -unique $ties] {
-  set loads 0
-  foreach iterm [$tie getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isOutputSignal]} {
-      set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-      if {$loads == 0} {
-        odb::dbNet_destroy $net
-      }
-    }
-  }
-  if {$loads == 0} {
-    odb::dbInst_destroy $tie
-  }
-}

@@ -1,6 +1,6 @@
-#==============================================================================
-# synth.tcl  Yosys synthesis to ASAP7 LVT cells
-#==============================================================================
+# ============================================================================
+# synth.tcl: yosys synthesis to ASAP7 LVT cells
+# ============================================================================
 
 yosys -import
 
@@ -8,9 +8,9 @@ source $::env(FLOW_SETTINGS)
 set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir/reports
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Libraries
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set logic_libs {}
 foreach group $lib_groups {
@@ -21,19 +21,22 @@ foreach group $lib_groups {
 foreach lib [concat $logic_libs [list $seq_lib]] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
-read_liberty -overwrite -lib $macro_lib
+# Macros, the hardened tile among them, are seen through their timing models
+foreach lib $macro_lib {
+  read_liberty -overwrite -lib $lib
+}
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Elaboration
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 read_slang --top $design --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Generic synthesis
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 synth -top $design -noabc -run :fine
 chformal -remove
@@ -50,9 +53,9 @@ opt -fast
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
 
-# Engines stay modules of their own, so that their cells keep the engine's
-# instance path for placement. The elaborator names each copy after its
-# instance, so the modules are found by pattern and renamed.
+# Kept modules, the tile's engines, stay modules of their own, so that their
+# cells keep the instance path for placement. The elaborator names each copy
+# after its instance, so the modules are found by pattern and renamed.
 foreach module $synth_keep_modules {
   setattr -mod -set keep_hierarchy 1 "$module\$*"
 }
@@ -67,9 +70,9 @@ foreach module $synth_keep_modules {
 opt -fast
 opt_clean -purge
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Mapping
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set dont_use {}
 foreach cell $synth_dont_use {
@@ -99,13 +102,18 @@ hilomap -singleton -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
 insbuf -buf {*}$synth_buffer
 opt_clean -purge
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Reports and netlist
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+
+set stat_libs [concat $lib_args -liberty $seq_lib]
+foreach lib $macro_lib {
+  lappend stat_libs -liberty $lib
+}
 
 tee -o $out_dir/reports/check.txt check
 check -assert -mapped
-tee -q -o $out_dir/reports/stat.json stat -json {*}$lib_args -liberty $seq_lib -liberty $macro_lib
-tee -o $out_dir/reports/stat.txt stat {*}$lib_args -liberty $seq_lib -liberty $macro_lib
+tee -q -o $out_dir/reports/stat.json stat -json {*}$stat_libs
+tee -o $out_dir/reports/stat.txt stat {*}$stat_libs
 
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design.v

@@ -1,8 +1,8 @@
-#==============================================================================
-# top_floorplan.tcl  Top outline, tiles, SRAMs, keep-outs and pins
-#==============================================================================
+# ============================================================================
+# top_floorplan.tcl: top outline, tiles, SRAMs, keep-outs and pins
+# ============================================================================
 
-source $::env(FLOW_SCRIPTS)/top_load.tcl
+source $::env(FLOW_SCRIPTS)/load.tcl
 
 read_verilog $::env(SYNTH_NETLIST)
 link_design $design
@@ -28,9 +28,9 @@ proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Outline from the tile's size
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set tile_master [$db findMaster $tile_name]
 set tile_width [um [$tile_master getWidth]]
@@ -58,9 +58,9 @@ initialize_floorplan \
   -site $site
 source $tracks_script
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Tiles
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # Tile t sits in row t div 4 (south first) and column t mod 4 (west first)
 set tiles {}
@@ -82,9 +82,9 @@ foreach name $tiles {
     -location [list [expr {$array_x + $column * $pitch_x}] [expr {$array_y + $row * $pitch_y}]]
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Channel memory and reorder buffers
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 proc place_sram {name x y} {
   place_macro -macro_name $name -orientation $::sram_orientation -location [list $x $y]
@@ -112,9 +112,9 @@ foreach name $reorder_buffers row {0 1} {
   set lowest [expr {$buffer_y + $buffer_height + 2 * $sram_halo_um}]
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Keep-outs
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # Hard blockages cover every macro and its halo
 foreach inst [$block getInsts] {
@@ -147,9 +147,9 @@ foreach channel $channels {
   $blockage setSoft
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Taps
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 tapcell \
   -distance $tap_distance_um \
@@ -158,36 +158,17 @@ tapcell \
   -halo_width_x $sram_halo_um \
   -halo_width_y $sram_halo_um
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Pins
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # The core clock enters at the south centre, in the channel between the
 # second and third tile columns
-set clock_x [expr {[snap [expr {$die_width / 2}] 0.048] + 0.012}]
-place_pin -pin_name $clock_port -layer $pin_layer_vertical \
-  -location [list $clock_x 0] -pin_size {0.024 0.24} -force_to_die_boundary
+place_pin_groups
 
-foreach {edge from to patterns} $pin_groups {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  set length [expr {$edge in {west east} ? $die_height : $die_width}]
-  set start [format %.3f [expr {$from * $length}]]
-  set end [format %.3f [expr {$to * $length}]]
-  set side [dict get {west left east right south bottom north top} $edge]
-  set_io_pin_constraint -pin_names $names -region $side:$start-$end
-}
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance 2.0 -min_distance 0.096
-
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Report
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set handle [open $stage_dir/reports/outline.txt w]
 puts $handle [format "%-24s %9.3f x %.3f um" "die" $die_width $die_height]

@@ -1,14 +1,10 @@
-#==============================================================================
-# top_report.tcl  Placed top timing, cells, checks and picture
-#==============================================================================
+# ============================================================================
+# top_report.tcl: placed top timing, cells, checks and picture
+# ============================================================================
 
-source $::env(FLOW_SCRIPTS)/top_load.tcl
+source $::env(FLOW_SCRIPTS)/load.tcl
 
-set sdc_mode func
-read_sdc $::env(FLOW_SDC)
-
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+read_func_constraints
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -16,9 +12,9 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $stage_dir/reports
 set failures {}
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Timing at SS
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
@@ -31,9 +27,9 @@ report_checks -path_delay max -to [get_pins u_tile_*/*] -group_path_count 5 \
 report_checks -path_delay max -through [get_pins u_tile_*/rs_*] -group_path_count 5 \
   -fields {slew cap fanout} -digits 1 > $reports/tile_output_paths.txt
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Constraints
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 check_setup -verbose > $reports/check_setup.txt
 set handle [open $reports/check_setup.txt r]
@@ -43,9 +39,9 @@ if {$check_text ne ""} {
   lappend failures "check_setup reports problems"
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Macros
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set legal_orientations {R0 R180 MX MY}
 foreach inst [$block getInsts] {
@@ -59,9 +55,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Cells
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # Taps and endcaps are left out of the top's count, as are the macros
 set counts [dict create logic 0 flops 0 buffers 0 taps 0 macros 0]
@@ -88,9 +84,9 @@ foreach inst [$block getInsts] {
 }
 set cells [expr {[dict get $counts logic] + [dict get $counts flops] + [dict get $counts buffers]}]
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Summary
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 proc worst_slack {delay {group ""}} {
   set options [list -path_delay $delay -group_path_count 1]
@@ -127,9 +123,9 @@ foreach failure $failures {
 }
 close $handle
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Picture
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 save_image -resolution 0.2 \
   -display_option {Nets/Power false} \

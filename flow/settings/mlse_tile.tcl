@@ -1,15 +1,15 @@
-#==============================================================================
-# mlse_tile.tcl  Flow settings of the detector tile
-#==============================================================================
+# ============================================================================
+# mlse_tile.tcl: flow settings of the detector tile
+# ============================================================================
 
 set design                mlse_tile
 set platform_dir          $::env(FLOW_HOME)/platforms/asap7
 set lib_dir               $platform_dir/lib/NLDM
 set lef_dir               $platform_dir/lef
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Libraries
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 # LVT maps the design, SLVT is loaded for later swaps on paths that need it
 set lib_groups            {AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT}
@@ -26,9 +26,9 @@ set cell_lefs             [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
                                 $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set tracks_script         $platform_dir/openRoad/make_tracks.tcl
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Synthesis
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set clock_port            core_clk
 set clock_period_ps       903
@@ -48,9 +48,9 @@ set abc_script            {&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&n
 # Repair uses LVT cells of the synthesis set
 set repair_dont_use       {*_ASAP7_75t_SL DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* ICGx*DC* DHL* DLL*}
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Floorplan
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set site                  asap7sc7p5t
 set core_utilization      0.58
@@ -74,6 +74,7 @@ set engine_channel_um     10.0
 
 set pin_layer_horizontal  M4
 set pin_layer_vertical    M5
+set pin_corner_gap_um     1.0
 
 # Groups by edge, as fractions of the edge from its low end. The clock pin
 # sits alone at the centre of the south edge.
@@ -91,9 +92,9 @@ set min_routing_layer     M2
 set max_routing_layer     M5
 set clock_min_layer       M4
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Power grid
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set rail_width_um         0.018
 set rail_pitch_um         0.54
@@ -103,11 +104,12 @@ set strap_spacing_um      0.072
 set strap_pitch_um        2.976
 set strap_offset_um       1.5
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Scan
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set scan_chain_count      3
+set scan_chain_first      0
 set scan_enable_port      scan_en
 set scan_in_port          scan_in
 set scan_out_port         scan_out
@@ -117,20 +119,34 @@ set scan_flop_twins {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 
-#------------------------------------------------------------------------------
+# One clock, every flop on a chain, chain ends straight on the ports
+set scan_clock_chains     {}
+set scan_exclude          {}
+set scan_sync_first       {}
+set scan_output_gate      {}
+
+# ----------------------------------------------------------------------------
 # Bit slices
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set slice_states          4
 set slice_metric_bits     10
 set slice_survivor_bits   32
 set slice_column_gap_um   1.62
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Placement
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set place_density         0.75
 set place_pad_left        1
 set place_pad_right       1
 set clock_wire_layer      M5
+
+# Pins follow the placed logic along their groups
+set pins_follow_placement 1
+
+# Repair with no wire limit and no timing pass
+set repair_live_ports     {scan_en}
+set repair_wire_um        {}
+set repair_margin_ps      {}

@@ -1,15 +1,15 @@
-#==============================================================================
-# portree_mlse.tcl  Flow settings of the detector top
-#==============================================================================
+# ============================================================================
+# portree_mlse.tcl: flow settings of the detector top
+# ============================================================================
 
 set design                portree_mlse
 set platform_dir          $::env(FLOW_HOME)/platforms/asap7
 set lib_dir               $platform_dir/lib/NLDM
 set lef_dir               $platform_dir/lef
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Libraries
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set lib_groups            {AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT}
 set lib_groups_fast_vt    {AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT}
@@ -29,6 +29,7 @@ set tile_views            $::env(TILE_VIEWS)
 set tile_lef              $tile_views/$tile_name.lef
 set tile_lib              $tile_views/${tile_name}_SS.lib
 
+# The tile model is the slow one, and the SRAMs have a typical view only
 set sram_names            {fakeram_256x128 fakeregfile_64x64}
 set macro_lef             [list $tile_lef]
 set macro_lib             [list $tile_lib]
@@ -37,12 +38,13 @@ foreach name $sram_names {
   lappend macro_lib $lib_dir/$name.lib
 }
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Synthesis
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set clock_port            core_clk
 set clock_period_ps       903
+set synth_keep_modules    {}
 
 # Only the reset synchronizers keep an asynchronous flop (DFFASRHQNx1)
 set synth_dont_use        {DFFHQx4_ASAP7_75t_* DFFLQ* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -55,9 +57,9 @@ set abc_script            {&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&n
 
 set repair_dont_use       {*_ASAP7_75t_SL DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* ICGx*DC* DHL* DLL*}
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Floorplan
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set site                  asap7sc7p5t
 
@@ -87,6 +89,7 @@ set tile_halo_um          0.54
 
 set pin_layer_horizontal  M4
 set pin_layer_vertical    M5
+set pin_corner_gap_um     2.0
 # Groups by edge, as fractions of the edge from its low end. The decoded
 # symbols leave between the two reorder buffers, clear of the SRAMs.
 set pin_groups {
@@ -104,9 +107,9 @@ set min_routing_layer     M2
 set max_routing_layer     M7
 set clock_min_layer       M4
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Power grid
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set rail_width_um         0.018
 set rail_pitch_um         0.54
@@ -141,9 +144,9 @@ set cut_pitch_m6_m7       {0.34 0.08}
 set cut_pitch_m7_m8       {0.114 0.114}
 set cut_pitch_m8_m9       {0.114 0.114}
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Scan
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set scan_chain_count      4
 set scan_chain_first      24
@@ -156,20 +159,26 @@ set scan_flop_twins {
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
-# Reset synchronizers stay plain flops, and no chain ends on the first
-# stage of a data synchronizer
+# The fabric domain's flops form the first chain alone. Reset synchronizers
+# stay plain flops, and no chain ends on the first stage of a data
+# synchronizer.
+set scan_clock_chains     {fab_clk}
 set scan_exclude          {u_reset_control.*}
 set scan_sync_first       {*_sync.first_stage_reg}
 set scan_output_gate      {AND2x2_ASAP7_75t_L A B Y}
 
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 # Placement
-#------------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
 
 set place_density         0.70
 set place_pad_left        1
 set place_pad_right       1
 set clock_wire_layer      M5
+
+# Pins keep the places the floorplan gave them
+set pins_follow_placement 0
+set repair_live_ports     {scan_en scan_mode}
 
 # Long top-level wires get repeaters, so that the tile pins see a sharp edge
 set repair_wire_um        200

@@ -1,20 +1,28 @@
 #!/usr/bin/env python3
-# ==============================================================================
-# cell_count.py  Synthesized cells by kind from Yosys statistics
-# ==============================================================================
+# ============================================================================
+# cell_count.py: synthesized cells by kind from yosys statistics
+# ============================================================================
 
 import json
 import re
 import sys
+
+KIT_CELL = r"_ASAP7_75t_"
 
 KINDS = (
     ("flop", r"^(DFF|SDF)"),
     ("clock gate", r"^ICG"),
     ("buffer", r"^(BUF|INV|HB)"),
     ("tie", r"^TIE"),
-    ("logic", r"_ASAP7_75t_"),
-    ("macro", r"^fake"),
+    ("logic", KIT_CELL),
 )
+
+
+def kind_of(name):
+    # Any cell outside the kit is a hard macro, the SRAMs and the tile alike
+    if not re.search(KIT_CELL, name):
+        return "macro"
+    return next(kind for kind, pattern in KINDS if re.search(pattern, name))
 
 
 def main():
@@ -25,13 +33,13 @@ def main():
     cells = statistics["design"]["num_cells_by_type"]
 
     counts = {kind: 0 for kind, _ in KINDS}
+    counts["macro"] = 0
     fast_vt = 0
     modules = {name.lstrip("\\") for name in statistics["modules"]}
     for name, count in cells.items():
         if name.lstrip("\\") in modules:
             continue
-        kind = next(kind for kind, pattern in KINDS if re.search(pattern, name))
-        counts[kind] += count
+        counts[kind_of(name)] += count
         if name.endswith("_SL"):
             fast_vt += count
 

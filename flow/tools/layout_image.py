@@ -1,6 +1,6 @@
-# ==============================================================================
-# layout_image.py  Placed tile picture, cells coloured by unit
-# ==============================================================================
+# ============================================================================
+# layout_image.py: placed tile picture, cells coloured by unit
+# ============================================================================
 #
 # Run as: klayout -zz -rd instances=INSTANCES_TSV -rd image=PNG -r layout_image.py
 
