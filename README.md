@@ -30,7 +30,7 @@ views with a 10% derate, so they are estimates too.
 |---|---|---|---|
 | Core clock | 1.107 GHz (0.903 ns) | tile WNS +52.9 ps, top WNS +0.5 ps, placed | r01, r03 |
 | Add-compare-select loop in one cycle | setup met | +66.0 ps, LVT only, placed | r01 |
-| Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload`, commit 4c8d135 |
+| Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload`, commit a175575 |
 | Cells, tile | about 25,000 | 25,927 synthesized, 26,278 placed | r01 |
 | Cells, top | about 16,000 | 25,684 synthesized, 27,428 placed | r02, r03 |
 | Cells, total | about 216,000 | about 237,700 placed (8 x 26,278 + 27,428) | r01, r03 |
