@@ -48,9 +48,16 @@ module portree_mlse (
     .fab_reset_n       (fab_reset_n)
   );
 
-  // Each tile's rst_n leaves from a flop of its own, like every tile input
-  always_ff @(posedge core_clk) begin
-    tile_reset_n <= {8{core_reset_n}};
+  // Each tile's rst_n leaves from a flop of its own, like every tile input.
+  // Synthesis would merge the equal flops, so the flow keeps g_tile_reset.
+  for (genvar tile = 0; tile < 8; tile++) begin : g_tile_reset
+    logic stage;
+
+    always_ff @(posedge core_clk) begin
+      stage <= core_reset_n;
+    end
+
+    assign tile_reset_n[tile] = stage;
   end
 
   // ---------------------------------------------------------------------------

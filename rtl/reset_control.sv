@@ -28,8 +28,15 @@ module reset_control #(
 
   // One copy of the last stage per top unit. Each is placed beside its unit,
   // so that no single flop drives the core reset across the die in a cycle.
-  always_ff @(posedge core_clk) begin
-    core_copy <= {CORE_COPIES{core_reset_stage_n}};
+  // Synthesis would merge the equal copies, so the flow keeps g_copy flops.
+  for (genvar copy = 0; copy < CORE_COPIES; copy++) begin : g_copy
+    logic stage;
+
+    always_ff @(posedge core_clk) begin
+      stage <= core_reset_stage_n;
+    end
+
+    assign core_copy[copy] = stage;
   end
 
   assign core_unit_reset_n = core_copy | {CORE_COPIES{scan_mode}};

@@ -2,15 +2,22 @@
 .. r03_top_reset_copies.rst: top placement with copied reset stages
 .. ===========================================================================
 
-=============================================
-r03: top placement with per-unit reset copies
-=============================================
+===================================================
+r03: top placement with reset copies (merged again)
+===================================================
 
 Commit 2236687, ``make top-report THREADS=8``, tile views from run r01.
 
-Five copies of the core reset's last stage (configuration crossing, aligner,
-estimator, channel memory, output reorder) replaced the single flop that
-failed in run r02. The bench passed all twelve runs before the run.
+The RTL gave five copies of the core reset's last stage (configuration
+crossing, aligner, estimator, channel memory, output reorder) in place of the
+single flop that failed in run r02. The bench passed all twelve runs before
+the run.
+
+A later look at the synthesized netlist showed that synthesis had merged the
+five copies and the original last stage back into one flop
+(``core_copy[0]_reg``), since all have the same input. The reset still left
+from a single flop, and the gain below comes from a changed placement, not
+from the fix. Run r04 keeps the copies.
 
 .. code-block:: text
 
@@ -37,6 +44,3 @@ tile's west edge across the whole die. Only about 6 um separate tile 3 from
 the channel memory's pins; routing there has not been checked.
 
 Not run: clock tree, hold at FF, routing, IR drop, full sign-off.
-
-.. image:: images/r03_portree_mlse_placed.png
-   :width: 600

@@ -21,7 +21,13 @@ r02    0860139  top            global placement  -5.9      -40.8    +11.2 ideal 
                                                                                             run    220.3 um die
 r03    2236687  top            global placement  +0.5      0        +11.1 ideal  not run   not    27,428 cells, 418.6 x
                                                                                             run    220.3 um die
+r04    e975511  top            global placement  -274.2    n/r      n/r          not run   not    27,284 cells, 418.6 x
+                                                                                            run    220.3 um die
+r05    HASH     top            global placement  +11.1     0        +11.5 ideal  not run   not    27,336 cells, 418.6 x
+                                                                                            run    220.3 um die
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
-``r03_top_reset_copies.rst``.
+``r03_top_reset_copies.rst``, ``r04_top_copies_lost.rst``,
+``r05_top_reset_copies_kept.rst``. Run r04 ran on the working tree after
+commit e975511 and failed; its TNS and hold were not read (n/r).

@@ -34,6 +34,14 @@ read_slang --top $design --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILE
 setattr -unset init
 hierarchy -check -top $design
 
+# Copies of one register made on purpose, such as reset fan-out, are kept,
+# or synthesis merges them back into one flop. Patterns take the n: prefix,
+# since a bare pattern selects modules.
+yosys proc
+foreach pattern $synth_keep_registers {
+  setattr -set keep 1 t:\$dff $pattern %i
+}
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

@@ -35,6 +35,7 @@ set clock_period_ps       903
 
 # Engines keep their own module, so their cells carry the instance path
 set synth_keep_modules    {mlse_engine}
+set synth_keep_registers  {}
 
 # DFFHQx4 has no scan twin, and the x(p) sizes crowd the pins
 set synth_dont_use        {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}

@@ -45,6 +45,10 @@ foreach name $sram_names {
 set clock_port            core_clk
 set clock_period_ps       903
 set synth_keep_modules    {}
+# The reset copies stay separate flops. core_running, the crossing's
+# out-of-reset flag, has the same input as a tile reset flop and would merge
+# into it, losing the name that the constraints and crossing list use.
+set synth_keep_registers  {n:*g_copy* n:*g_tile_reset* n:*core_running*}
 
 # Only the reset synchronizers keep an asynchronous flop (DFFASRHQNx1)
 set synth_dont_use        {DFFHQx4_ASAP7_75t_* DFFLQ* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}

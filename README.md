@@ -9,9 +9,9 @@ top (`portree_mlse`) holds the input aligner, the preamble estimator with its
 channel memory, the output reorder and the configuration decoder, with 11 SRAM
 macros in all.
 
-<img src="runs/images/r03_portree_mlse_placed.png" width="600" alt="placed top level">
+<img src="runs/images/r05_portree_mlse_placed.png" width="600" alt="placed top level">
 
-*Top level after global placement: run r03, commit 2236687. The eight tiles
+*Top level after global placement: run r05, commit HASH. The eight tiles
 are in two rows of four; the channel memory and the two reorder buffers stand
 in the east strip.*
 
@@ -28,15 +28,15 @@ views with a 10% derate, so they are estimates too.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.107 GHz (0.903 ns) | tile WNS +52.9 ps, top WNS +0.5 ps, placed | r01, r03 |
+| Core clock | 1.107 GHz (0.903 ns) | tile WNS +52.9 ps, top WNS +11.1 ps, placed | r01, r05 |
 | Add-compare-select loop in one cycle | setup met | +66.0 ps, LVT only, placed | r01 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload`, commit a175575 |
 | Cells, tile | about 25,000 | 25,927 synthesized, 26,278 placed | r01 |
-| Cells, top | about 16,000 | 25,684 synthesized, 27,428 placed | r02, r03 |
-| Cells, total | about 216,000 | about 237,700 placed (8 x 26,278 + 27,428) | r01, r03 |
+| Cells, top | about 16,000 | 25,709 synthesized, 27,336 placed | r05 |
+| Cells, total | about 216,000 | about 237,600 placed (8 x 26,278 + 27,336) | r01, r05 |
 | Tile utilization | 58%, near square | 58.9%, 84.5 x 84.2 um | r01 |
 | Channels between tiles | at most 12 um | 10.2 um and 10.8 um | r02 |
-| SLVT share | at most 25% of cells | 0% on both levels | r01, r03 |
+| SLVT share | at most 25% of cells | 0% on both levels | r01, r05 |
 | Clock insertion and skew | at most 595 ps, skew at most 100 ps | not measured: no clock tree yet | |
 | Static IR drop | at most 3% per rail (1% tile, 2% top) | not measured | |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
@@ -45,7 +45,7 @@ views with a 10% derate, so they are estimates too.
 
 The top's cell count is 1.6 times the plan's 16,000: the aligner (about 8,100
 cells), the estimator (about 4,500) and the reorder (about 3,300) each came out
-above their planned sizes, and 5,853 flops are needed for the staging of four
+above their planned sizes, and 5,865 flops are needed for the staging of four
 windows, the level registers and the crossing. The count is within the
 specification's limit of 32,000 for the top.
 
