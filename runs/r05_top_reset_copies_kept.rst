@@ -6,7 +6,7 @@
 r05: top placement with the reset copies kept
 =============================================
 
-Commit given in the runs table, ``make top-report THREADS=10``, tile views
+Commit 922ed5d, ``make top-report THREADS=10``, tile views
 from the tile's placement (identical to run r01).
 
 The netlist now holds the five unit copies ``g_copy[0..4].stage_reg`` and

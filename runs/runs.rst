@@ -23,7 +23,7 @@ r03    2236687  top            global placement  +0.5      0        +11.1 ideal 
                                                                                             run    220.3 um die
 r04    e975511  top            global placement  -274.2    n/r      n/r          not run   not    27,284 cells, 418.6 x
                                                                                             run    220.3 um die
-r05    HASH     top            global placement  +11.1     0        +11.5 ideal  not run   not    27,336 cells, 418.6 x
+r05    922ed5d  top            global placement  +11.1     0        +11.5 ideal  not run   not    27,336 cells, 418.6 x
                                                                                             run    220.3 um die
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 

@@ -11,7 +11,7 @@ macros in all.
 
 <img src="runs/images/r05_portree_mlse_placed.png" width="600" alt="placed top level">
 
-*Top level after global placement: run r05, commit HASH. The eight tiles
+*Top level after global placement: run r05, commit 922ed5d. The eight tiles
 are in two rows of four; the channel memory and the two reorder buffers stand
 in the east strip.*
 
