@@ -36,14 +36,14 @@ This document gives the function and the numbers that verification needs.
 
 The design has two clocks and two modes.
 
-=============  ===================================  ===================  ====================
-Name           Kind                                 Mode ``func``        Mode ``shift``
-=============  ===================================  ===================  ====================
-``core_clk``   clock port                           0.903 ns (1.107 GHz) 10 ns
-``fab_clk``    clock port, asynchronous             2.5 ns (400 MHz)     10 ns
-``core_rst_n`` asynchronous active-low reset, core  synchronized         held inactive
-``fab_rst_n``  asynchronous active-low reset, fab   synchronized         held inactive
-=============  ===================================  ===================  ====================
+================  =====================================  ======================  ==============
+Name              Kind                                   Mode ``func``           Mode ``shift``
+================  =====================================  ======================  ==============
+``core_clk``      clock port                             0.903 ns (1.107 GHz)    10 ns
+``fab_clk``       clock port, asynchronous               2.5 ns (400 MHz)        10 ns
+``core_rst_n``    asynchronous active-low reset, core    synchronized            held inactive
+``fab_rst_n``     asynchronous active-low reset, fab     synchronized            held inactive
+================  =====================================  ======================  ==============
 
 Uncertainty is 27 ps for setup and 8 ps for hold on every clock in every
 mode. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV for setup and at

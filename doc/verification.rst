@@ -87,7 +87,7 @@ bench, RTL                 12 of 12 runs pass (signoff)
 throughput figure          23,953 decoded symbols per kcycle, goal 23,800
 model unit tests           54 of 54 pass
 coverage                   passes signoff's bars (90% of lines and of branches)
-mutants                    pass signoff's bars; three survivors, section 4
+mutants                    pass signoff's bars on both levels; survivors in section 4
 gate-level runs            not run yet
 =========================  ==========================================================
 
@@ -110,6 +110,30 @@ under input that the interface allows.
 * ``clock_gate``: the test enable of one engine's clock gate inverted. The
   engine's clock then runs in every cycle, which costs power but changes no
   output.
+
+The tile's own draw (its configuration runs the top's bench on every tile
+copy) passes the bars too, but six of its mutants survive and have no better
+test yet. They are listed here as open work.
+
+=====  =========================  ==============================================
+Draw   Place                      Change
+=====  =========================  ==============================================
+17     ``result_select``          wrap of the round-robin candidate, bit 0 of
+                                  the constant inverted
+18     ``buffer_read_arbiter``    the grant condition of the search inverted
+30     ``buffer_read_arbiter``    the pointer advances by 0 in place of 1
+93     ``result_select``          ``found`` stuck at 1 for ``rs_word``
+102    ``level_bank``             reset term of the gate enable stuck at 0 (as
+                                  above, unreachable)
+109    ``mlse_engine``            bit 2 of engine 0's step counter inverted
+=====  =========================  ==============================================
+
+Draws 17, 18 and 30 change the order in which engines are served on the
+tile's read port and result slot. A test that starts all four engines of one
+tile within a few cycles of each other, at the tightest occupancy, should
+expose them. Draw 93 changes ``rs_word`` only while ``rs_valid`` is low,
+which the reorder ignores. Draw 109 should change engine 0's result words and
+needs a closer look at why no run caught it.
 
 5 Known weaknesses
 ==================

@@ -68,9 +68,10 @@ Open:
 - The project's own scripts that signoff does not cover: the scan shift
   simulation, the four-state reset simulation, flat timing of the hierarchy,
   clock insertion and skew, and the bit-slice sites after routing.
-- Three mutants survive (none can change an output under legal input), and
-  the RTL assertions can fire from a random power-up state before the reset
-  has acted; both are described in `doc/verification.rst`.
+- Mutant survivors: three of the top's draw cannot change an output under
+  legal input; six of the tile's draw still need better tests. The RTL
+  assertions can fire from a random power-up state before the reset has
+  acted. All are described in `doc/verification.rst`.
 
 ## Tools
 
