@@ -160,4 +160,5 @@ floorplan sections.
      - The memory stands upright at the south end of the east strip, with
        the reorder buffers above it; the path to the estimator is
        registered, and macros take only R0, R180, MX or MY.
-     - top floorplan; the floorplan check's orientation rule
+     - top floorplan run r05 (every macro in R0); the orientation rule of
+       the floorplan check, which CI runs on the tile
