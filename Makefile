@@ -4,6 +4,7 @@
 
 SHELL      := /bin/bash
 PYTHON     ?= python3
+PYTHON_EXE ?= python3
 KLAYOUT    ?= klayout
 SIGNOFF    ?= signoff
 THREADS    ?= 6
@@ -17,10 +18,12 @@ export FLOW_SCRIPTS := flow/scripts
 
 .PHONY: help ci-flow clean-tile
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-slices tile-place
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds
 .PHONY: tile-report tile-image tile-early tile-check tile-check-bad tile-runtimes
 
 help:
 	@echo "tile stages:  tile-synth tile-floorplan tile-pdn tile-scan tile-slices tile-place tile-report"
+	@echo "              tile-cts tile-grt tile-route tile-final tile-gds"
 	@echo "tile checks:  tile-early tile-check tile-check-bad"
 	@echo "other:        tile-image tile-runtimes ci-flow clean-tile"
 
@@ -28,7 +31,8 @@ help:
 # Detector tile
 # ----------------------------------------------------------------------------
 
-TILE          := $(BUILD)/mlse_tile
+TILE_NAME     := mlse_tile
+TILE          := $(BUILD)/$(TILE_NAME)
 TILE_DESIGN   := designs/mlse_tile.json
 TILE_SETTINGS := flow/settings/mlse_tile.tcl
 TILE_SDC      := constraints/mlse_tile.sdc
@@ -46,7 +50,18 @@ define tile_stage
 	  $(OPENROAD) -log $(TILE)/$(1)/$(1).log flow/scripts/$(2)
 endef
 
-tile: tile-report
+tile: tile-gds
+
+# $(call stream_gds,FOLDER,NAME,MORE_INPUTS): cell layouts merged into the
+# routed DEF by KLayout. The final stage lists the LEF and GDS files.
+define stream_gds
+	@$(STAMP) --stage $(1)/gds \
+	  --inputs flow/tools/stream_gds.py $(1)/final/$(2).def $(1)/final/gds_inputs.txt $(3) \
+	  --values $(TOOL_VALUES) \
+	  --outputs $(1)/final/$(2).gds -- \
+	  $(PYTHON_EXE) flow/tools/stream_gds.py $(1)/final/gds_inputs.txt $(1)/final/$(2).def $(2) \
+	    $(1)/final/$(2).gds
+endef
 
 tile-synth:
 	@$(STAMP) --stage $(TILE)/synth \
@@ -72,6 +87,21 @@ tile-slices: tile-scan
 
 tile-place: tile-slices
 	$(call tile_stage,place,global_place.tcl,$(TILE)/slices/slices.odb,placed.odb,flow/scripts/scan_stitch.tcl $(TILE_SDC))
+
+tile-cts: tile-place
+	$(call tile_stage,cts,clock_tree.tcl,$(TILE)/place/placed.odb,clock_tree.odb,$(TILE_SDC))
+
+tile-grt: tile-cts
+	$(call tile_stage,grt,global_route.tcl,$(TILE)/cts/clock_tree.odb,global_route.odb,$(TILE_SDC))
+
+tile-route: tile-grt
+	$(call tile_stage,route,detail_route.tcl,$(TILE)/grt/global_route.odb,routed.odb,$(TILE_SDC))
+
+tile-final: tile-route
+	$(call tile_stage,final,finish.tcl,$(TILE)/route/routed.odb,$(TILE_NAME).odb,$(TILE_SDC))
+
+tile-gds: tile-final
+	$(call stream_gds,$(TILE),$(TILE_NAME))
 
 tile-report: tile-place
 	$(call tile_stage,report,report.tcl,$(TILE)/place/placed.odb,reports/summary.txt,$(TILE_SDC) $(TILE)/slices/slice_sites.txt)
@@ -124,9 +154,14 @@ ci-flow: tile-report tile-check tile-check-bad tile-early
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CHECK_CORES     ?= 4
 
-.PHONY: test test-model test-function-top test-function-tile
+.PHONY: test test-model test-function-top test-function-tile test-top-netlist
 
-test: test-model test-function-top test-function-tile ci-flow top-early-netlist
+test: test-model test-function-top test-function-tile ci-flow test-top-netlist
+
+# CI judges the top's netlist against views of the placed tile, so that it
+# needs no routing
+test-top-netlist: tile-place
+	$(MAKE) top-early-netlist TILE_DB=$(TILE)/place/placed.odb TILE_DB_TARGET= TOP=$(BUILD)/portree_mlse_ci
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -144,3 +179,34 @@ test-function-tile:
 # ----------------------------------------------------------------------------
 
 -include flow/top.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+-include flow/checks_sim.mk
+-include flow/checks_layout.mk
+
+# Every level rebuilt to GDS, the sign-off command on each, then the
+# project's own checks. Each step runs even when an earlier one failed, and
+# the target fails at the end if any did.
+SIGNOFF_LEVELS := mlse_tile portree_mlse
+OWN_CHECKS     := check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
+                  check-flat-timing check-flat-timing-bad check-clock-flat check-clock-flat-bad \
+                  check-layout check-layout-bad
+
+.PHONY: signoff signoff-levels signoff-own
+
+signoff: handoff
+	@mkdir -p $(BUILD)/signoff; failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(CHECK_CORES) --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
+	  tail -1 $(BUILD)/signoff/$$level.log; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 \
+	    && echo "$$check: pass" || { echo "$$check: FAIL"; failed="$$failed $$check"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"

@@ -27,7 +27,7 @@ hand-computed cases.
 ============
 
 The bench has twelve runs. Each is selected by ``+test=NAME``. All twelve
-together simulate about 45,000 core cycles and take about one second of
+together simulate about 54,000 core cycles and take under two seconds of
 simulation time in Verilator.
 
 ==================  ==============================================================  =====
@@ -40,7 +40,8 @@ Run                 Content                                                     
                     figure and gives the activity for power
 ``back_to_back``    72 shortest bursts in groups of three, at every first lane       2
 ``gaps``            idle gaps of 1, 30 and 100 cycles ending in each word of a       6
-                    window
+                    window, then 16 bursts whose windows start in one tile 43
+                    to 48, 50, 55 and 42 cycles apart
 ``payload_change``  ``payload_windows`` written at every window index; a fabric     5
                     reset alone mid-burst
 ``crossing_reset``  fabric or core reset at each fabric cycle of a row transfer,     4
@@ -94,8 +95,16 @@ gate-level runs            not run yet
 4 Surviving mutants
 ===================
 
-Three mutants of the second draw survive. None of them can change an output
-under input that the interface allows.
+Each level draws its own mutants, 30 over all modules and 20 in control
+logic. The tile's draw runs the top's bench with the mutant in all eight
+tile copies. No survivor of either draw can change an output under input
+that the interface allows, except for the cycle in which a result word
+appears, which the specification leaves free within the word latency.
+
+4.1 Top draw
+------------
+
+Three mutants of the top's draw survive.
 
 * ``staging_slot``: the buffer half of one staging slot stuck at 0. The write
   and the read of a window then use the same half, which works while the
@@ -111,29 +120,78 @@ under input that the interface allows.
   engine's clock then runs in every cycle, which costs power but changes no
   output.
 
-The tile's own draw (its configuration runs the top's bench on every tile
-copy) passes the bars too, but six of its mutants survive and have no better
-test yet. They are listed here as open work.
+4.2 Tile draw
+-------------
 
-=====  =========================  ==============================================
+Five mutants of the tile's draw survive. The table lists them, and the
+paragraphs after it give the reason that no run can fail on them. Draw 17
+is caught only by the last part of the ``gaps`` run, which is described
+first.
+
+=====  =========================  ==========================================
 Draw   Place                      Change
-=====  =========================  ==============================================
-17     ``result_select``          wrap of the round-robin candidate, bit 0 of
-                                  the constant inverted
+=====  =========================  ==========================================
 18     ``buffer_read_arbiter``    the grant condition of the search inverted
+                                  where it sets the round-robin pointer
 30     ``buffer_read_arbiter``    the pointer advances by 0 in place of 1
-93     ``result_select``          ``found`` stuck at 1 for ``rs_word``
-102    ``level_bank``             reset term of the gate enable stuck at 0 (as
-                                  above, unreachable)
+93     ``result_select``          ``rs_word`` loaded in every cycle, not only
+                                  with a word
+102    ``level_bank``             reset term of bank 0's gate enable stuck
+                                  at 0
 109    ``mlse_engine``            bit 2 of engine 0's step counter inverted
-=====  =========================  ==============================================
+                                  at the flop output
+=====  =========================  ==========================================
 
-Draws 17, 18 and 30 change the order in which engines are served on the
-tile's read port and result slot. A test that starts all four engines of one
-tile within a few cycles of each other, at the tightest occupancy, should
-expose them. Draw 93 changes ``rs_word`` only while ``rs_valid`` is low,
-which the reorder ignores. Draw 109 should change engine 0's result words and
-needs a closer look at why no run caught it.
+Draw 17 makes the result slot's search go from engine 3 to engine 1, so
+engine 0 is skipped whenever engine 2 was the last engine served. Engine 0's
+word then waits until engine 1 or 3 is served, and it is lost if that takes
+longer than the 32 cycles for which the engine holds it. In the other runs
+the wait stayed shorter, and the mutant only delayed words by up to 20
+cycles. The ``gaps`` run ends with 16 bursts in which one tile's fifth
+to ninth windows start 43 to 48, 50, 55 and 42 cycles apart, each burst on
+the next tile and ending on a multiple of four cycles. Engine 2's last word
+and engine 0's first word of its second window are then offered together,
+and engine 3, started only 42 cycles before engine 0 and with its first
+read behind other engines' reads, offers its next word too late to release
+engine 0's. Under the mutant a word of engine 0 is overwritten before it is
+sent and the reorder buffer's written-flag assertion fires. The lost word
+would also stall the output.
+
+Draws 18 and 30 change only the pointer of the buffer read port, so the
+port still grants one waiting request in every cycle, in another order. An
+engine asks for its next word as soon as it has moved the previous one into
+its sample register, about eight cycles before it needs it, and at most three
+other engines can be ahead of it, so no order makes a sample late. The
+order only moves a window's first read, and with it the window's result
+words, by up to four cycles. The specification leaves the order free and
+bounds only the word latency (260 cycles, of which the runs reach 197), so
+the two designs cannot be told apart at the ports.
+
+Draw 93 changes ``rs_word`` only in cycles after one in which no word was
+sent, where it reads 0 instead of the last word's number while ``rs_valid``
+is low. The top writes a tile's word into the reorder buffer only in a
+cycle with ``rs_valid``, so no top port changes. The interface does not
+state the value of ``rs_word`` while ``rs_valid`` is low, and the tile is
+tested only through the top's bench. Catching it would need the interface
+to state that the ``rs_`` outputs hold and a bench at the tile's ports.
+
+Draw 102 stops bank 0 from loading ``lv_data`` while the tile is in reset.
+After a core reset the first burst uses bank 0 and broadcasts its levels
+before its first window starts (specification, sections 5 and 7.3), so the
+bank's value from the reset is never copied into an engine. A start that
+names bank 0 before any broadcast would expose it, and the interface rules
+that out.
+
+Draw 109 is equivalent. Every reader of the step counter, its own
+increment included, sees bit 2 inverted, so the stored value at step t is
+the seen value at step t-1 plus one. The counter is cleared at the end of
+every window and in reset. The seen value is then t with bit 2 inverted at
+every even step t and exactly t at every odd step, because adding one to an
+even number never carries into bit 2. A result word is closed only at a
+step whose low five bits are 31, which is odd, and the word number is taken
+from that same step, so every output is the same in every cycle. signoff's
+proof did not finish within its time limit, so the mutant stays listed as a
+survivor.
 
 5 Known weaknesses
 ==================

@@ -3,9 +3,11 @@
 # ============================================================================
 
 .PHONY: top top-abstract top-synth top-floorplan top-pdn top-scan top-place
+.PHONY: top-cts top-grt top-route top-final top-gds top-views handoff
 .PHONY: top-report top-early top-early-netlist top-runtimes clean-top help-top
 
-TOP          ?= $(BUILD)/portree_mlse
+TOP_NAME     := portree_mlse
+TOP          ?= $(BUILD)/$(TOP_NAME)
 TOP_SETTINGS := flow/settings/portree_mlse.tcl
 TOP_SDC      := constraints/portree_mlse.sdc
 TOP_NETLIST  := $(TOP)/synth/portree_mlse.v
@@ -13,11 +15,10 @@ TOP_NETLIST  := $(TOP)/synth/portree_mlse.v
 # The tile is read as a hardened macro, so its own RTL stays out
 TOP_RTL      := $(filter-out rtl/mlse_tile.sv,$(shell $(PYTHON) flow/tools/design_files.py design.json))
 
-# Tile database that the views are written from: placed now, routed later.
-# A placeholder serves until the tile's flow has run, with TILE_DB set to it
-# and TILE_DB_TARGET left empty.
-TILE_DB        ?= $(TILE)/place/placed.odb
-TILE_DB_TARGET ?= tile-place
+# Tile database that the views are written from: the routed tile. Another
+# database serves with TILE_DB set to it and TILE_DB_TARGET left empty.
+TILE_DB        ?= $(TILE)/final/$(TILE_NAME).odb
+TILE_DB_TARGET ?= tile-final
 TILE_VIEWS     := $(TOP)/abstract
 TILE_CORNERS   := SS TT FF
 TILE_LEF       := $(TILE_VIEWS)/mlse_tile.lef
@@ -28,6 +29,7 @@ TOP_VALUES      = $(TOOL_VALUES) TILE_DB=$(TILE_DB)
 help: help-top
 help-top:
 	@echo "top stages:   top-abstract top-synth top-floorplan top-pdn top-scan top-place top-report"
+	@echo "              top-cts top-grt top-route top-final top-gds top-views handoff"
 	@echo "top checks:   top-early"
 	@echo "other:        top-runtimes clean-top (TILE_DB=... TILE_DB_TARGET= picks a tile database)"
 
@@ -60,11 +62,12 @@ define top_stage
 	  --outputs $(TOP)/$(1)/$(4) -- \
 	  env FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) STAGE_DIR=$(TOP)/$(1) \
 	      STAGE_INPUT_DB=$(3) SYNTH_NETLIST=$(TOP_NETLIST) TILE_VIEWS=$(TILE_VIEWS) \
+	      TILE_GDS=$(TILE)/final/$(TILE_NAME).gds \
 	      QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(TOP)/$(1)/$(1).log flow/scripts/$(2)
 endef
 
-top: top-report
+top: top-gds
 
 top-synth: top-abstract
 	@$(STAMP) --stage $(TOP)/synth \
@@ -88,10 +91,55 @@ top-scan: top-pdn
 top-place: top-scan
 	$(call top_stage,place,global_place.tcl,$(TOP)/scan/scan.odb,placed.odb,flow/scripts/scan_stitch.tcl $(TOP_SDC))
 
+top-cts: top-place
+	$(call top_stage,cts,clock_tree.tcl,$(TOP)/place/placed.odb,clock_tree.odb,$(TOP_SDC))
+
+top-grt: top-cts
+	$(call top_stage,grt,global_route.tcl,$(TOP)/cts/clock_tree.odb,global_route.odb,$(TOP_SDC))
+
+top-route: top-grt
+	$(call top_stage,route,detail_route.tcl,$(TOP)/grt/global_route.odb,routed.odb,$(TOP_SDC))
+
+top-final: top-route
+	$(call top_stage,final,finish.tcl,$(TOP)/route/routed.odb,$(TOP_NAME).odb,$(TOP_SDC))
+
+top-gds: top-final tile-gds
+	$(call stream_gds,$(TOP),$(TOP_NAME),$(TILE)/final/$(TILE_NAME).gds)
+
 top-report: top-place
 	$(call top_stage,report,top_report.tcl,$(TOP)/place/placed.odb,reports/summary.txt,$(TOP_SDC))
 	@$(PYTHON) flow/tools/log_check.py $(TOP)/report/report.log
 	@cat $(TOP)/report/reports/summary.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+TOP_VIEWS := $(TOP)/views
+
+# The top's own layout view and timing models, one corner per session as for
+# the tile
+top-views: top-final
+	@for corner in $(TILE_CORNERS); do \
+	  $(STAMP) --stage $(TOP_VIEWS)/$$corner \
+	    --inputs $(TOP)/final/$(TOP_NAME).odb $(TOP)/final/$(TOP_NAME).spef flow/scripts/abstract.tcl \
+	      $(TOP_SETTINGS) $(TILE_LIBS) \
+	    --values $(TOOL_VALUES) \
+	    --outputs $(TOP_VIEWS)/$(TOP_NAME)_$$corner.lib -- \
+	    env FLOW_SETTINGS=$(TOP_SETTINGS) STAGE_DIR=$(TOP_VIEWS) ABSTRACT_CORNER=$$corner \
+	        ABSTRACT_DB=$(TOP)/final/$(TOP_NAME).odb TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE)/final/$(TILE_NAME).gds \
+	    $(OPENROAD) -log $(TOP_VIEWS)/$$corner/abstract.log flow/scripts/abstract.tcl || exit 1; \
+	done
+
+# Every file that chip integration takes, for both levels
+HANDOFF := $(BUILD)/handoff
+
+handoff: top-gds top-views
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/$(TILE_NAME) $(HANDOFF)/$(TOP_NAME)
+	cp $(TILE)/final/$(TILE_NAME).{gds,v,spef,sdc,def} $(TILE_LEF) $(TILE_LIBS) $(TILE_SDC) $(HANDOFF)/$(TILE_NAME)/
+	cp $(TOP)/final/$(TOP_NAME).{gds,v,spef,sdc,def} $(TOP_VIEWS)/$(TOP_NAME).lef \
+	  $(foreach corner,$(TILE_CORNERS),$(TOP_VIEWS)/$(TOP_NAME)_$(corner).lib) $(TOP_SDC) $(HANDOFF)/$(TOP_NAME)/
+	@ls -l $(HANDOFF)/*
 
 # ----------------------------------------------------------------------------
 # Checks

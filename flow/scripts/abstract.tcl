@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl: tile layout view and timing model, one corner
+# abstract.tcl: layout view and timing model, one corner
 # ============================================================================
 
 source $::env(FLOW_SETTINGS)
@@ -21,7 +21,9 @@ foreach group [concat $lib_groups $lib_groups_fast_vt] {
 foreach lib [list $seq_lib $seq_lib_fast_vt] {
   lappend timing_libs [string map [list _SS_ _${corner}_] $lib]
 }
-lappend timing_libs $macro_lib
+foreach lib $macro_lib {
+  lappend timing_libs [string map [list _SS. _${corner}.] $lib]
+}
 
 suppress_message STA 1212
 
@@ -37,7 +39,9 @@ read_db $::env(ABSTRACT_DB)
 
 # The model carries no port driver, derate or uncertainty, because the top
 # applies its own to every arc of the tile.
-create_clock -name $clock_port -period $clock_period_ps [get_ports $clock_port]
+foreach {clock period} $abstract_clocks {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
 
 source $platform_dir/setRC.tcl
 
@@ -50,10 +54,11 @@ foreach net [$block getNets] {
   }
 }
 
-# A routed tile brings its clock tree into the arcs. A placed one is timed
+# A routed block brings its clock tree into the arcs, with the parasitics
+# that its final stage extracted. A placed one is timed
 # with an ideal clock.
 if {$routed} {
-  extract_parasitics -ext_model_file $rc_rules
+  read_spef [file rootname $::env(ABSTRACT_DB)].spef
   set_propagated_clock [all_clocks]
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
@@ -78,8 +83,8 @@ puts -nonewline $handle $text
 close $handle
 
 # The layout view does not depend on the corner, so the slow session writes it.
-# Every layer that the tile uses is blocked whole, so the top crosses it on M6
-# and M7 only.
+# Every layer that the block uses is blocked whole, so the level above
+# crosses it only on layers it leaves free.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
 }

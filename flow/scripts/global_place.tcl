@@ -18,7 +18,14 @@ if {$pins_follow_placement} {
     -pad_left $place_pad_left -pad_right $place_pad_right
   place_pin_groups
 }
-global_placement -density $place_density \
+set routability {}
+if {$place_routability} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set routability -routability_driven
+}
+global_placement -density $place_density {*}$routability \
   -pad_left $place_pad_left -pad_right $place_pad_right
 
 # Fences guide global placement only

@@ -59,23 +59,81 @@ proc place_pin_groups {} {
     -corner_avoidance $::pin_corner_gap_um -min_distance 0.096
 }
 
+# Setup is repaired in the functional mode, where the scan controls are
+# constant. Hold is repaired with them live, so that the scan paths into SI
+# get their hold buffers too, and the mode is then restored.
+proc repair_shift_hold {margin} {
+  foreach port $::repair_live_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_timing -hold -hold_margin $margin
+  foreach port $::repair_live_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
+# Slack at each corner and the instance count of a stage
+proc write_summary {path} {
+  set handle [open $path w]
+  foreach {label side corner} {"setup WNS" max SS "setup TNS" max SS "hold WNS" min FF "hold WNS" min SS} {
+    if {[info exists ::stage_corners]} {
+      if {$corner ni $::stage_corners} {
+        continue
+      }
+      set scene [list -scene $corner]
+    } elseif {$corner eq "SS"} {
+      set scene {}
+    } else {
+      continue
+    }
+    if {[string match *TNS $label]} {
+      set value [sta::total_negative_slack {*}$scene -$side]
+    } else {
+      set value [sta::worst_slack {*}$scene -$side]
+    }
+    puts $handle [format "%-24s %10.1f ps" "$label ($corner)" $value]
+  }
+  puts $handle [format "%-24s %10d" "instances" [llength [[ord::get_db_block] getInsts]]]
+  close $handle
+}
+
 # ----------------------------------------------------------------------------
-# Liberty at SS
+# Liberty
 # ----------------------------------------------------------------------------
 
-# Kit libraries come first, so that the session's units are ps and fF
-set timing_libs {}
-foreach group [concat $lib_groups $lib_groups_fast_vt] {
-  set family [lindex [split $group _] 0]
-  lappend timing_libs $lib_dir/asap7sc7p5t_${group}_SS_nldm_[dict get $lib_dates $family].lib.gz
+# Stages up to placement time at SS alone. From the clock tree on, a stage
+# sets stage_corners to {SS FF}, so that hold is repaired at the fast corner.
+# The SRAMs have a typical view only, which serves every corner.
+proc corner_libraries {corner} {
+  set libs {}
+  foreach group [concat $::lib_groups $::lib_groups_fast_vt] {
+    set family [lindex [split $group _] 0]
+    lappend libs $::lib_dir/asap7sc7p5t_${group}_${corner}_nldm_[dict get $::lib_dates $family].lib.gz
+  }
+  foreach lib [list $::seq_lib $::seq_lib_fast_vt] {
+    lappend libs [string map [list _SS_ _${corner}_] $lib]
+  }
+  foreach lib $::macro_lib {
+    lappend libs [string map [list _SS. _${corner}.] $lib]
+  }
+  return $libs
 }
-lappend timing_libs $seq_lib $seq_lib_fast_vt {*}$macro_lib
 
 # Timing groups on output pins of the kit Liberty, read correctly
 suppress_message STA 1212
 
-foreach lib $timing_libs {
-  read_liberty $lib
+# Kit libraries come first, so that the session's units are ps and fF
+if {[info exists stage_corners]} {
+  define_corners {*}$stage_corners
+  foreach corner $stage_corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [corner_libraries SS] {
+    read_liberty $lib
+  }
 }
 
 # ----------------------------------------------------------------------------

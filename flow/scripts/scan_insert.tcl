@@ -41,9 +41,14 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
+  # The twin joins the original's placement fence
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
 
   set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_twins $name]] $inst_name]
+  if {$group ne "NULL"} {
+    $group addInst $twin
+  }
   foreach {pin net} $connections {
     [$twin findITerm $pin] connect $net
   }

@@ -140,6 +140,11 @@ set slice_column_gap_um   1.62
 # ----------------------------------------------------------------------------
 
 set place_density         0.75
+
+# The strip north of the sample buffer drew the engines' fetch and metric
+# registers to about 90% density, and global routing overflowed there, so
+# placement inflates cells where the routing estimate is congested
+set place_routability     1
 set place_pad_left        1
 set place_pad_right       1
 set clock_wire_layer      M5
@@ -151,3 +156,48 @@ set pins_follow_placement 1
 set repair_live_ports     {scan_en}
 set repair_wire_um        {}
 set repair_margin_ps      {}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set rc_rules              $platform_dir/rcx_patterns.rules
+
+# The SRAM clock pins leave the tree builder, which would give them a short
+# tree of their own, and join the nearest leaf net of the register tree.
+set cts_detached_masters  {fakeregfile_128x64}
+set cts_root_buffer       BUFx12_ASAP7_75t_L
+set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size      24
+set cts_cluster_diameter  40
+
+# Margins of the repair after the tree. Hold inside the tile reads a few ps
+# worse in flat timing than alone, so the tile keeps that margin.
+set cts_setup_margin_ps   10
+set cts_hold_margin_ps    15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
+set route_setup_margin_ps 5
+set route_hold_margin_ps  10
+set route_end_iteration   64
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+set fill_cells            {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                           DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set gds_files             [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+                                $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_allow_empty       {fake.*}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Clocks of the timing model, with no driver, load or derate
+set abstract_clocks       {core_clk 903}

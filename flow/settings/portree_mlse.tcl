@@ -176,6 +176,7 @@ set scan_output_gate      {AND2x2_ASAP7_75t_L A B Y}
 # ----------------------------------------------------------------------------
 
 set place_density         0.70
+set place_routability     0
 set place_pad_left        1
 set place_pad_right       1
 set clock_wire_layer      M5
@@ -187,3 +188,49 @@ set repair_live_ports     {scan_en scan_mode}
 # Long top-level wires get repeaters, so that the tile pins see a sharp edge
 set repair_wire_um        200
 set repair_margin_ps      20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins leave the tree builder and join the nearest leaf net of
+# the register tree. The tiles stay on it: their views carry their internal
+# latency, which the builder balances against the top's flops.
+set cts_detached_masters  $sram_names
+set cts_root_buffer       BUFx12_ASAP7_75t_L
+set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size      24
+set cts_cluster_diameter  50
+set cts_setup_margin_ps   10
+set cts_hold_margin_ps    10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_setup_margin_ps 5
+set route_hold_margin_ps  5
+set route_end_iteration   64
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+set fill_cells            {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                           DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set gds_files             [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+                                $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# The tile's own GDS, which the merge needs and the other stages do not
+if {[info exists ::env(TILE_GDS)]} {
+  lappend gds_files $::env(TILE_GDS)
+}
+set gds_allow_empty       {fake.*}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Clocks of the timing model, with no driver, load or derate
+set abstract_clocks       {core_clk 903 fab_clk 2500}

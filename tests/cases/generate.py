@@ -331,8 +331,62 @@ def run_back_to_back(rng):
     return 1523, events
 
 
+# Each first spacing is tried in four tiles in a row
+UNEVEN_WINDOWS = 65
+UNEVEN_FIRST_SPACINGS = (43,) * 4 + (44,) * 4 + (47,) * 4 + (48,) * 4
+
+
+def cycle_count(events):
+    return (sum(1 for event in events if isinstance(event, Cycle))
+            + sum(event.count for event in events if isinstance(event, Idle)))
+
+
+def settle(events, rest=200):
+    """Idle until every engine is done, ending on a multiple of four cycles."""
+    events.append(Idle(rest + (-(cycle_count(events) + rest)) % 4))
+
+
+def uneven_bursts(rng, line, sources, identities, window, first_spacings):
+    """One burst per entry, each starting on engine 0 of the next tile.
+
+    The tile's first four windows come at full rate and its next five start
+    first, 50, 55 and 42 cycles apart. Engine 0's first word of its second
+    window is then offered next to engine 2's last word, and only engine 3
+    follows soon after, so the word can wait on the result slot for most of
+    the 32 cycles for which it is held. Every burst ends on a multiple of
+    four cycles, and four bursts in a row meet the result grant of their
+    tiles in each cycle of the four.
+    """
+    events = []
+    for number, first_spacing in enumerate(first_spacings):
+        if window % 32 >= 8:
+            pad = 32 - window % 32
+            events += [payload_packet(pad, rng), ConfigWait(3)]
+            line.burst(identities[0], pad, channel=sources[identities[0]][0])
+            block = line.events()
+            settle(block)
+            events += block + [payload_packet(UNEVEN_WINDOWS, rng), ConfigWait(3)]
+            window += pad
+        source = identities[number % len(identities)]
+        start = line.burst(source, UNEVEN_WINDOWS, channel=sources[source][0])
+
+        # Tile windows 4 to 8 are burst windows 32, 40, 48, 56 and 64
+        def last_cycle(index):
+            return cycle_of(start + WINDOW_FIRST + WINDOW_CORE * index + WINDOW_LENGTH - 1)
+
+        gaps = {}
+        for index, spacing in ((32, first_spacing), (40, 50), (48, 55)):
+            natural = last_cycle(index + 8) - last_cycle(index)
+            gaps[last_cycle(index) + 1] = [Idle(spacing - natural)]
+        block = line.events(gaps)
+        settle(block)
+        events += block
+        window += UNEVEN_WINDOWS
+    return events
+
+
 def run_gaps(rng):
-    """Idle gaps of 1, 30 and 100 cycles ending at each word offset of a window."""
+    """Idle gaps ending at each word offset of a window, then uneven tile starts."""
     events = []
     identities = [5, 6, 7]
     sources = make_sources(rng, identities)
@@ -365,6 +419,11 @@ def run_gaps(rng):
         if burst > 12:
             raise RuntimeError("gap targets not placed")
     events += line.events({cycle: [Idle(length)] for cycle, length in gaps.items()})
+    events.append(Idle(200))
+
+    # Uneven window starts in one tile per burst
+    events += [payload_packet(UNEVEN_WINDOWS, rng), ConfigWait(3)]
+    events += uneven_bursts(rng, line, sources, identities, 8 * burst, UNEVEN_FIRST_SPACINGS)
     return 1999, events
 
 
