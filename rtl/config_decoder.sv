@@ -126,10 +126,36 @@ module config_decoder (
   // Assertions
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Arm the checks after four consecutive reset cycles, because a delay stage
+  // can power up low for up to two and a real reset lasts at least four.
+  // An unknown reset does not count.
+  // Only the assertion statements are fenced from synthesis, because even
+  // dead logic that it removes later changes the mapped netlist.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed;
+
+  assign checks_armed = reset_cycles == 3'd4;
+
+  always_ff @(posedge fab_clk) begin
+    if (!checks_armed) begin
+      reset_cycles <= (reset_cycles + 3'd1) & {3{fab_reset_n === 1'b0}};
+    end
+  end
+
+  // A run that never armed the checks must not pass unchecked
+  final begin
+    assert (checks_armed)
+    else $error("checks never armed, the reset was never low for four cycles");
+  end
+`endif
+
   always_ff @(posedge fab_clk) begin
     if (fab_reset_n && accept) begin
-      assert (!request && !acknowledge_sync)
+`ifndef SYNTHESIS
+      assert (!checks_armed || (!request && !acknowledge_sync))
       else $error("configuration word taken while the crossing is busy");
+`endif
     end
   end
 

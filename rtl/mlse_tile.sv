@@ -153,10 +153,36 @@ module mlse_tile #(
 
   assign start_levels = bank_levels[ws_bank_q];
 
+`ifndef SYNTHESIS
+  // Arm the checks after four consecutive reset cycles, because a reset copy
+  // can power up low for up to three and a real reset lasts at least eight.
+  // An unknown reset does not count.
+  // Only the assertion statements are fenced from synthesis, because even
+  // dead logic that it removes later changes the mapped netlist.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed;
+
+  assign checks_armed = reset_cycles == 3'd4;
+
+  always_ff @(posedge core_clk) begin
+    if (!checks_armed) begin
+      reset_cycles <= (reset_cycles + 3'd1) & {3{rst_n_q === 1'b0}};
+    end
+  end
+
+  // A run that never armed the checks must not pass unchecked
+  final begin
+    assert (checks_armed)
+    else $error("checks never armed, the reset was never low for four cycles");
+  end
+`endif
+
   always_ff @(posedge core_clk) begin
     if (rst_n_q && ws_valid_q) begin
-      assert (!(lv_valid_q && lv_bank_q == ws_bank_q))
+`ifndef SYNTHESIS
+      assert (!checks_armed || !(lv_valid_q && lv_bank_q == ws_bank_q))
         else $error("level bank %0d reloaded in the cycle an engine copies it", ws_bank_q);
+`endif
     end
   end
 

@@ -269,16 +269,44 @@ module output_reorder (
   // Assertions
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Arm the checks after four consecutive reset cycles, because a reset copy
+  // can power up low for up to three and a real reset lasts at least eight.
+  // An unknown reset does not count.
+  // Only the assertion statements are fenced from synthesis, because even
+  // dead logic that it removes later changes the mapped netlist.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed;
+
+  assign checks_armed = reset_cycles == 3'd4;
+
+  always_ff @(posedge core_clk) begin
+    if (!checks_armed) begin
+      reset_cycles <= (reset_cycles + 3'd1) & {3{core_reset_n === 1'b0}};
+    end
+  end
+
+  // A run that never armed the checks must not pass unchecked
+  final begin
+    assert (checks_armed)
+    else $error("checks never armed, the reset was never low for four cycles");
+  end
+`endif
+
   for (genvar row = 0; row < 2; row++) begin : g_check_row
     always_ff @(posedge core_clk) begin
       if (core_reset_n) begin
-        assert ($countones(rs_valid[4*row +: 4]) <= 1)
+`ifndef SYNTHESIS
+        assert (!checks_armed || $countones(rs_valid[4*row +: 4]) <= 1)
         else $error("two tiles of row %0d delivered a word in one cycle", row);
-        assert ((rs_valid[4*row +: 4] & ~delivery_2) == 4'd0)
+        assert (!checks_armed || (rs_valid[4*row +: 4] & ~delivery_2) == 4'd0)
         else $error("a tile of row %0d delivered a word without a grant two cycles before", row);
+`endif
         if (write_enable[row]) begin
-          assert (!written[64*row + write_address[row]])
+`ifndef SYNTHESIS
+          assert (!checks_armed || !written[64*row + write_address[row]])
           else $error("result word written over an unread word, row %0d address %0d", row, write_address[row]);
+`endif
         end
       end
     end
@@ -292,16 +320,20 @@ module output_reorder (
     end
     else if (window_valid) begin
       descriptor_after_last <= window_last;
-      assert (window_first == descriptor_after_last)
+`ifndef SYNTHESIS
+      assert (!checks_armed || window_first == descriptor_after_last)
       else $error("window descriptor %0d breaks the burst sequence", descriptor_window);
+`endif
     end
   end
 
   for (genvar tile = 0; tile < 8; tile++) begin : g_check_tile
     always_ff @(posedge core_clk) begin
       if (core_reset_n && rs_valid[tile]) begin
-        assert (rs_engine[tile][2] == 1'b0)
+`ifndef SYNTHESIS
+        assert (!checks_armed || rs_engine[tile][2] == 1'b0)
         else $error("tile %0d sent a word from engine %0d", tile, rs_engine[tile]);
+`endif
       end
     end
   end

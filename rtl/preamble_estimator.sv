@@ -321,17 +321,47 @@ module preamble_estimator (
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks after four consecutive reset cycles, because a reset copy
+  // can power up low for up to three and a real reset lasts at least eight.
+  // An unknown reset does not count.
+  // Only the assertion statements are fenced from synthesis, because even
+  // dead logic that it removes later changes the mapped netlist.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed;
+
+  assign checks_armed = reset_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!checks_armed) begin
+      reset_cycles <= (reset_cycles + 3'd1) & {3{rst_n === 1'b0}};
+    end
+  end
+
+  // A run that never armed the checks must not pass unchecked
+  final begin
+    assert (checks_armed)
+    else $error("checks never armed, the reset was never low for four cycles");
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (lv_valid == last_delay[3])
+`ifndef SYNTHESIS
+      assert (!checks_armed || lv_valid == last_delay[3])
       else $error("level broadcast not four edges after the capture of position 128");
+`endif
       if (burst_accept) begin
-        assert (partial_first && !memory_owned)
+`ifndef SYNTHESIS
+        assert (!checks_armed || (partial_first && !memory_owned))
         else $error("accepted marker found the estimator busy");
+`endif
       end
       if (sums_done) begin
-        assert (cached_fresh)
+`ifndef SYNTHESIS
+        assert (!checks_armed || cached_fresh)
         else $error("pattern sums complete before the cached levels arrived");
+`endif
       end
     end
   end

@@ -106,15 +106,43 @@ module sample_fetch (
   assign sample       = current_word[5:0];
   assign active       = request || outstanding || next_full || sample_valid;
 
+`ifndef SYNTHESIS
+  // Arm the checks after four consecutive reset cycles, because a reset copy
+  // can power up low for up to three and a real reset lasts at least eight.
+  // An unknown reset does not count.
+  // Only the assertion statements are fenced from synthesis, because even
+  // dead logic that it removes later changes the mapped netlist.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed;
+
+  assign checks_armed = reset_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!checks_armed) begin
+      reset_cycles <= (reset_cycles + 3'd1) & {3{rst_n === 1'b0}};
+    end
+  end
+
+  // A run that never armed the checks must not pass unchecked
+  final begin
+    assert (checks_armed)
+    else $error("checks never armed, the reset was never low for four cycles");
+  end
+`endif
+
   // Occupancy checks
   always_ff @(posedge clk) begin
     if (rst_n && start) begin
-      assert (!request && !outstanding && !next_full && current_left <= 4'd1)
+`ifndef SYNTHESIS
+      assert (!checks_armed || (!request && !outstanding && !next_full && current_left <= 4'd1))
         else $error("window start while the previous window is still fetching");
+`endif
     end
     if (rst_n && current_left == 4'd1 && !next_full) begin
-      assert (!words_left && !outstanding)
+`ifndef SYNTHESIS
+      assert (!checks_armed || (!words_left && !outstanding))
         else $error("sample word arrived late");
+`endif
     end
   end
 

@@ -201,15 +201,43 @@ module staging_slot (
   assign samples_written = 9'({word, 3'd0}) + 9'({word, 1'b0}) + (word_ready ? 9'd10 : 9'd0);
   assign samples_replaced = 9'({group, 4'd0}) + 9'({group, 3'd0}) - 9'd96;
 
+`ifndef SYNTHESIS
+  // Arm the checks after four consecutive reset cycles, because a reset copy
+  // can power up low for up to three and a real reset lasts at least eight.
+  // An unknown reset does not count.
+  // Only the assertion statements are fenced from synthesis, because even
+  // dead logic that it removes later changes the mapped netlist.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed;
+
+  assign checks_armed = reset_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!checks_armed) begin
+      reset_cycles <= (reset_cycles + 3'd1) & {3{rst_n === 1'b0}};
+    end
+  end
+
+  // A run that never armed the checks must not pass unchecked
+  final begin
+    assert (checks_armed)
+    else $error("checks never armed, the reset was never low for four cycles");
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (open) begin
-        assert (!collecting && !writing && !start_ready)
+`ifndef SYNTHESIS
+        assert (!checks_armed || (!collecting && !writing && !start_ready))
         else $error("staging slot reopened before its window was written and started");
+`endif
       end
       if (group_write && group >= 3'd5) begin
-        assert (samples_replaced <= samples_written)
+`ifndef SYNTHESIS
+        assert (!checks_armed || samples_replaced <= samples_written)
         else $error("staged sample overwritten before it reached its tile");
+`endif
       end
     end
   end

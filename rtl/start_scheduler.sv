@@ -149,17 +149,45 @@ module start_scheduler (
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks after four consecutive reset cycles, because a reset copy
+  // can power up low for up to three and a real reset lasts at least eight.
+  // An unknown reset does not count.
+  // Only the assertion statements are fenced from synthesis, because even
+  // dead logic that it removes later changes the mapped netlist.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed;
+
+  assign checks_armed = reset_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!checks_armed) begin
+      reset_cycles <= (reset_cycles + 3'd1) & {3{rst_n === 1'b0}};
+    end
+  end
+
+  // A run that never armed the checks must not pass unchecked
+  final begin
+    assert (checks_armed)
+    else $error("checks never armed, the reset was never low for four cycles");
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (fire) begin
-        assert (!engine_started[fire_engine] || engine_age[fire_engine] >= 8'd168)
+`ifndef SYNTHESIS
+        assert (!checks_armed || !engine_started[fire_engine] || engine_age[fire_engine] >= 8'd168)
         else $error("start reaches engine %0d within 168 cycles of its previous start", fire_engine);
-        assert (fire_bank_loaded && fire_bank_burst == burst)
+        assert (!checks_armed || (fire_bank_loaded && fire_bank_burst == burst))
         else $error("start names bank %0d, which does not hold the levels of its burst", burst[0]);
+`endif
       end
       if (lv_valid) begin
-        assert (lv_bank == broadcasts[0])
+`ifndef SYNTHESIS
+        assert (!checks_armed || lv_bank == broadcasts[0])
         else $error("level broadcast in bank %0d out of turn", lv_bank);
+`endif
       end
     end
   end

@@ -85,3 +85,49 @@ timing and clock scripts, not by this run.
 
 .. image:: images/r06_mlse_tile_routed.png
    :width: 500
+
+Sign-off of this tile
+=====================
+
+The first ``signoff run signoff/mlse_tile.toml`` on this database ended in
+``SIGNOFF FAIL`` with gatesim, routing, drc, lvs, clocks and record failing.
+Three of them had one cause, the final stage wrote the database and the DEF
+after extraction, which drops the router's patches:
+
+.. code-block:: text
+
+   fail gds/wires: 15 wires, vias or pins of the database are missing from the GDS
+   fail rules/Min_Area/M3: 492 in .../routing/violations.txt
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The final stage now writes them first. With that change alone (the
+clock-tree and routed databases were rebuilt from the same scripts and came
+out byte for byte the same), ``--only routing,drc,lvs`` gave:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 90 s
+   PASS  routing      6 of 6 items passed, 310 s
+   PASS  drc          3 of 3 items passed, 1103 s
+   note: 17655 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Gatesim failed in every run from a random or all-ones start, because the top's
+RTL assertions judged the tile's outputs in the first cycle, before the reset
+copies had settled:
+
+.. code-block:: text
+
+   [1000] %Error: output_reorder.sv:278: Assertion failed in ... g_check_row[1]:
+   a tile of row 1 delivered a word without a grant two cycles before
+
+The assertions are now armed only after four consecutive reset cycles, with
+the counter and the assertion statements fenced from synthesis, so both
+synthesized netlists stay byte for byte the same. ``--only gatesim`` then
+passed 24 of 24 items. The remaining misses of the tile are its clock slew
+(132.5 ps at TT against 60 ps on 24 of 3,878 clock pins, at the edge flops
+that share a leaf with the sample buffer's clock pins), the clock budgets
+inside the tile and its utilization, all listed as pending.
+
+Figures of the first full run: setup +34.7 ps (SS), hold +6.8 ps (FF),
+static IR drop 0.19% against the tile's 1%, power 20.6 mW with each SRAM at
+2.0 mW, mean clock arrival 198 ps at SS.

@@ -8,9 +8,11 @@ Implementation runs
 
 Every run that decided something is listed below, failed ones too, with its
 record. Slacks are at SS with 5% derates early and late, 27 ps setup and 8 ps
-hold uncertainty, and ideal clocks, since no clock tree has been built yet.
-Hold is therefore an ideal-clock figure only. Overflow and DRC counts need
-global and detailed routing, which no run has reached.
+hold uncertainty. Runs r01 to r05 stopped at global placement with ideal
+clocks, so their hold figures are ideal-clock figures. From run r06 on, setup
+is read at SS and hold at FF with propagated clocks, and routed runs give
+the router's violation count (DRC) after detailed routing and the overflow
+after global routing.
 
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 Run    Commit   Level          Stage reached     WNS (ps)  TNS      Hold (ps)    Overflow  DRC    Area
@@ -25,9 +27,11 @@ r04    e975511  top            global placement  -274.2    n/r      n/r         
                                                                                             run    220.3 um die
 r05    922ed5d  top            global placement  +11.1     0        +11.5 ideal  not run   not    27,336 cells, 418.6 x
                                                                                             run    220.3 um die
+r06    8a82f94  ``mlse_tile``  GDS               +34.7     0        +6.8 FF      0         0      28,920 cells, 84.5 x 84.2 um
+                                                                                                   die, 62.3%
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r03_top_reset_copies.rst``, ``r04_top_copies_lost.rst``,
-``r05_top_reset_copies_kept.rst``. Run r04 ran on the working tree after
+``r05_top_reset_copies_kept.rst``, ``r06_tile_first_routing.rst``. Run r04 ran on the working tree after
 commit e975511 and failed; its TNS and hold were not read (n/r).
