@@ -200,7 +200,7 @@ OWN_CHECKS     := check-scan-shift check-scan-shift-bad check-reset-x check-rese
 signoff: handoff
 	@mkdir -p $(BUILD)/signoff; failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(CHECK_CORES) --out $(BUILD)/signoff/$$level \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(CHECK_CORES) --record --out $(BUILD)/signoff/$$level \
 	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
 	  tail -1 $(BUILD)/signoff/$$level.log; \
 	done; \

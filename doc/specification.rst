@@ -31,6 +31,10 @@ The ports, their timing and every outcome that can be seen at them are given
 in the interface description (section 3 onwards of *portree-mlse interface*).
 This document gives the function and the numbers that verification needs.
 
+The RTL of both levels is frozen at commit 089ed2b, after the first full
+pass of both levels to GDS. From then on an RTL change needs a reason from a
+report, a review or a failing test, and is recorded in the runs.
+
 2 Clocks, resets and modes
 ==========================
 
@@ -520,6 +524,12 @@ at most 25 ps of skew inside the tile, and at most 300 ps from the clock port
 to a tile's clock pin. The top balances its own flops and SRAMs to the tiles'
 internal latency within about 50 ps of nominal skew, because OCV alone adds
 about 45 ps between a top flop and a tile flop.
+
+The flow builds each level's tree with the SRAM clock pins taken off the
+builder's list and hung afterwards on the nearest leaf of the register tree,
+because the builder would otherwise give the SRAMs a shorter tree of their
+own. The tile's timing views carry its internal latency as a clock-tree path,
+which the top's builder balances its own flops against.
 
 Clock gates sit behind the ``clock_gate`` wrapper: two per engine (its
 pipeline and its level register), one per level bank, and in the aligner

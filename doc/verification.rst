@@ -87,9 +87,12 @@ Check                      Result
 bench, RTL                 12 of 12 runs pass (signoff)
 throughput figure          23,953 decoded symbols per kcycle, goal 23,800
 model unit tests           54 of 54 pass
-coverage                   passes signoff's bars (90% of lines and of branches)
-mutants                    pass signoff's bars on both levels; survivors in section 4
-gate-level runs            not run yet
+coverage                   100% of lines and of branches on both levels
+mutants                    tile 28 of 30, top 27 of 30; survivors in section 4
+gate-level runs, tile      24 of 24 pass (synthesized and routed netlists, seeds
+                           1 to 3 and all ones)
+four-state reset           passes (Icarus, every control output known after reset)
+scan shift, tile           3 chains of 1,292, 1,293 and 1,293 flops shift intact
 =========================  ==========================================================
 
 4 Surviving mutants
@@ -196,14 +199,42 @@ survivor.
 5 Known weaknesses
 ==================
 
-* The RTL assertions are qualified by their module's synchronous reset only.
-  From a random or all-ones power-up state they can fire in the two cycles
-  before the reset's delay stages have cleared, because the reset signal
-  itself starts with a random value. The bench runs from random starts pass
-  with assertions switched off. signoff's RTL runs start from a defined state
-  and its gate-level runs have no assertions, so neither is affected.
+* The RTL assertions of each module are armed only after its reset has
+  been low for four consecutive cycles, because the reset copies power up
+  with a random value for up to three cycles. The counter and the assertion
+  statements are fenced from synthesis, so the netlists are unchanged, and a
+  final assertion fails a run in which the checks were never armed. Faults
+  in the first four cycles of a reset are therefore not checked.
 * The bench judges the latency of a word only for windows whose samples
   arrived without an idle cycle.
 * A core reset during or just after a write-back leaves that row's value
   (old or refined) to the timing of the reset, and no run reads such a row
   again.
+
+6 Checks of the project's own
+=============================
+
+These checks cover what the sign-off command does not measure. Each is run
+by ``make signoff`` and was seen to fail on the bad input named in the table.
+
+=========================  ====================================  =====================================
+Check                      Method                                Bad input that makes it fail
+=========================  ====================================  =====================================
+scan shift                 Verilator on the routed netlists,     two flops' scan inputs swapped
+                           kit cells modelled from Liberty, a    (``tests/cases/scan_swap.py``)
+                           pattern through every chain, two
+                           random starts to expose unknowns
+four-state reset           Icarus on the RTL, both resets at     the reset of the read counter
+                           their minimum lengths from an         removed from the output reorder
+                           unknown state, every control          (``tests/cases/reset_x_bad.sed``)
+                           output and clock-gate enable known
+flat timing                sta on both routed netlists, every    a tile SPEF of one net; an SDC with
+                           tile's SPEF by path, SS and FF,       450 ps of uncertainty
+                           ``func`` and ``shift``, and the
+                           add-compare-select loop
+flat clock                 insertion and skew at every flop and  about 200 ps added on the wires into
+                           SRAM clock pin, and the tile's own    tile 3's clock
+                           budgets
+layout                     SLVT share, tile utilization and      slice sites moved, turned and
+                           shape, channels, bit-slice sites      missing
+=========================  ====================================  =====================================

@@ -27,11 +27,13 @@ r04    e975511  top            global placement  -274.2    n/r      n/r         
                                                                                             run    220.3 um die
 r05    922ed5d  top            global placement  +11.1     0        +11.5 ideal  not run   not    27,336 cells, 418.6 x
                                                                                             run    220.3 um die
-r06    8a82f94  ``mlse_tile``  GDS               +34.7     0        +6.8 FF      0         0      28,920 cells, 84.5 x 84.2 um
+r06    089ed2b  ``mlse_tile``  GDS               +34.7     0        +6.8 FF      0         0      28,920 cells, 84.5 x 84.2 um
                                                                                                    die, 62.3%
+r07    089ed2b  top            global routing    -171.9    -18,044  +4.4 FF      0         not    47,189 cells, 418.6 x
+                                                                                            run    220.3 um die
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r03_top_reset_copies.rst``, ``r04_top_copies_lost.rst``,
-``r05_top_reset_copies_kept.rst``, ``r06_tile_first_routing.rst``. Run r04 ran on the working tree after
+``r05_top_reset_copies_kept.rst``, ``r06_tile_first_routing.rst``, ``r07_top_first_pass.rst``. Run r04 ran on the working tree after
 commit e975511 and failed; its TNS and hold were not read (n/r).

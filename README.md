@@ -9,69 +9,74 @@ top (`portree_mlse`) holds the input aligner, the preamble estimator with its
 channel memory, the output reorder and the configuration decoder, with 11 SRAM
 macros in all.
 
-<img src="runs/images/r05_portree_mlse_placed.png" width="600" alt="placed top level">
+<img src="runs/images/r06_mlse_tile_routed.png" width="360" alt="routed detector tile">
 
-*Top level after global placement: run r05, commit 922ed5d. The eight tiles
-are in two rows of four; the channel memory and the two reorder buffers stand
-in the east strip.*
+*Routed detector tile, M2 to M5 (M2 blue, M3 green, M4 orange, M5 red): run
+r06, commit 089ed2b. The sample buffer stands at the middle of the west
+edge; the four engines fill the quadrants east of it.*
 
-**Status: not signed off.** Both levels are placed at full size at the real
-clock. Clock trees, routing, GDS and the full `signoff` run are not done yet.
+**Status: not signed off. RTL frozen at commit 089ed2b.** The tile is routed
+to GDS and its full `signoff` run fails only on clock slew besides the
+record. The top's first pass has a clock tree and global routing, and its
+detailed routing, GDS and sign-off are still open.
 
 ## Targets and measured results
 
 Figures come from the runs named, at the commits in the runs table
 (`runs/runs.rst`). Slacks are at SS with 5% OCV and 27 ps setup uncertainty,
-after global placement with ideal clocks, so they are estimates of the
-routed design. Paths through the SRAMs rest on the platform's typical-only
-views with a 10% derate, so they are estimates too.
+hold at FF with 8 ps. Paths through the SRAMs rest on the platform's
+typical-only views with a 10% derate, so they are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.107 GHz (0.903 ns) | tile WNS +52.9 ps, top WNS +11.1 ps, placed | r01, r05 |
-| Add-compare-select loop in one cycle | setup met | +66.0 ps, LVT only, placed | r01 |
-| Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload`, commit a175575 |
-| Cells, tile | about 25,000 | 25,927 synthesized, 26,278 placed | r01 |
-| Cells, top | about 16,000 | 25,709 synthesized, 27,336 placed | r05 |
-| Cells, total | about 216,000 | about 237,600 placed (8 x 26,278 + 27,336) | r01, r05 |
-| Tile utilization | 58%, near square | 58.9%, 84.5 x 84.2 um | r01 |
+| Core clock, tile | 1.107 GHz (0.903 ns) | routed: setup +34.7 ps, hold +6.8 ps (signoff, every corner and mode) | r06 |
+| Core clock, top | 1.107 GHz (0.903 ns) | global route: setup -171.9 ps, hold +4.4 ps; not routed | r07 |
+| Add-compare-select loop in one cycle | setup met | +52.1 ps routed (tile alone, extracted), LVT only | r06 |
+| Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
+| Cells, tile | about 25,000 | 25,927 synthesized, 28,920 routed | r06 |
+| Cells, top | about 16,000 | 25,709 synthesized, 47,189 at global route (with 9,636 hold buffers) | r07 |
+| Tile utilization | 58%, near square | 62.3% routed (58.9% placed), 84.5 x 84.2 um | r06 |
 | Channels between tiles | at most 12 um | 10.2 um and 10.8 um | r02 |
-| SLVT share | at most 25% of cells | 0% on both levels | r01, r05 |
-| Clock insertion and skew | at most 595 ps, skew at most 100 ps | not measured: no clock tree yet | |
-| Static IR drop | at most 3% per rail (1% tile, 2% top) | not measured | |
+| SLVT share | at most 25% of cells | 0% on both levels | r06, r07 |
+| Tile clock | at most 240 ps, skew at most 25 ps | 267.9 ps, 78.3 ps | r06 |
+| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | top flops 517 to 693 ps at global route; flat check not run | r07 |
+| Clock slew | at most 60 ps (kit) | tile 132.5 ps on 24 pins | r06 |
+| Static IR drop | 1% tile, 2% top per rail | tile 0.19%; top not run | r06 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
-| Bit slices intact after routing | every register at its site | at their sites after placement; routing not run | r01 |
-| Sign-off at both levels | SIGNOFF PASS | early runs PARTIAL (all judged checks pass) | `make test` |
+| Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r06 |
+| Sign-off at both levels | SIGNOFF PASS | tile FAIL (clocks, record); top not run | r06 |
 
-The top's cell count is 1.6 times the plan's 16,000: the aligner (about 8,100
-cells), the estimator (about 4,500) and the reorder (about 3,300) each came out
-above their planned sizes, and 5,865 flops are needed for the staging of four
-windows, the level registers and the crossing. The count is within the
-specification's limit of 32,000 for the top.
+The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
+the estimator and the reorder each came out above their planned sizes, and
+5,865 flops are needed for the staging of four windows, the level registers
+and the crossing. The count is within the specification's limit of 32,000
+for the top.
 
 ## What is closed and what is open
 
 Closed:
 
-- RTL of both levels at full size, with the reference model and the
-  self-checking testbench (twelve runs, all passing), coverage and mutants
-  passing signoff's bars.
-- Both levels synthesized, floorplanned, gridded, scanned (three chains per
-  tile, four at the top) and placed at 0.903 ns with non-negative WNS.
-- The early sign-off run (lock, taps, sdc, constrained, exceptions) on the
-  placed tile and on the top's netlist.
+- RTL of both levels at full size, frozen at commit 089ed2b, with the
+  reference model and the self-checking testbench (twelve runs, all
+  passing), 100% line and branch coverage, mutants passing signoff's bars,
+  and gate-level runs of the tile passing.
+- The tile from RTL to GDS: clock tree, repair at SS and FF, routing with no
+  violations, fill, extraction, hand-off views written one corner per
+  session. Its sign-off run passes timing, routing, drc, lvs, IR drop and
+  power.
+- The project's own checks for the four-state reset, the scan shift of the
+  tile's chains, the tile's layout (SLVT share, slices) and their failures
+  on bad inputs.
 
-Open:
+Open, each listed in `signoff/pending` with its figure:
 
-- Clock trees, hold repair at FF, routing, GDS, hand-off views and the full
-  `signoff` run on both levels.
-- The project's own scripts that signoff does not cover: the scan shift
-  simulation, the four-state reset simulation, flat timing of the hierarchy,
-  clock insertion and skew, and the bit-slice sites after routing.
-- Mutant survivors: three of the top's draw cannot change an output under
-  legal input; six of the tile's draw still need better tests. The RTL
-  assertions can fire from a random power-up state before the reset has
-  acted. All are described in `doc/verification.rst`.
+- The tile's clock slew at the sample buffer's leaf, the tile's clock
+  budgets (240 ps and 25 ps) and its utilization after routing.
+- The top: detailed routing, GDS, views, its full sign-off run, its clock
+  tree (flops up to 693 ps, 175 ps of spread from the clock gates) and
+  setup at global route (-171.9 ps).
+- Flat timing and the flat clock check, which need the routed top.
+- Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
 
@@ -93,10 +98,14 @@ matches nothing, an illegal macro or an unconnected supply; the floorplan and
 scan check on the placed tile and its failure on a bad settings file; and
 `signoff run --early` on the placed tile and on the top's netlist.
 
-Other targets: `make tile-report` and `make top-report` build each level to
-global placement and print its timing summary; `make help` lists the rest.
-Each stage saves a database under `build/` and reruns only when the content of
-its inputs changes.
+`make signoff` rebuilds both levels to GDS and the hand-off views
+(`make handoff`, into `build/handoff/`), runs the sign-off command on each
+level with `--record`, and then the project's own checks and their failing
+cases (`check-scan-shift`, `check-reset-x`, `check-flat-timing`,
+`check-clock-flat`, `check-layout`, each with a `-bad` twin). It takes hours.
+`make tile-gds` and `make top-gds` build one level; `make help` lists the
+stages. Each stage saves a database under `build/` and reruns only when the
+content of its inputs changes.
 
 ## Contents
 
@@ -107,6 +116,6 @@ its inputs changes.
 | `model/` | reference model |
 | `tb/`, `tests/` | testbench, model unit tests, generated test cases and their generator |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
-| `flow/` | synthesis, floorplan, power grid, scan, bit-slice and placement scripts, settings by level |
+| `flow/` | synthesis, floorplan, power grid, scan, bit-slice, placement, clock-tree, routing and finish scripts, settings by level, the project's own checks |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | runs table, run records and layout pictures |
