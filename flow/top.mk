@@ -54,13 +54,13 @@ top-abstract: $(TILE_DB_TARGET)
 # Top stages
 # ----------------------------------------------------------------------------
 
-# $(call top_stage,STAGE,SCRIPT,INPUT_DB,OUTPUT,MORE_INPUTS)
+# $(call top_stage,STAGE,SCRIPT,INPUT_DB,OUTPUT,MORE_INPUTS,MORE_ENVIRONMENT)
 define top_stage
 	@$(STAMP) --stage $(TOP)/$(1) \
 	  --inputs flow/scripts/load.tcl flow/scripts/$(2) $(TOP_SETTINGS) $(TILE_LEF) $(TILE_LIBS) $(3) $(5) \
 	  --values $(TOP_VALUES) \
 	  --outputs $(TOP)/$(1)/$(4) -- \
-	  env FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) STAGE_DIR=$(TOP)/$(1) \
+	  env $(6) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) STAGE_DIR=$(TOP)/$(1) \
 	      STAGE_INPUT_DB=$(3) SYNTH_NETLIST=$(TOP_NETLIST) TILE_VIEWS=$(TILE_VIEWS) \
 	      TILE_GDS=$(TILE)/final/$(TILE_NAME).gds \
 	      QT_QPA_PLATFORM=offscreen \
@@ -97,8 +97,13 @@ top-cts: top-place
 top-grt: top-cts
 	$(call top_stage,grt,global_route.tcl,$(TOP)/cts/clock_tree.odb,global_route.odb,$(TOP_SDC))
 
+# The first pass stops the top's detailed routing after its first iteration,
+# which took 37 minutes and left 18,665 violations, so that the top reaches
+# GDS and sign-off. The next took over an hour for its first tenth (run r07).
+TOP_ROUTE_ITERATIONS ?= 1
+
 top-route: top-grt
-	$(call top_stage,route,detail_route.tcl,$(TOP)/grt/global_route.odb,routed.odb,$(TOP_SDC))
+	$(call top_stage,route,detail_route.tcl,$(TOP)/grt/global_route.odb,routed.odb,$(TOP_SDC),ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS))
 
 top-final: top-route
 	$(call top_stage,final,finish.tcl,$(TOP)/route/routed.odb,$(TOP_NAME).odb,$(TOP_SDC))

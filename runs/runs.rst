@@ -35,5 +35,5 @@ r07    089ed2b  top            global routing    -171.9    -18,044  +4.4 FF     
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r03_top_reset_copies.rst``, ``r04_top_copies_lost.rst``,
-``r05_top_reset_copies_kept.rst``, ``r06_tile_first_routing.rst``, ``r07_top_first_pass.rst``. Run r04 ran on the working tree after
+``r05_top_reset_copies_kept.rst``, ``r06_tile_first_routing.rst``, ``r07_top_first_pass.rst``, and the sign-off record ``r08_tile_signoff.rst``. Run r04 ran on the working tree after
 commit e975511 and failed; its TNS and hold were not read (n/r).

@@ -16,8 +16,8 @@ r06, commit 089ed2b. The sample buffer stands at the middle of the west
 edge; the four engines fill the quadrants east of it.*
 
 **Status: not signed off. RTL frozen at commit 089ed2b.** The tile is routed
-to GDS and its full `signoff` run fails only on clock slew besides the
-record. The top's first pass has a clock tree and global routing, and its
+to GDS and its full `signoff` run passes 26 checks and fails only on clock
+slew (run r08). The top's first pass has a clock tree and global routing, and its
 detailed routing, GDS and sign-off are still open.
 
 ## Targets and measured results
@@ -40,11 +40,11 @@ typical-only views with a 10% derate, so they are estimates.
 | SLVT share | at most 25% of cells | 0% on both levels | r06, r07 |
 | Tile clock | at most 240 ps, skew at most 25 ps | 267.9 ps, 78.3 ps | r06 |
 | Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | top flops 517 to 693 ps at global route; flat check not run | r07 |
-| Clock slew | at most 60 ps (kit) | tile 132.5 ps on 24 pins | r06 |
+| Clock slew | at most 60 ps (kit) | tile 132.5 ps on 24 pins | r08 |
 | Static IR drop | 1% tile, 2% top per rail | tile 0.19%; top not run | r06 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
 | Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r06 |
-| Sign-off at both levels | SIGNOFF PASS | tile FAIL (clocks, record); top not run | r06 |
+| Sign-off at both levels | SIGNOFF PASS | tile: 26 checks pass, clock slew fails; top not run | r08 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
 the estimator and the reorder each came out above their planned sizes, and
