@@ -97,10 +97,11 @@ top-cts: top-place
 top-grt: top-cts
 	$(call top_stage,grt,global_route.tcl,$(TOP)/cts/clock_tree.odb,global_route.odb,$(TOP_SDC))
 
-# The first pass stops the top's detailed routing after its first iteration,
-# which took 37 minutes and left 18,665 violations, so that the top reaches
-# GDS and sign-off. The next took over an hour for its first tenth (run r07).
-TOP_ROUTE_ITERATIONS ?= 1
+# The first pass stops the top's detailed routing after its first
+# iteration, number 0, which took 37 to 52 minutes and left 18,665
+# violations, so that the top can reach GDS and sign-off. The router's
+# second iteration needed over ten minutes for its first tenth (run r07).
+TOP_ROUTE_ITERATIONS ?= 0
 
 top-route: top-grt
 	$(call top_stage,route,detail_route.tcl,$(TOP)/grt/global_route.odb,routed.odb,$(TOP_SDC),ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS))

@@ -8,9 +8,14 @@ r07: first pass of the top through global routing
 
 ``make top-final TILE_DB_TARGET= THREADS=8`` at commit 089ed2b, with the
 views written from the routed tile of run r06 in one session per corner.
-The run reached detailed routing, which had not finished its first
-iteration after 35 minutes (11,956 violations at 90%) when this record was
-written. No top GDS, final database or full sign-off run exists from it.
+The run reached detailed routing twice. The first attempt ended its first
+iteration after about 37 minutes with 18,665 violations and then needed
+over ten minutes for a tenth of the second, so it was stopped. The second
+attempt capped the router with ``-droute_end_iter 1``, which counts from 0:
+it ended iteration 0 after about 52 minutes, again with 18,665 violations,
+and went on into iteration 1, where it was stopped for the end of the
+session. No top GDS, final database or sign-off run exists yet. The make
+rule now caps the top at iteration 0, which has not been run.
 
 Clock tree
 ==========
@@ -75,6 +80,12 @@ gates must reach their flops at the register tree's latency, not at the
 tiles'. The tile pins need a faster trunk (wider buffers on M5 and upper
 layers) to meet 300 ps, and the tile's own tree misses 240 ps and 25 ps of
 skew (run r06), so the total cannot meet 595 ps until both are fixed.
+
+The router's violations after iteration 0 (18,665) are about twice the
+tile's after its own first iteration (10,126) at 1.6 times the cells, so
+the hold buffers of this pass, 9,636 at the top, and the congestion they add
+in the strips are the first suspects. They go away with the clock tree
+above.
 
 Not run: detailed routing to the end, GDS, the top's full sign-off, flat
 timing and the flat clock check on routed netlists.

@@ -17,8 +17,10 @@ edge; the four engines fill the quadrants east of it.*
 
 **Status: not signed off. RTL frozen at commit 089ed2b.** The tile is routed
 to GDS and its full `signoff` run passes 26 checks and fails only on clock
-slew (run r08). The top's first pass has a clock tree and global routing, and its
-detailed routing, GDS and sign-off are still open.
+slew (run r08). The top's first pass has a clock tree and global routing; its detailed
+routing left 18,665 violations after the first iteration and did not
+converge in the time given to it, so its GDS and sign-off are still open
+(run r07).
 
 ## Targets and measured results
 
@@ -72,9 +74,10 @@ Open, each listed in `signoff/pending` with its figure:
 
 - The tile's clock slew at the sample buffer's leaf, the tile's clock
   budgets (240 ps and 25 ps) and its utilization after routing.
-- The top: detailed routing, GDS, views, its full sign-off run, its clock
-  tree (flops up to 693 ps, 175 ps of spread from the clock gates) and
-  setup at global route (-171.9 ps).
+- The top: detailed routing (18,665 violations after the first
+  iteration), GDS, views, its full sign-off run, its clock tree (flops up to
+  693 ps, 175 ps of spread from the clock gates) and setup at global route
+  (-171.9 ps).
 - Flat timing and the flat clock check, which need the routed top.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
