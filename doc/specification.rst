@@ -526,10 +526,24 @@ internal latency within about 50 ps of nominal skew, because OCV alone adds
 about 45 ps between a top flop and a tile flop.
 
 The flow builds each level's tree with the SRAM clock pins taken off the
-builder's list and hung afterwards on the nearest leaf of the register tree,
-because the builder would otherwise give the SRAMs a shorter tree of their
-own. The tile's timing views carry its internal latency as a clock-tree path,
-which the top's builder balances its own flops against.
+builder's list and hung afterwards on the register tree, because the builder
+would otherwise give the SRAMs a shorter tree of their own.
+
+The top's clock is built in groups, because its own flops lie in a ring of
+strips round the tiles and one tree from the die centre reached them up to
+190 ps apart. The clock port drives one root buffer for each group:
+
+* the eight tile clock pins, through an H-tree of placed buffers (a root
+  between the tile rows, one buffer for each row and one for each pair of
+  tiles, in the channels beside the pins),
+* the west, south and east strips and the flops in the channels, each with
+  a tree of its own from the builder,
+* the clock gates, whose gated trees the builder grows below them.
+
+A tile's pin counts with the middle of its internal latency, the mean of the
+shortest and longest clock-tree paths in its slow view. Delay buffers are
+then placed ahead of each group's root until the mean late arrival of its
+sinks is within half a buffer delay of the latest group's.
 
 Clock gates sit behind the ``clock_gate`` wrapper: two per engine (its
 pipeline and its level register), one per level bank, and in the aligner

@@ -92,19 +92,13 @@ top-place: top-scan
 	$(call top_stage,place,global_place.tcl,$(TOP)/scan/scan.odb,placed.odb,flow/scripts/scan_stitch.tcl $(TOP_SDC))
 
 top-cts: top-place
-	$(call top_stage,cts,clock_tree.tcl,$(TOP)/place/placed.odb,clock_tree.odb,$(TOP_SDC))
+	$(call top_stage,cts,top_clock_tree.tcl,$(TOP)/place/placed.odb,clock_tree.odb,$(TOP_SDC) flow/scripts/clock_repair.tcl)
 
 top-grt: top-cts
 	$(call top_stage,grt,global_route.tcl,$(TOP)/cts/clock_tree.odb,global_route.odb,$(TOP_SDC))
 
-# The first pass stops the top's detailed routing after its first
-# iteration, number 0, which took 37 to 52 minutes and left 18,665
-# violations, so that the top can reach GDS and sign-off. The router's
-# second iteration needed over ten minutes for its first tenth (run r07).
-TOP_ROUTE_ITERATIONS ?= 0
-
 top-route: top-grt
-	$(call top_stage,route,detail_route.tcl,$(TOP)/grt/global_route.odb,routed.odb,$(TOP_SDC),ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS))
+	$(call top_stage,route,detail_route.tcl,$(TOP)/grt/global_route.odb,routed.odb,$(TOP_SDC))
 
 top-final: top-route
 	$(call top_stage,final,finish.tcl,$(TOP)/route/routed.odb,$(TOP_NAME).odb,$(TOP_SDC))

@@ -8,14 +8,15 @@ r07: first pass of the top through global routing
 
 ``make top-final TILE_DB_TARGET= THREADS=8`` at commit 089ed2b, with the
 views written from the routed tile of run r06 in one session per corner.
-The run reached detailed routing twice. The first attempt ended its first
-iteration after about 37 minutes with 18,665 violations and then needed
-over ten minutes for a tenth of the second, so it was stopped. The second
-attempt capped the router with ``-droute_end_iter 1``, which counts from 0:
-it ended iteration 0 after about 52 minutes, again with 18,665 violations,
-and went on into iteration 1, where it was stopped for the end of the
-session. No top GDS, final database or sign-off run exists yet. The make
-rule now caps the top at iteration 0, which has not been run.
+The run reached detailed routing twice, and the two attempts overlapped in
+one folder. The first attempt kept running, and its first three iterations
+took 39, 46 and 28 minutes (shared with the second attempt and the tile's
+sign-off) and left 18,665, 4,066 and 3,273 violations, and its fourth
+iteration was at 1,088 violations when the session ended. The second
+attempt capped the router with ``-droute_end_iter 1``, which counts from 0,
+ended iteration 0 after about 52 minutes with the same 18,665 violations,
+and was stopped in iteration 1. No top GDS, final database or sign-off run
+exists from this pass.
 
 Clock tree
 ==========
@@ -82,10 +83,11 @@ layers) to meet 300 ps, and the tile's own tree misses 240 ps and 25 ps of
 skew (run r06), so the total cannot meet 595 ps until both are fixed.
 
 The router's violations after iteration 0 (18,665) are about twice the
-tile's after its own first iteration (10,126) at 1.6 times the cells, so
-the hold buffers of this pass, 9,636 at the top, and the congestion they add
-in the strips are the first suspects. They go away with the clock tree
-above.
+tile's after its own first iteration (10,126) at 1.6 times the cells, and
+they fell by three quarters in the next iteration, so the router converges
+but slowly. The hold buffers of this pass, 9,636 at the top, and the
+congestion they add in the strips are the first suspects. They go away with
+the clock tree above.
 
 Not run: detailed routing to the end, GDS, the top's full sign-off, flat
 timing and the flat clock check on routed netlists.

@@ -5,6 +5,9 @@
 include = "signoff/portree_mlse.limits.toml"
 design = "design.json"
 
+# The top is about 48,000 instances and eight tiles in the layout decks
+patience = 3
+
 [vars]
 views = "build/portree_mlse/abstract"
 

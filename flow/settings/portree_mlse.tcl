@@ -194,9 +194,13 @@ set repair_margin_ps      20
 # ----------------------------------------------------------------------------
 
 # The SRAM clock pins leave the tree builder and join the nearest leaf net of
-# the register tree. The tiles stay on it: their views carry their internal
-# latency, which the builder balances against the top's flops.
+# the south and east trees. The tiles get a trunk of their own, and delay
+# buffers then balance every group against the tiles' internal latency.
 set cts_detached_masters  $sram_names
+set tree_other_clock_ports {fab_clk}
+set tile_trunk_offset_um  5.0
+set cts_delay_buffer      BUFx2_ASAP7_75t_L
+set cts_delay_limit       60
 set cts_root_buffer       BUFx12_ASAP7_75t_L
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size      24

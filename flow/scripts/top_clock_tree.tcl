@@ -1,0 +1,355 @@
+# ============================================================================
+# top_clock_tree.tcl: top clock trunks, region trees and balance
+# ============================================================================
+
+set stage_corners {SS FF}
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+read_func_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width_um [expr {[$die dx] / double($dbu)}]
+
+proc master_name {inst} {
+  return [[$inst getMaster] getName]
+}
+
+# Buffers and inverters, including the builder's dummy loads
+proc is_clock_buffer {inst} {
+  set cell [sta::find_liberty_cell [master_name $inst]]
+  return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [master_name $inst]]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM and tile clock pins off the net
+# ----------------------------------------------------------------------------
+
+set detached {}
+set tile_pins {}
+foreach inst [$block getInsts] {
+  set master [master_name $inst]
+  if {$master ni $cts_detached_masters && $master ne $tile_name} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![sta::is_clock [sta::find_pin [$iterm getName]]]} {
+      continue
+    }
+    if {$master eq $tile_name} {
+      lappend tile_pins $iterm
+    } else {
+      lappend detached $iterm $net
+    }
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins detached: [expr {[llength $detached] / 2}], tile clock pins: [llength $tile_pins]"
+
+# ----------------------------------------------------------------------------
+# Trunk buffers
+# ----------------------------------------------------------------------------
+
+set clock_net [[$block findBTerm $clock_port] getNet]
+set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set port_x_um [expr {[$port_box xMin] / double($dbu)}]
+set port_y_um [expr {[$port_box yMax] / double($dbu) + 2.0}]
+set trunk_master [[ord::get_db] findMaster $cts_root_buffer]
+
+# A placed buffer from input_net to a new net of the same name as the buffer
+proc trunk_buffer {name x_um y_um input_net} {
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  $inst setLocation [expr {round($x_um * $::dbu)}] [expr {round($y_um * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Region nets of the top's own sinks
+# ----------------------------------------------------------------------------
+
+# The top's flops lie in a ring of strips round the tiles, where one tree
+# from the die centre reached them over 190 ps apart. Each strip gets a tree
+# of its own, the few flops in the channels another, and the clock gates a
+# net of their own, so that the gated flops can be balanced against the free
+# ones.
+set west_edge_um [expr {$core_margin_um + $west_strip_um}]
+set east_edge_um [expr {$die_width_um - $core_margin_um - $east_strip_um}]
+set south_edge_um [expr {$core_margin_um + $south_strip_um}]
+set clock_regions {gates west south east middle}
+set region_nets {}
+foreach region $clock_regions {
+  dict set region_nets $region [trunk_buffer clock_${region}_root $port_x_um $port_y_um $clock_net]
+}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [string match clock_*_root [$inst getName]]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x_um [expr {$x / double($dbu)}]
+  set y_um [expr {$y / double($dbu)}]
+  if {[is_clock_gate $inst]} {
+    set region gates
+  } elseif {$x_um < $west_edge_um} {
+    set region west
+  } elseif {$x_um > $east_edge_um} {
+    set region east
+  } elseif {$y_um < $south_edge_um} {
+    set region south
+  } else {
+    set region middle
+  }
+  $iterm disconnect
+  $iterm connect [dict get $region_nets $region]
+}
+
+# ----------------------------------------------------------------------------
+# Tile trunk
+# ----------------------------------------------------------------------------
+
+# An H-tree by hand to the eight tile pins: a root between the rows, one
+# buffer for each row, and one for each pair of tiles, all in the channels
+# and strips beside the pins
+set rows {}
+foreach iterm $tile_pins {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend rows $y [list [expr {$x / double($dbu)}] $iterm]
+}
+set row_ys [lsort -integer [dict keys $rows]]
+set pin_xs {}
+dict for {y entries} $rows {
+  foreach entry $entries {
+    lappend pin_xs [lindex $entry 0]
+  }
+}
+set middle_x_um [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2.0}]
+set middle_y_um [expr {([lindex $row_ys 0] + [lindex $row_ys end]) / 2.0 / $dbu}]
+set tile_root_net [trunk_buffer clock_tile_root $middle_x_um $middle_y_um $clock_net]
+set row_index 0
+foreach y $row_ys {
+  set buffer_y_um [expr {$y / double($dbu) - $tile_trunk_offset_um}]
+  set row_net [trunk_buffer clock_tile_row_$row_index $middle_x_um $buffer_y_um $tile_root_net]
+  set entries [lsort -real -index 0 [dict get $rows $y]]
+  for {set first 0} {$first < [llength $entries]} {incr first 2} {
+    set pair [lrange $entries $first [expr {$first + 1}]]
+    set pair_x_um [expr {([lindex $pair 0 0] + [lindex $pair end 0]) / 2.0}]
+    set pair_net [trunk_buffer clock_tile_pair_${row_index}_[expr {$first / 2}] $pair_x_um $buffer_y_um $row_net]
+    foreach entry $pair {
+      [lindex $entry 1] connect $pair_net
+    }
+  }
+  incr row_index
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# Listed nets only: the region nets, every net behind a clock gate, and the
+# fabric clock. The tile trunk above stays as built.
+set tree_roots [dict values $region_nets]
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend tree_roots [[$inst findITerm GCLK] getNet]
+  }
+}
+foreach port $tree_other_clock_ports {
+  lappend tree_roots [[$block findBTerm $port] getNet]
+}
+# The builder splits the names at spaces, so they go as one plain string
+set tree_root_names [join [lmap net $tree_roots {$net getName}] " "]
+
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
+  -clk_nets $tree_root_names
+
+# Nets of the tree grown from a root net, through buffers only
+proc tree_nets {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![is_clock_buffer [$iterm getInst]]} {
+        continue
+      }
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set output [$output getNet]
+      if {$output ne "NULL" && $output ni $found} {
+        lappend pending $output
+      }
+    }
+  }
+  return $found
+}
+
+# Sink pins of a tree: every input on it that is not a clock buffer's
+proc tree_sinks {root} {
+  set sinks {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_clock_buffer [$iterm getInst]]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the region trees
+# ----------------------------------------------------------------------------
+
+# Each joins the nearest leaf net of the south and east trees, where the
+# SRAMs stand. A leaf net is one that drives flops.
+set leaf_nets {}
+foreach region {south east} {
+  foreach net [tree_nets [dict get $region_nets $region]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_clock_buffer [$iterm getInst]]} {
+        lappend leaf_nets $net
+        break
+      }
+    }
+  }
+}
+foreach {iterm net} $detached {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach candidate $leaf_nets {
+    lassign [[$candidate getFirstOutput] getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $candidate
+    }
+  }
+  $iterm connect $best
+  puts "[$iterm getName] joins [$best getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_func_constraints
+set_propagated_clock [all_clocks]
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
+
+# The tile's internal latency, the mean of its view's shortest and longest
+# clock paths at the slow corner
+set tile_latency {}
+set handle [open $tile_lib]
+set text [read $handle]
+close $handle
+foreach kind {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+  if {![regexp $pattern $text -> value]} {
+    error "no ${kind}_clock_tree_path in $tile_lib"
+  }
+  lappend tile_latency $value
+}
+set tile_internal_ps [expr {([lindex $tile_latency 0] + [lindex $tile_latency 1]) / 2.0}]
+puts [format "tile internal clock latency: %.1f to %.1f ps, middle %.1f ps" {*}$tile_latency $tile_internal_ps]
+
+# Each group has a root buffer and the sinks whose mean late arrival it sets
+set group_roots [dict create tiles clock_tile_root]
+set group_sinks [dict create tiles $tile_pins]
+foreach region $clock_regions {
+  dict set group_roots $region clock_${region}_root
+  set sinks {}
+  if {$region eq "gates"} {
+    foreach gate [tree_sinks [dict get $region_nets gates]] {
+      lappend sinks {*}[tree_sinks [[[$gate getInst] findITerm GCLK] getNet]]
+    }
+  } else {
+    set sinks [tree_sinks [dict get $region_nets $region]]
+  }
+  dict set group_sinks $region $sinks
+}
+
+# Late arrivals of a group's sinks, and their mean. A tile pin counts with
+# the tile's internal latency.
+proc group_arrivals {group} {
+  set offset [expr {$group eq "tiles" ? $::tile_internal_ps : 0.0}]
+  set arrivals {}
+  foreach iterm [dict get $::group_sinks $group] {
+    lappend arrivals [expr {[get_property [sta::find_pin [$iterm getName]] arrival_max_rise] + $offset}]
+  }
+  return $arrivals
+}
+
+proc group_mean {group} {
+  set arrivals [group_arrivals $group]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc show_clock_groups {title} {
+  puts $title
+  foreach group [dict keys $::group_roots] {
+    set arrivals [group_arrivals $group]
+    puts [format "  %-6s %5d sinks, late arrival %6.1f to %6.1f ps, mean %6.1f ps" $group \
+      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [group_mean $group]]
+  }
+}
+show_clock_groups "clock groups before balance"
+
+# Delay buffers go in front of each early group's root until its mean is
+# within half a buffer of the latest group's
+set target 0.0
+foreach group [dict keys $group_roots] {
+  set target [expr {max($target, [group_mean $group])}]
+}
+set delay_count 0
+foreach group [dict keys $group_roots] {
+  set root [$block findInst [dict get $group_roots $group]]
+  set root_input [$root findITerm A]
+  lassign [$root getLocation] root_x root_y
+  set location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+  set step 0.0
+  while {1} {
+    set gap [expr {$target - [group_mean $group]}]
+    if {$gap < max($step / 2.0, 4.0) || $delay_count >= $cts_delay_limit} {
+      break
+    }
+    set before [group_mean $group]
+    insert_buffer -buffer_cell $cts_delay_buffer -net [[$root_input getNet] getName] \
+      -load_pins [list [$root_input getName]] -location $location \
+      -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
+    estimate_parasitics -placement
+    set step [expr {[group_mean $group] - $before}]
+    incr delay_count
+  }
+}
+puts "clock delay buffers: $delay_count"
+detailed_placement
+estimate_parasitics -placement
+show_clock_groups "clock groups after balance"
+
+source $::env(FLOW_SCRIPTS)/clock_repair.tcl
