@@ -89,7 +89,7 @@ tile-place: tile-slices
 	$(call tile_stage,place,global_place.tcl,$(TILE)/slices/slices.odb,placed.odb,flow/scripts/scan_stitch.tcl $(TILE_SDC))
 
 tile-cts: tile-place
-	$(call tile_stage,cts,clock_tree.tcl,$(TILE)/place/placed.odb,clock_tree.odb,$(TILE_SDC))
+	$(call tile_stage,cts,clock_tree.tcl,$(TILE)/place/placed.odb,clock_tree.odb,$(TILE_SDC) flow/scripts/clock_repair.tcl)
 
 tile-grt: tile-cts
 	$(call tile_stage,grt,global_route.tcl,$(TILE)/cts/clock_tree.odb,global_route.odb,$(TILE_SDC))

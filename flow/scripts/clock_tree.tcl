@@ -84,11 +84,20 @@ proc is_leaf_net {net} {
   return 0
 }
 
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the net
+# that feeds the nearest leaf buffer, so that its pins arrive with the
+# flops. Its two pins load a leaf ten times more than a flop, which on a
+# shared leaf broke the clock slew limit.
+set sram_buffer_master [[ord::get_db] findMaster $cts_sram_buffer]
+set sram_pins {}
 foreach {iterm net} $detached {
-  lassign [$iterm getAvgXY] found x y
+  dict lappend sram_pins [[$iterm getInst] getName] $iterm $net
+}
+dict for {name pins} $sram_pins {
+  lassign [[lindex $pins 0] getAvgXY] found x y
   set best ""
   set best_distance 1e18
-  foreach candidate [tree_nets $net] {
+  foreach candidate [tree_nets [lindex $pins 1]] {
     set driver [$candidate getFirstOutput]
     if {$driver eq "NULL" || ![is_leaf_net $candidate]} {
       continue
@@ -101,59 +110,20 @@ foreach {iterm net} $detached {
     }
   }
   if {$best eq ""} {
-    error "no buffered clock net found for [$iterm getName]"
+    error "no buffered clock net found for $name"
   }
-  $iterm connect $best
-  puts "[$iterm getName] joins [$best getName]"
+  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clock_sram_[llength [$block getInsts]]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set output [odb::dbNet_create $block [$buffer getName]]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach {iterm net} $pins {
+    $iterm connect $output
+  }
+  puts "$name clock pins on [$buffer getName], fed from [$feed getName]"
 }
 
-# ----------------------------------------------------------------------------
-# Port budgets after the tree
-# ----------------------------------------------------------------------------
-
-# The SDC is read again with the tree built, so that each port budget counts
-# from the registers' mean clock arrival
-set ::clock_tree_built 1
-read_func_constraints
-set_propagated_clock [all_clocks]
-
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-estimate_parasitics -placement
-
-report_clock_skew > $stage_dir/reports/clock_skew_before_repair.txt
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin_ps
-# Where the tree leaves more hold misses than repair may buffer (RSZ-0060),
-# the stage goes on, and the misses stay in the reports of this stage and of
-# the routed database
-if {[catch {repair_shift_hold $cts_hold_margin_ps} message]} {
-  puts "hold repair stopped: $message"
-  foreach port $repair_live_ports {
-    set_case_analysis 0 [get_ports $port]
-  }
-}
-
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-report_clock_skew > $stage_dir/reports/clock_skew.txt
-report_clock_min_period > $stage_dir/reports/min_period.txt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} > $stage_dir/reports/setup.txt
-report_checks -path_delay min -group_path_count 10 -scenes FF -format full_clock_expanded \
-  > $stage_dir/reports/hold.txt
-write_summary $stage_dir/reports/summary.txt
-report_design_area
-
-write_db $stage_dir/clock_tree.odb
+source $::env(FLOW_SCRIPTS)/clock_repair.tcl

@@ -54,7 +54,10 @@ set repair_dont_use       {*_ASAP7_75t_SL DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF
 # ----------------------------------------------------------------------------
 
 set site                  asap7sc7p5t
-set core_utilization      0.58
+# The core is sized from the synthesized area. The clock tree, scan, hold
+# buffers and repair add about 7% of cell area by routing (58.9% placed and
+# 62.3% routed at 0.58 in run r06), so 0.54 lands near 58% routed.
+set core_utilization      0.54
 set core_aspect_ratio     1.0
 set core_margin_um        0.54
 
@@ -164,8 +167,10 @@ set repair_margin_ps      {}
 set rc_rules              $platform_dir/rcx_patterns.rules
 
 # The SRAM clock pins leave the tree builder, which would give them a short
-# tree of their own, and join the nearest leaf net of the register tree.
+# tree of their own, and get a buffer fed beside the nearest leaf buffer of
+# the register tree.
 set cts_detached_masters  {fakeregfile_128x64}
+set cts_sram_buffer       BUFx8_ASAP7_75t_L
 set cts_root_buffer       BUFx12_ASAP7_75t_L
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size      24
