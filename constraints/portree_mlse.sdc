@@ -115,15 +115,38 @@ set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
 if {$sdc_mode eq "shift"} {
-  # The scan ports reach flops of both clocks, which the tester runs in phase
-  set_input_delay {*}$core_outside -max 3000 $scan_inputs
-  set_input_delay {*}$core_outside -min 0 $scan_inputs
-  set_input_delay {*}$fab_outside -max 3000 -add_delay $scan_inputs
-  set_input_delay {*}$fab_outside -min 0 -add_delay $scan_inputs
-  set_output_delay {*}$core_outside -max 3000 $scan_outputs
-  set_output_delay {*}$core_outside -min 0 $scan_outputs
-  set_output_delay {*}$fab_outside -max 3000 -add_delay $scan_outputs
-  set_output_delay {*}$fab_outside -min 0 -add_delay $scan_outputs
+  # The scan controls reach flops of both clocks, which the tester runs in
+  # phase. Each chain holds the flops of one clock and is shifted with it:
+  # chain 24, the top's first own chain, holds the fabric clock's flops and
+  # every other chain core_clk's.
+  set scan_controls [get_ports {scan_en scan_mode}]
+  set core_chain_inputs {}
+  foreach port [get_ports scan_in*] {
+    if {[get_full_name $port] ne "scan_in\[24\]"} {
+      lappend core_chain_inputs $port
+    }
+  }
+  set core_chain_outputs {}
+  foreach port [get_ports scan_out*] {
+    if {[get_full_name $port] ne "scan_out\[24\]"} {
+      lappend core_chain_outputs $port
+    }
+  }
+
+  set_input_delay {*}$core_outside -max 3000 $scan_controls
+  set_input_delay {*}$core_outside -min 0 $scan_controls
+  set_input_delay {*}$fab_outside -max 3000 -add_delay $scan_controls
+  set_input_delay {*}$fab_outside -min 0 -add_delay $scan_controls
+
+  set_input_delay {*}$core_outside -max 3000 $core_chain_inputs
+  set_input_delay {*}$core_outside -min 0 $core_chain_inputs
+  set_output_delay {*}$core_outside -max 3000 $core_chain_outputs
+  set_output_delay {*}$core_outside -min 0 $core_chain_outputs
+
+  set_input_delay {*}$fab_outside -max 3000 [get_ports {scan_in[24]}]
+  set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[24]}]
+  set_output_delay {*}$fab_outside -max 3000 [get_ports {scan_out[24]}]
+  set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[24]}]
 } else {
   # In func the chains are idle and scan_in may change at any time, so it is
   # bounded like an asynchronous input. The tiles' timing models time it
