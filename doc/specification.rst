@@ -527,7 +527,11 @@ about 45 ps between a top flop and a tile flop.
 
 The flow builds each level's tree with the SRAM clock pins taken off the
 builder's list and hung afterwards on the register tree, because the builder
-would otherwise give the SRAMs a shorter tree of their own.
+would otherwise give the SRAMs a shorter tree of their own. In the tile the
+sample buffer gets a buffer of its own beside its pins, fed from the net
+that feeds the nearest leaf buffer, because its two clock pins load a leaf
+about ten times more than a flop. At the top the SRAM pins join the nearest
+leaf net of the south and east trees.
 
 The top's clock is built in groups, because its own flops lie in a ring of
 strips round the tiles and one tree from the die centre reached them up to

@@ -31,9 +31,16 @@ r06    089ed2b  ``mlse_tile``  GDS               +34.7     0        +6.8 FF     
                                                                                                    die, 62.3%
 r07    089ed2b  top            global routing    -171.9    -18,044  +4.4 FF      0         not    47,189 cells, 418.6 x
                                                                                             run    220.3 um die
+r09    5b0ec16  top            GDS               -54.4     -4,493   -14.8 FF     0         0      43,161 instances, 418.6 x
+                                                                                                   220.3 um die
+r10    9ba4e25  ``mlse_tile``  GDS               +11.6     0        +10.5 FF     0         0      28,524 cells, 87.5 x 86.9 um
+                                                                                                   die, 57.8%
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r03_top_reset_copies.rst``, ``r04_top_copies_lost.rst``,
-``r05_top_reset_copies_kept.rst``, ``r06_tile_first_routing.rst``, ``r07_top_first_pass.rst``, and the sign-off record ``r08_tile_signoff.rst``. Run r04 ran on the working tree after
+``r05_top_reset_copies_kept.rst``, ``r06_tile_first_routing.rst``, ``r07_top_first_pass.rst``, the sign-off record ``r08_tile_signoff.rst``,
+``r09_top_second_pass.rst`` and ``r10_tile_second_pass.rst``. Run r09
+was built on the tile of run r06; its sign-off hold in shift mode is -320.1 ps,
+from constraints since corrected. Run r04 ran on the working tree after
 commit e975511 and failed; its TNS and hold were not read (n/r).

@@ -9,44 +9,47 @@ top (`portree_mlse`) holds the input aligner, the preamble estimator with its
 channel memory, the output reorder and the configuration decoder, with 11 SRAM
 macros in all.
 
-<img src="runs/images/r06_mlse_tile_routed.png" width="360" alt="routed detector tile">
+<img src="runs/images/r09_portree_mlse_routed.png" width="640" alt="routed detector top">
 
-*Routed detector tile, M2 to M5 (M2 blue, M3 green, M4 orange, M5 red): run
-r06, commit 089ed2b. The sample buffer stands at the middle of the west
-edge; the four engines fill the quadrants east of it.*
+*Routed top with its eight tiles, M2 to M7: run r09, commit 5b0ec16. The
+aligner fills the west strip, the estimator and the configuration decoder
+the south strip, and the channel memory and reorder buffers the east strip.*
 
-**Status: not signed off. RTL frozen at commit 089ed2b.** The tile is routed
-to GDS and its full `signoff` run passes 26 checks and fails only on clock
-slew (run r08). The top's first pass has a clock tree and global routing; its detailed
-routing left 18,665 violations after the first iteration and did not
-converge in the time given to it, so its GDS and sign-off are still open
-(run r07).
+**Status: not signed off. RTL frozen at commit 089ed2b.** Both levels are
+routed to GDS. The tile of run r10 passes its full `signoff` run (SIGNOFF
+PASS, 27 checks) but misses the 25 ps clock spread inside it. The top of
+run r09, built on the earlier tile of run r06, passes drc, lvs, routing,
+the bench, gate-level runs and 18 more checks, and fails setup (-54.4 ps),
+hold, slew, clock slew, port skew, IR drop and one register-matching check.
+Its flat clock meets the 595 ps insertion cap but not the 100 ps skew.
 
 ## Targets and measured results
 
 Figures come from the runs named, at the commits in the runs table
 (`runs/runs.rst`). Slacks are at SS with 5% OCV and 27 ps setup uncertainty,
-hold at FF with 8 ps. Paths through the SRAMs rest on the platform's
-typical-only views with a 10% derate, so they are estimates.
+hold at FF with 8 ps, as the sign-off command reads them. Paths through the
+SRAMs rest on the platform's typical-only views with a 10% derate, so they
+are estimates. The top's figures rest on the tile of run r06.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, tile | 1.107 GHz (0.903 ns) | routed: setup +34.7 ps, hold +6.8 ps (signoff, every corner and mode) | r06 |
-| Core clock, top | 1.107 GHz (0.903 ns) | global route: setup -171.9 ps, hold +4.4 ps; not routed | r07 |
-| Add-compare-select loop in one cycle | setup met | +52.1 ps routed (tile alone, extracted), LVT only | r06 |
+| Core clock, tile | 1.107 GHz (0.903 ns) | setup +11.6 ps, hold +10.5 ps (signoff, every corner and mode) | r10 |
+| Core clock, top | 1.107 GHz (0.903 ns) | setup -54.4 ps (281 endpoints), hold -14.8 ps func, -320.1 ps shift (constraints since corrected) | r09 |
+| Add-compare-select loop in one cycle | setup met | +59.2 ps routed (tile of r10), +52.1 ps flat (tile of r06), LVT only | r10, r09 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
-| Cells, tile | about 25,000 | 25,927 synthesized, 28,920 routed | r06 |
-| Cells, top | about 16,000 | 25,709 synthesized, 47,189 at global route (with 9,636 hold buffers) | r07 |
-| Tile utilization | 58%, near square | 62.3% routed (58.9% placed), 84.5 x 84.2 um | r06 |
-| Channels between tiles | at most 12 um | 10.2 um and 10.8 um | r02 |
-| SLVT share | at most 25% of cells | 0% on both levels | r06, r07 |
-| Tile clock | at most 240 ps, skew at most 25 ps | 267.9 ps, 78.3 ps | r06 |
-| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | top flops 517 to 693 ps at global route; flat check not run | r07 |
-| Clock slew | at most 60 ps (kit) | tile 132.5 ps on 24 pins | r08 |
-| Static IR drop | 1% tile, 2% top per rail | tile 0.19%; top not run | r06 |
+| Cells, tile | about 25,000 | 25,927 synthesized, 28,524 routed | r10 |
+| Cells, top | about 16,000 | 25,709 synthesized, 43,161 instances routed (5,810 hold buffers) | r09 |
+| Tile utilization | 58%, near square | 57.8% routed, 87.5 x 86.9 um | r10 |
+| Channels between tiles | at most 12 um | 10.152 um and 10.800 um | r09 |
+| SLVT share | at most 25% of cells | 0% on both levels | r09, r10 |
+| Tile clock | at most 240 ps, skew at most 25 ps | latest sink 231.2 ps, spread 34.7 ps | r10 |
+| Clock to a tile pin | at most 300 ps | 211.5 to 258.9 ps | r09 |
+| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 529.7 ps, skew 190.3 ps | r09 |
+| Clock slew | at most 60 ps (kit) | tile 54.8 ps; top 115.4 ps on 142 pins | r10, r09 |
+| Static IR drop | 1% tile, 2% top per rail | tile 0.21%; top 6.20% VDD, 3.57% VSS | r10, r09 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
-| Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r06 |
-| Sign-off at both levels | SIGNOFF PASS | tile: 26 checks pass, clock slew fails; top not run | r08 |
+| Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r10 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top: 23 checks pass, 5 fail, levels open | r10, r09 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
 the estimator and the reorder each came out above their planned sizes, and
@@ -61,24 +64,37 @@ Closed:
 - RTL of both levels at full size, frozen at commit 089ed2b, with the
   reference model and the self-checking testbench (twelve runs, all
   passing), 100% line and branch coverage, mutants passing signoff's bars,
-  and gate-level runs of the tile passing.
-- The tile from RTL to GDS: clock tree, repair at SS and FF, routing with no
+  and gate-level runs of both levels passing.
+- The tile from RTL to GDS with SIGNOFF PASS (run r10): clock tree with its
+  own buffer for the sample buffer, repair at SS and FF, routing with no
   violations, fill, extraction, hand-off views written one corner per
-  session. Its sign-off run passes timing, routing, drc, lvs, IR drop and
-  power.
-- The project's own checks for the four-state reset, the scan shift of the
-  tile's chains, the tile's layout (SLVT share, slices) and their failures
-  on bad inputs.
+  session, utilization 57.8%.
+- The top from RTL to GDS (run r09): clock built in groups (a hand-placed
+  trunk to the tiles, a tree per strip, delay buffers that balance each
+  group against the tiles' internal latency), routing with no violations
+  in nine iterations, drc, lvs and routing checks passing.
+- The project's own checks, each seen to fail on a bad input: the scan shift
+  through all 28 chains of the routed top, the four-state reset, flat timing
+  and the flat clock, and the layout check (SLVT share, utilization,
+  channels, slices).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The tile's clock slew at the sample buffer's leaf, the tile's clock
-  budgets (240 ps and 25 ps) and its utilization after routing.
-- The top: detailed routing (18,665 violations after the first
-  iteration), GDS, views, its full sign-off run, its clock tree (flops up to
-  693 ps, 175 ps of spread from the clock gates) and setup at global route
-  (-171.9 ps).
-- Flat timing and the flat clock check, which need the routed top.
+- Top timing on extracted wires: setup -54.4 ps and hold -14.8 ps, with slew
+  and capacitance misses, left by the repair at global routing. An ECO round
+  on the routed database was tried and its router failed (437,434
+  violations at a fifth of its first iteration); the cause is not found,
+  and the flow has no ECO stage yet.
+- The scan ports in shift mode were timed against both clocks (hold
+  -320.1 ps). The constraints now give each chain its own clock, which
+  leaves -50.7 ps at SS on the routed top (8 endpoints) and clears the
+  scan output's hold, for the next layout to repair.
+- The top's clock slew at SRAM leaves, its port skew (46.9 ps against
+  45.15 ps), and the flat skew (190.3 ps against 100 ps).
+- The top's IR drop at the east-edge reorder buffer (6.20%).
+- The register-matching check of the preamble sums, not proved either way.
+- The tile's clock spread (34.7 ps against 25 ps).
+- The top has not yet been built on the tile of run r10.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
