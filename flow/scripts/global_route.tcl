@@ -28,7 +28,7 @@ write_summary $stage_dir/reports/summary_before_repair.txt
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 repair_timing -setup -setup_margin $route_setup_margin_ps
 # Where the tree leaves more hold misses than repair may buffer (RSZ-0060),
 # the stage goes on, and the misses stay in the reports of this stage and of

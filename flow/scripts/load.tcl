@@ -62,11 +62,21 @@ proc place_pin_groups {} {
 # Setup is repaired in the functional mode, where the scan controls are
 # constant. Hold is repaired with them live, so that the scan paths into SI
 # get their hold buffers too, and the mode is then restored.
+#
+# The ports in repair_hold_inputs have no hold check in the functional mode
+# but one in shift, where they feed the chains' first flops. Their exception
+# is lifted for the repair and set again after it.
 proc repair_shift_hold {margin} {
   foreach port $::repair_live_ports {
     unset_case_analysis [get_ports $port]
   }
+  if {[llength $::repair_hold_inputs]} {
+    unset_path_exceptions -hold -from [get_ports $::repair_hold_inputs]
+  }
   repair_timing -hold -hold_margin $margin
+  if {[llength $::repair_hold_inputs]} {
+    set_false_path -hold -from [get_ports $::repair_hold_inputs]
+  }
   foreach port $::repair_live_ports {
     set_case_analysis 0 [get_ports $port]
   }

@@ -218,11 +218,13 @@ proc tree_sinks {root} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the region trees
+# SRAM clock buffers
 # ----------------------------------------------------------------------------
 
-# Each joins the nearest leaf net of the south and east trees, where the
-# SRAMs stand. A leaf net is one that drives flops.
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the net
+# that feeds the nearest leaf buffer of the south and east trees, so that its
+# pins arrive with the flops there. On a shared leaf the SRAM pins broke the
+# clock slew limit. A leaf net is one that drives flops.
 set leaf_nets {}
 foreach region {south east} {
   foreach net [tree_nets [dict get $region_nets $region]] {
@@ -234,8 +236,14 @@ foreach region {south east} {
     }
   }
 }
+
+set sram_buffer_master [[ord::get_db] findMaster $cts_sram_buffer]
+set sram_pins {}
 foreach {iterm net} $detached {
-  lassign [$iterm getAvgXY] found x y
+  dict lappend sram_pins [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $sram_pins {
+  lassign [[lindex $pins 0] getAvgXY] found x y
   set best ""
   set best_distance 1e18
   foreach candidate $leaf_nets {
@@ -246,8 +254,21 @@ foreach {iterm net} $detached {
       set best $candidate
     }
   }
-  $iterm connect $best
-  puts "[$iterm getName] joins [$best getName]"
+  if {$best eq ""} {
+    error "no leaf net found for $name"
+  }
+  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clock_sram_[llength [$block getInsts]]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set output [odb::dbNet_create $block [$buffer getName]]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $pins {
+    $iterm connect $output
+  }
+  puts "$name clock pins on [$buffer getName], fed from [$feed getName]"
 }
 
 # ----------------------------------------------------------------------------

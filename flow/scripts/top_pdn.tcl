@@ -59,7 +59,7 @@ add_pdn_connect -grid tiles -layers [list $strap_layer M6]
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_names \
   -halo [lrepeat 4 $sram_halo_um]
 add_pdn_stripe -grid srams -layer $strap_layer -width $strap_width_um -spacing $strap_spacing_um \
-  -pitch $strap_pitch_um -offset $strap_offset_um
+  -pitch $sram_strap_pitch_um -offset $strap_offset_um
 add_pdn_connect -grid srams -layers [list M4 $strap_layer]
 add_pdn_connect -grid srams -layers [list $strap_layer M6]
 

@@ -157,6 +157,7 @@ set pins_follow_placement 1
 
 # Repair with no wire limit and no timing pass
 set repair_live_ports     {scan_en}
+set repair_hold_inputs    {}
 set repair_wire_um        {}
 set repair_margin_ps      {}
 
@@ -188,6 +189,7 @@ set cts_hold_margin_ps    15
 set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
 set route_setup_margin_ps 5
 set route_hold_margin_ps  10
+set route_electrical_margin 0
 set route_end_iteration   64
 
 # ----------------------------------------------------------------------------

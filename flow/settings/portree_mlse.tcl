@@ -125,6 +125,10 @@ set strap_spacing_um      0.072
 set strap_pitch_um        2.976
 set strap_offset_um       1.5
 
+# Over the SRAMs the M5 straps stand at half that pitch, because each SRAM
+# draws its current through its thin M4 rails to the nearest M5 via
+set sram_strap_pitch_um   1.488
+
 # M6 and M7 land on the tiles' M5 pins and the strips' M5 straps
 set m6_width_um           0.288
 set m6_spacing_um         0.096
@@ -134,13 +138,14 @@ set m7_spacing_um         0.128
 set m7_pitch_um           10.8
 
 # M8 and M9 mesh. The M9 straps are the supply pins, and each rail has a
-# bump on a 50 um grid.
+# bump on a 50 um grid. At a 25 um pitch the mesh alone dropped 20 mV in the
+# east strip, so the straps stand 10 um apart.
 set m8_width_um           1.6
 set m8_spacing_um         0.4
-set m8_pitch_um           25.0
+set m8_pitch_um           10.0
 set m9_width_um           1.6
 set m9_spacing_um         0.4
-set m9_pitch_um           25.0
+set m9_pitch_um           10.0
 set bump_pitch_um         50.0
 
 # Via arrays above M5 need a wider cut pitch than pdngen gives them
@@ -184,6 +189,7 @@ set clock_wire_layer      M5
 # Pins keep the places the floorplan gave them
 set pins_follow_placement 0
 set repair_live_ports     {scan_en scan_mode}
+set repair_hold_inputs    {scan_in*}
 
 # Long top-level wires get repeaters, so that the tile pins see a sharp edge
 set repair_wire_um        200
@@ -193,10 +199,12 @@ set repair_margin_ps      20
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins leave the tree builder and join the nearest leaf net of
-# the south and east trees. The tiles get a trunk of their own, and delay
-# buffers then balance every group against the tiles' internal latency.
+# The SRAM clock pins leave the tree builder and get a buffer of their own,
+# fed beside the nearest leaf buffer of the south and east trees. The tiles
+# get a trunk of their own, and delay buffers then balance every group
+# against the tiles' internal latency.
 set cts_detached_masters  $sram_names
+set cts_sram_buffer       BUFx8_ASAP7_75t_L
 set tree_other_clock_ports {fab_clk}
 set tile_trunk_offset_um  5.0
 set cts_delay_buffer      BUFx2_ASAP7_75t_L
@@ -213,8 +221,12 @@ set cts_hold_margin_ps    10
 # ----------------------------------------------------------------------------
 
 set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-set route_setup_margin_ps 5
-set route_hold_margin_ps  5
+# The routed top read 31 ps worse setup and 15 ps worse hold than its global
+# route, and its long nets broke the slew limit, so the repair there keeps
+# margins on all three.
+set route_setup_margin_ps 30
+set route_hold_margin_ps  15
+set route_electrical_margin 20
 set route_end_iteration   64
 
 # ----------------------------------------------------------------------------
