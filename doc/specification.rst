@@ -530,8 +530,8 @@ builder's list and hung afterwards on the register tree, because the builder
 would otherwise give the SRAMs a shorter tree of their own. In the tile the
 sample buffer gets a buffer of its own beside its pins, fed from the net
 that feeds the nearest leaf buffer, because its two clock pins load a leaf
-about ten times more than a flop. At the top the SRAM pins join the nearest
-leaf net of the south and east trees.
+about ten times more than a flop. The top's three SRAMs get the same, fed
+beside the nearest leaf buffer of the south and east trees.
 
 The top's clock is built in groups, because its own flops lie in a ring of
 strips round the tiles and one tree from the die centre reached them up to
@@ -559,6 +559,11 @@ with M5 straps over the sample buffer's M4 rails. The top adds M6 and M7
 straps, which land on the tiles' M5, and an M8 and M9 mesh fed at bumps of
 each rail on a 50 um grid. The 3% static IR budget is split as 1% inside a
 tile and 2% at the top, because the drops add. Each SRAM counts 2.0 mW.
+
+The mesh straps are 1.6 um wide on a 10 um pitch, so that five straps of
+each rail lie between two bumps. Over the top's SRAMs the M5 straps stand at
+half their pitch elsewhere, because an SRAM draws its current through M4
+rails only 0.096 um wide to the nearest M5 via.
 
 Cells are LVT, with SLVT only where a path needs it and at most 25% of each
 level's cells.

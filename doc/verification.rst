@@ -217,9 +217,9 @@ survivor.
 These checks cover what the sign-off command does not measure. Each is run
 by ``make signoff`` and was seen to fail on the bad input named in the table.
 
-=========================  ====================================  =====================================
+=========================  ====================================  ==========================================
 Check                      Method                                Bad input that makes it fail
-=========================  ====================================  =====================================
+=========================  ====================================  ==========================================
 scan shift                 Verilator on the routed netlists,     two flops' scan inputs swapped
                            kit cells modelled from Liberty, a    (``tests/cases/scan_swap.py``)
                            pattern through every chain, two
@@ -236,5 +236,7 @@ flat clock                 insertion and skew at every flop and  about 200 ps ad
                            SRAM clock pin, and the tile's own    tile 3's clock
                            budgets
 layout                     SLVT share, tile utilization and      slice sites moved, turned and
-                           shape, channels, bit-slice sites      missing
-=========================  ====================================  =====================================
+                           shape, channels, bit-slice sites,     missing; a VDD bump moved off its
+                           sign-off's power sources on each      strap and no VSS bumps
+                           rail's M9 straps on a 50 um grid      (``tests/cases/power_sources_bad.toml``)
+=========================  ====================================  ==========================================

@@ -134,19 +134,23 @@ check-layout:
 	@mkdir -p $(LAYOUT_REPORTS)
 	@openroad -python -exit -no_init -no_splash flow/checks/layout_check.py \
 	  --tile $(LAYOUT_TILE_DB) --slices $(LAYOUT_SLICES) --top $(LAYOUT_TOP_DB) \
-	  2>&1 | tee $(LAYOUT_REPORTS)/layout_check.txt; exit $${PIPESTATUS[0]}
+	  --power signoff/portree_mlse.toml 2>&1 | tee $(LAYOUT_REPORTS)/layout_check.txt; exit $${PIPESTATUS[0]}
 
 # Slice sites with a moved, a turned and a missing register, and too few
-# lines. The check must run to its end and fail on them.
+# lines, and power sources with a VDD bump moved off its strap and no VSS
+# bumps. The check must run to its end and fail on them.
 check-layout-bad:
 	@mkdir -p $(LAYOUT_REPORTS)
 	@openroad -python -exit -no_init -no_splash flow/checks/layout_check.py \
 	  --tile $(LAYOUT_TILE_DB) --slices tests/cases/slice_sites_bad.txt \
+	  --top $(LAYOUT_TOP_DB) --power tests/cases/power_sources_bad.toml \
 	  > $(LAYOUT_REPORTS)/layout_check_bad.txt 2>&1; \
 	grep -E "^(FAIL|ok) " $(LAYOUT_REPORTS)/layout_check_bad.txt; \
 	if grep -qE "^layout check: [0-9]+ failed" $(LAYOUT_REPORTS)/layout_check_bad.txt && \
-	   grep -q "^FAIL .*at their scripted location" $(LAYOUT_REPORTS)/layout_check_bad.txt; then \
-	  echo "layout check failed on the bad slice sites, as it must"; \
+	   grep -q "^FAIL .*at their scripted location" $(LAYOUT_REPORTS)/layout_check_bad.txt && \
+	   grep -q "^FAIL  VDD: every source on a M9 strap" $(LAYOUT_REPORTS)/layout_check_bad.txt && \
+	   grep -q "^FAIL  VSS: 0 power sources" $(LAYOUT_REPORTS)/layout_check_bad.txt; then \
+	  echo "layout check failed on the bad slice sites and power sources, as it must"; \
 	else \
-	  echo "layout check did not fail on the bad slice sites"; exit 1; \
+	  echo "layout check did not fail on the bad slice sites and power sources"; exit 1; \
 	fi

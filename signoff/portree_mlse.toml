@@ -111,26 +111,26 @@ reason = "holding registers, loaded only while the crossing is idle and taken by
 # straps, as the power grid stage lists them for this die
 [power]
 sources.VDD = [
-  ["M9", 15.580, 15.580], ["M9", 15.580, 65.580], ["M9", 15.580, 115.580], ["M9", 15.580, 165.580], ["M9", 15.580, 215.580],
-  ["M9", 65.580, 15.580], ["M9", 65.580, 65.580], ["M9", 65.580, 115.580], ["M9", 65.580, 165.580], ["M9", 65.580, 215.580],
-  ["M9", 115.580, 15.580], ["M9", 115.580, 65.580], ["M9", 115.580, 115.580], ["M9", 115.580, 165.580], ["M9", 115.580, 215.580],
-  ["M9", 165.580, 15.580], ["M9", 165.580, 65.580], ["M9", 165.580, 115.580], ["M9", 165.580, 165.580], ["M9", 165.580, 215.580],
-  ["M9", 215.580, 15.580], ["M9", 215.580, 65.580], ["M9", 215.580, 115.580], ["M9", 215.580, 165.580], ["M9", 215.580, 215.580],
-  ["M9", 265.580, 15.580], ["M9", 265.580, 65.580], ["M9", 265.580, 115.580], ["M9", 265.580, 165.580], ["M9", 265.580, 215.580],
-  ["M9", 315.580, 15.580], ["M9", 315.580, 65.580], ["M9", 315.580, 115.580], ["M9", 315.580, 165.580], ["M9", 315.580, 215.580],
-  ["M9", 365.580, 15.580], ["M9", 365.580, 65.580], ["M9", 365.580, 115.580], ["M9", 365.580, 165.580], ["M9", 365.580, 215.580],
-  ["M9", 415.580, 15.580], ["M9", 415.580, 65.580], ["M9", 415.580, 115.580], ["M9", 415.580, 165.580], ["M9", 415.580, 215.580],
+  ["M9", 8.080, 8.080], ["M9", 8.080, 58.080], ["M9", 8.080, 108.080], ["M9", 8.080, 158.080], ["M9", 8.080, 208.080],
+  ["M9", 58.080, 8.080], ["M9", 58.080, 58.080], ["M9", 58.080, 108.080], ["M9", 58.080, 158.080], ["M9", 58.080, 208.080],
+  ["M9", 108.080, 8.080], ["M9", 108.080, 58.080], ["M9", 108.080, 108.080], ["M9", 108.080, 158.080], ["M9", 108.080, 208.080],
+  ["M9", 158.080, 8.080], ["M9", 158.080, 58.080], ["M9", 158.080, 108.080], ["M9", 158.080, 158.080], ["M9", 158.080, 208.080],
+  ["M9", 208.080, 8.080], ["M9", 208.080, 58.080], ["M9", 208.080, 108.080], ["M9", 208.080, 158.080], ["M9", 208.080, 208.080],
+  ["M9", 258.080, 8.080], ["M9", 258.080, 58.080], ["M9", 258.080, 108.080], ["M9", 258.080, 158.080], ["M9", 258.080, 208.080],
+  ["M9", 308.080, 8.080], ["M9", 308.080, 58.080], ["M9", 308.080, 108.080], ["M9", 308.080, 158.080], ["M9", 308.080, 208.080],
+  ["M9", 358.080, 8.080], ["M9", 358.080, 58.080], ["M9", 358.080, 108.080], ["M9", 358.080, 158.080], ["M9", 358.080, 208.080],
+  ["M9", 408.080, 8.080], ["M9", 408.080, 58.080], ["M9", 408.080, 108.080], ["M9", 408.080, 158.080], ["M9", 408.080, 208.080],
 ]
 sources.VSS = [
-  ["M9", 13.580, 13.580], ["M9", 13.580, 63.580], ["M9", 13.580, 113.580], ["M9", 13.580, 163.580], ["M9", 13.580, 213.580],
-  ["M9", 63.580, 13.580], ["M9", 63.580, 63.580], ["M9", 63.580, 113.580], ["M9", 63.580, 163.580], ["M9", 63.580, 213.580],
-  ["M9", 113.580, 13.580], ["M9", 113.580, 63.580], ["M9", 113.580, 113.580], ["M9", 113.580, 163.580], ["M9", 113.580, 213.580],
-  ["M9", 163.580, 13.580], ["M9", 163.580, 63.580], ["M9", 163.580, 113.580], ["M9", 163.580, 163.580], ["M9", 163.580, 213.580],
-  ["M9", 213.580, 13.580], ["M9", 213.580, 63.580], ["M9", 213.580, 113.580], ["M9", 213.580, 163.580], ["M9", 213.580, 213.580],
-  ["M9", 263.580, 13.580], ["M9", 263.580, 63.580], ["M9", 263.580, 113.580], ["M9", 263.580, 163.580], ["M9", 263.580, 213.580],
-  ["M9", 313.580, 13.580], ["M9", 313.580, 63.580], ["M9", 313.580, 113.580], ["M9", 313.580, 163.580], ["M9", 313.580, 213.580],
-  ["M9", 363.580, 13.580], ["M9", 363.580, 63.580], ["M9", 363.580, 113.580], ["M9", 363.580, 163.580], ["M9", 363.580, 213.580],
-  ["M9", 413.580, 13.580], ["M9", 413.580, 63.580], ["M9", 413.580, 113.580], ["M9", 413.580, 163.580], ["M9", 413.580, 213.580],
+  ["M9", 6.080, 6.080], ["M9", 6.080, 56.080], ["M9", 6.080, 106.080], ["M9", 6.080, 156.080], ["M9", 6.080, 206.080],
+  ["M9", 56.080, 6.080], ["M9", 56.080, 56.080], ["M9", 56.080, 106.080], ["M9", 56.080, 156.080], ["M9", 56.080, 206.080],
+  ["M9", 106.080, 6.080], ["M9", 106.080, 56.080], ["M9", 106.080, 106.080], ["M9", 106.080, 156.080], ["M9", 106.080, 206.080],
+  ["M9", 156.080, 6.080], ["M9", 156.080, 56.080], ["M9", 156.080, 106.080], ["M9", 156.080, 156.080], ["M9", 156.080, 206.080],
+  ["M9", 206.080, 6.080], ["M9", 206.080, 56.080], ["M9", 206.080, 106.080], ["M9", 206.080, 156.080], ["M9", 206.080, 206.080],
+  ["M9", 256.080, 6.080], ["M9", 256.080, 56.080], ["M9", 256.080, 106.080], ["M9", 256.080, 156.080], ["M9", 256.080, 206.080],
+  ["M9", 306.080, 6.080], ["M9", 306.080, 56.080], ["M9", 306.080, 106.080], ["M9", 306.080, 156.080], ["M9", 306.080, 206.080],
+  ["M9", 356.080, 6.080], ["M9", 356.080, 56.080], ["M9", 356.080, 106.080], ["M9", 356.080, 156.080], ["M9", 356.080, 206.080],
+  ["M9", 406.080, 6.080], ["M9", 406.080, 56.080], ["M9", 406.080, 106.080], ["M9", 406.080, 156.080], ["M9", 406.080, 206.080],
 ]
 
 # ----------------------------------------------------------------------------

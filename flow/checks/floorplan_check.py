@@ -10,6 +10,8 @@ import sys
 
 import odb
 
+from verdict import failures, fail, judge, passed, finish
+
 UTILIZATION_TOLERANCE = 0.025
 ASPECT_TOLERANCE = 0.05
 LEGAL_ORIENTATIONS = {"R0", "R180", "MX", "MY"}
@@ -19,24 +21,6 @@ SETTINGS = [
     "min_routing_layer", "max_routing_layer", "clock_min_layer", "pin_layer_horizontal", "pin_layer_vertical",
     "strap_layer", "scan_chain_count", "scan_in_port", "scan_out_port", "scan_enable_port", "clock_port",
 ]
-
-failures = []
-
-
-def fail(message):
-    failures.append(message)
-    print(f"FAIL  {message}")
-
-
-def passed(message):
-    print(f"ok    {message}")
-
-
-def judge(condition, message):
-    if condition:
-        passed(message)
-    else:
-        fail(message)
 
 
 # ----------------------------------------------------------------------------
@@ -356,10 +340,7 @@ def main():
     check_scan(block, settings)
     check_layers(block, settings)
 
-    if failures:
-        print(f"floorplan check: {len(failures)} failed")
-        sys.exit(1)
-    print("floorplan check: all passed")
+    finish("floorplan check")
 
 
 main()

@@ -3,13 +3,16 @@
 # ============================================================================
 #
 # Run as: openroad -python -exit -no_init layout_check.py [--tile TILE_ODB
-#         --slices SLICE_SITES] [--top TOP_ODB]
+#         --slices SLICE_SITES] [--top TOP_ODB --power SIGNOFF_CONFIG]
 
 import argparse
 import os
 import sys
+import tomllib
 
 import odb
+
+from verdict import failures, fail, judge, note, passed, finish
 
 SLVT_SHARE_LIMIT = 0.25
 TILE_UTILIZATION = 0.58
@@ -23,28 +26,8 @@ SLICE_ENGINES = 4
 SLICE_REGISTERS = 4 * 10 + 4 * 16 * 2
 SLICE_NAMES = ("path_metric", "survivor")
 FIXED_STATUSES = {"FIRM", "LOCKED"}
-
-failures = []
-
-
-def fail(message):
-    failures.append(message)
-    print(f"FAIL  {message}")
-
-
-def passed(message):
-    print(f"ok    {message}")
-
-
-def judge(condition, message):
-    if condition:
-        passed(message)
-    else:
-        fail(message)
-
-
-def note(message):
-    print(f"      {message}")
+BUMP_PITCH_UM = 50.0
+BUMP_LAYER = "M9"
 
 
 # ----------------------------------------------------------------------------
@@ -236,6 +219,53 @@ def check_tile_array(block, tile_block):
         judge(0 < width <= CHANNEL_LIMIT_UM, f"channel {label} {width:.3f} um, limit {CHANNEL_LIMIT_UM:.0f} um")
 
 
+# Each rail's power sources in the sign-off configuration must be bumps on
+# its own M9 straps, on a 50 um grid that leaves no part of the die farther
+# from a bump than the grid allows
+def check_bumps(block, path):
+    try:
+        with open(path, "rb") as handle:
+            sources = tomllib.load(handle)["power"]["sources"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        fail(f"power sources readable from {path} ({error})")
+        return
+    die = block.getDieArea()
+    width = microns(block, die.dx())
+    height = microns(block, die.dy())
+    dbu = block.getDbUnitsPerMicron()
+    for rail in ("VDD", "VSS"):
+        points = sources.get(rail, [])
+        net = block.findNet(rail)
+        straps = []
+        if net is not None:
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    if not box.isVia() and box.getTechLayer().getName() == BUMP_LAYER:
+                        straps.append(box)
+        judge(bool(points) and bool(straps), f"{rail}: {len(points)} power sources, {len(straps)} {BUMP_LAYER} straps")
+        if not points or not straps:
+            continue
+
+        off = []
+        for layer, x, y in points:
+            inside = any(box.xMin() <= round(x * dbu) <= box.xMax() and box.yMin() <= round(y * dbu) <= box.yMax()
+                         for box in straps)
+            if layer != BUMP_LAYER or not inside:
+                off.append(f"({x:.3f}, {y:.3f}) on {layer}")
+        judge(not off, f"{rail}: every source on a {BUMP_LAYER} strap of its rail"
+              + (f" ({len(off)} not, first {off[0]})" if off else ""))
+
+        columns = sorted({round(x, 3) for _, x, _ in points})
+        rows = sorted({round(y, 3) for _, _, y in points})
+        steps = [b - a for a, b in zip(columns, columns[1:])] + [b - a for a, b in zip(rows, rows[1:])]
+        judge(len(points) == len(columns) * len(rows) and all(abs(step - BUMP_PITCH_UM) < 0.01 for step in steps),
+              f"{rail}: {len(columns)} x {len(rows)} sources, pitch {BUMP_PITCH_UM:.0f} um")
+        margins = [columns[0], width - columns[-1], rows[0], height - rows[-1]]
+        judge(all(0 <= margin <= BUMP_PITCH_UM for margin in margins),
+              f"{rail}: sources within {BUMP_PITCH_UM:.0f} um of every die edge "
+              f"({', '.join(f'{margin:.1f}' for margin in margins)} um from west, east, south, north)")
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -245,11 +275,14 @@ def main():
     parser.add_argument("--tile", help="routed tile database")
     parser.add_argument("--slices", help="slice sites that the slicing script wrote")
     parser.add_argument("--top", help="routed top database")
+    parser.add_argument("--power", help="sign-off configuration whose power sources the top's bumps give")
     arguments = parser.parse_args()
     if not arguments.tile and not arguments.top:
         sys.exit("layout_check: give --tile, --top or both")
     if arguments.tile and not arguments.slices:
         sys.exit("layout_check: the tile needs --slices")
+    if arguments.top and not arguments.power:
+        sys.exit("layout_check: the top needs --power")
 
     tile_block = None
     databases = []
@@ -267,11 +300,9 @@ def main():
         print(f"layout check of {top_block.getName()} in {arguments.top}")
         check_threshold_share(top_block)
         check_tile_array(top_block, tile_block)
+        check_bumps(top_block, arguments.power)
 
-    if failures:
-        print(f"layout check: {len(failures)} failed")
-        sys.exit(1)
-    print("layout check: all passed")
+    finish("layout check")
 
 
 main()

@@ -10,6 +10,8 @@ import sys
 import time
 from pathlib import Path
 
+from verdict import failures, fail, finish
+
 ROOT = Path(__file__).resolve().parents[2]
 BENCH = ROOT / "tb" / "reset_x_tb.sv"
 CELL_MODEL = ROOT / "flow" / "checks" / "ICGx2_ASAP7_75t_L.sv"
@@ -23,18 +25,6 @@ args = parser.parse_args()
 
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
-failures = []
-
-
-def fail(message):
-    failures.append(message)
-    print(f"FAIL  {message}", flush=True)
-
-
-def finish():
-    verdict = "passed" if not failures else f"{len(failures)} failed"
-    print(f"reset four-state: {verdict}")
-    sys.exit(1 if failures else 0)
 
 
 # ----------------------------------------------------------------------------
@@ -46,7 +36,7 @@ for path in sources:
     if not Path(path).is_file():
         fail(f"input missing: {path}")
 if failures:
-    finish()
+    finish("reset four-state")
 
 image = work / "reset_x.vvp"
 image.unlink(missing_ok=True)
@@ -64,7 +54,7 @@ for line in (compiled.stdout + compiled.stderr).splitlines():
         print(f"iverilog: {line}")
 if compiled.returncode or not image.is_file():
     fail(f"iverilog could not compile the design, see {work / 'compile.log'}")
-    finish()
+    finish("reset four-state")
 print(f"iverilog compile: {time.time() - start:.1f} s")
 
 # ----------------------------------------------------------------------------
@@ -77,7 +67,7 @@ try:
     output = result.stdout + result.stderr
 except subprocess.TimeoutExpired:
     fail(f"simulation did not end within {RUN_SECONDS} s")
-    finish()
+    finish("reset four-state")
 (work / "run.log").write_text(output)
 print(f"vvp run: {time.time() - start:.1f} s")
 
@@ -120,4 +110,4 @@ for stamp, message in assertions:
     else:
         fail(f"assertion at {stamp} ps: {message}")
 
-finish()
+finish("reset four-state")

@@ -10,6 +10,8 @@ import sys
 import time
 from pathlib import Path
 
+from verdict import failures, fail, finish
+
 ROOT = Path(__file__).resolve().parents[2]
 BENCH = ROOT / "tb" / "scan_shift_tb.sv"
 CHAIN_COUNTS = {"mlse_tile": 3, "portree_mlse": 28}
@@ -28,18 +30,6 @@ args = parser.parse_args()
 
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
-failures = []
-
-
-def fail(message):
-    failures.append(message)
-    print(f"FAIL  {message}", flush=True)
-
-
-def finish():
-    verdict = "passed" if not failures else f"{len(failures)} failed"
-    print(f"scan shift {args.design}: {verdict}")
-    sys.exit(1 if failures else 0)
 
 
 def run(command, log):
@@ -56,11 +46,11 @@ for path in [*args.netlist, *args.chains, *args.liberty, *args.models]:
     if not Path(path).is_file():
         fail(f"input missing: {path}")
 if failures:
-    finish()
+    finish(f"scan shift {args.design}")
 
 if len(args.chains) != len(args.netlist):
     fail("one chain list is needed for each netlist")
-    finish()
+    finish(f"scan shift {args.design}")
 
 
 def read_chains(path):
@@ -110,7 +100,7 @@ for netlist, chains in zip(args.netlist, args.chains):
 chain_count = CHAIN_COUNTS[args.design]
 if args.design not in lengths_by_module:
     fail(f"module {args.design} not found in {args.netlist[0]}")
-    finish()
+    finish(f"scan shift {args.design}")
 expected = dict(lengths_by_module[args.design])
 if args.design == "portree_mlse":
     tile_lengths = lengths_by_module.get("mlse_tile", {})
@@ -129,7 +119,7 @@ script = "".join(f"read_liberty -ignore_miss_func -ignore_miss_data_latch {lib};
 script += f"write_verilog -noattr {cells}"
 if run(["yosys", "-q", "-p", script], work / "cells.log"):
     fail(f"yosys could not read the Liberty files, see {work / 'cells.log'}")
-    finish()
+    finish(f"scan shift {args.design}")
 cell_modules = set(module_pattern.findall(cells.read_text()))
 model_modules = set()
 for path in args.models:
@@ -150,7 +140,7 @@ for master, empty in sorted(masters.items()):
     else:
         fail(f"no model for cell {master}")
 if failures:
-    finish()
+    finish(f"scan shift {args.design}")
 extras = work / "extra_cells.sv"
 extras.write_text("\n".join(extra) + "\n")
 
@@ -172,7 +162,7 @@ command += [str(cells), str(extras), *args.models, *args.netlist, str(BENCH)]
 start = time.time()
 if run(command, work / "verilator.log"):
     fail(f"verilator build failed, see {work / 'verilator.log'}")
-    finish()
+    finish(f"scan shift {args.design}")
 print(f"verilator build: {time.time() - start:.0f} s")
 
 # ----------------------------------------------------------------------------
@@ -212,7 +202,7 @@ for seed in [int(value) for value in args.seeds.split(",")]:
     traces.append((seed, [[row[c] for row in inputs] for c in range(chain_count)],
                    [[row[c] for row in outputs] for c in range(chain_count)]))
 if not traces:
-    finish()
+    finish(f"scan shift {args.design}")
 
 # ----------------------------------------------------------------------------
 # Chains
@@ -270,4 +260,4 @@ for port in range(chain_count):
     for problem in problems:
         fail(f"chain {port}: {problem}")
 
-finish()
+finish(f"scan shift {args.design}")
