@@ -42,6 +42,11 @@ foreach pattern $synth_keep_registers {
   setattr -set keep 1 t:\$dff $pattern %i
 }
 
+# Arrays become flops here, before synth can widen them. A widened array
+# (the estimator's 16 pattern sums became 2 rows of 72 bits) gives its flops
+# the names of other words, and register matching then pairs wrong bits.
+memory -nowiden
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
