@@ -8,13 +8,15 @@ design = "design.json"
 # The top is about 48,000 instances and eight tiles in the layout decks
 patience = 3
 
+# A second build of the top is judged with -D build=FOLDER
 [vars]
-views = "build/portree_mlse/abstract"
+build = "build/portree_mlse"
+views = "$build/abstract"
 
 [files]
-synth = "build/portree_mlse/synth/portree_mlse.v"
-odb   = "build/portree_mlse/final/portree_mlse.odb"
-gds   = "build/portree_mlse/final/portree_mlse.gds"
+synth = "$build/synth/portree_mlse.v"
+odb   = "$build/final/portree_mlse.odb"
+gds   = "$build/final/portree_mlse.gds"
 
 # ----------------------------------------------------------------------------
 # Detector tile
