@@ -15,6 +15,18 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell for each constant of a module, which at the
+# top drove 135 pins across the die at 755 ps of slew. Each load gets a tie
+# cell of its own.
+foreach tie [list $synth_tie_high $synth_tie_low] {
+  repair_tie_fanout -separation $route_tie_separation_um [lindex [get_lib_pins */[join $tie /]] 0]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # First routing
 # ----------------------------------------------------------------------------
 
@@ -39,6 +51,10 @@ if {[catch {repair_shift_hold $route_hold_margin_ps} message]} {
     set_case_analysis 0 [get_ports $port]
   }
 }
+
+# Hold buffers can stand far from the loads they split off, so the design
+# rules are repaired once more
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 
 global_route -start_incremental
 detailed_placement

@@ -190,6 +190,7 @@ set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
 set route_setup_margin_ps 5
 set route_hold_margin_ps  10
 set route_electrical_margin 0
+set route_tie_separation_um 1.0
 set route_end_iteration   64
 
 # ----------------------------------------------------------------------------
