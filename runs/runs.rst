@@ -35,12 +35,20 @@ r09    5b0ec16  top            GDS               -54.4     -4,493   -14.8 FF    
                                                                                                    220.3 um die
 r10    9ba4e25  ``mlse_tile``  GDS               +11.6     0        +10.5 FF     0         0      28,524 cells, 87.5 x 86.9 um
                                                                                                    die, 57.8%
+r11    b6d7922  top            detailed routing  +2.4 GR   0        +14.0 FF GR  0         not    45,472 instances, r06 tile
+                                (stopped)                                                   read
+r13    1f151d3  ``mlse_tile``  extraction        +6.3      0        +10.2 FF     0         0      70,430 instances with fill
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r03_top_reset_copies.rst``, ``r04_top_copies_lost.rst``,
 ``r05_top_reset_copies_kept.rst``, ``r06_tile_first_routing.rst``, ``r07_top_first_pass.rst``, the sign-off record ``r08_tile_signoff.rst``,
-``r09_top_second_pass.rst`` and ``r10_tile_second_pass.rst``. Run r09
+``r09_top_second_pass.rst``, ``r10_tile_second_pass.rst``,
+``r11_top_route_stopped.rst`` and ``r13_tile_leaf_balance.rst``. Run r11
+was stopped in detailed routing on a misread log, so its figures are those
+of global routing (GR). Runs r11 and r12 were built on the tile of run r06.
+Run r13 ran its stages by hand from a copy of the clock-tree script, and
+made no GDS. Run r09
 was built on the tile of run r06; its sign-off hold in shift mode is -320.1 ps,
 from constraints since corrected. Run r04 ran on the working tree after
 commit e975511 and failed; its TNS and hold were not read (n/r).

@@ -126,4 +126,102 @@ dict for {name pins} $sram_pins {
   puts "$name clock pins on [$buffer getName], fed from [$feed getName]"
 }
 
+# ----------------------------------------------------------------------------
+# Leaf balance
+# ----------------------------------------------------------------------------
+
+# The builder balances the clock gates' branches against the free flops only
+# coarsely, and the free leaves near the clock pin arrived up to 25 ps ahead
+# of the gated ones. A leaf gets delay buffers in front of its driver for as
+# long as its latest sink stays within a quarter step of the tile's latest
+# sink before balance.
+set ::clock_tree_built 1
+read_func_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc late_arrival {iterm} {
+  return [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+}
+
+# Leaf nets: a tree buffer driving flops only. The nets into the clock
+# gates and the SRAM stay as built.
+set register_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  dict set register_pins [sta::sta_to_db_pin $pin] 1
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+    continue
+  }
+  set sinks {}
+  set pure 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![dict exists $register_pins $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
+      set pure 0
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {$pure && [llength $sinks]} {
+    dict set leaves [$driver getInst] $sinks
+  }
+}
+
+proc leaf_latest {sinks} {
+  return [tcl::mathfunc::max {*}[lmap iterm $sinks { late_arrival $iterm }]]
+}
+
+set latest 0.0
+foreach iterm [dict keys $register_pins] {
+  set latest [expr {max($latest, [late_arrival $iterm])}]
+}
+puts [format "clock leaves: %d, latest sink %.1f ps" [dict size $leaves] $latest]
+if {![dict size $leaves]} {
+  error "no clock leaf found"
+}
+
+# Delay passes, each step measured on its own leaf
+set dbu [$block getDbUnitsPerMicron]
+set delay_count 0
+set steps {}
+dict for {driver sinks} $leaves {
+  dict set steps $driver $cts_delay_step_ps
+}
+for {set pass 0} {$pass < $cts_delay_passes} {incr pass} {
+  set inserted {}
+  dict for {driver sinks} $leaves {
+    set before [leaf_latest $sinks]
+    set after [expr {$before + [dict get $steps $driver]}]
+    if {$after > $latest + $cts_delay_excess_ps || $delay_count >= $cts_delay_limit} {
+      continue
+    }
+    set input [$driver findITerm A]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $cts_delay_buffer -net [[$input getNet] getName] \
+      -load_pins [list [$input getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
+    lappend inserted $driver $before
+    incr delay_count
+  }
+  if {![llength $inserted]} {
+    break
+  }
+  estimate_parasitics -placement
+  foreach {driver before} $inserted {
+    set step [expr {[leaf_latest [dict get $leaves $driver]] - $before}]
+    dict set steps $driver [expr {max($step, 1.0)}]
+  }
+}
+puts "clock delay buffers: $delay_count"
+
 source $::env(FLOW_SCRIPTS)/clock_repair.tcl

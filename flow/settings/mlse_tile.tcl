@@ -169,13 +169,21 @@ set rc_rules              $platform_dir/rcx_patterns.rules
 
 # The SRAM clock pins leave the tree builder, which would give them a short
 # tree of their own, and get a buffer fed beside the nearest leaf buffer of
-# the register tree.
+# the register tree. A BUFx8 there brought them 12 ps after the latest flop.
 set cts_detached_masters  {fakeregfile_128x64}
-set cts_sram_buffer       BUFx8_ASAP7_75t_L
+set cts_sram_buffer       BUFx12f_ASAP7_75t_L
 set cts_root_buffer       BUFx12_ASAP7_75t_L
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size      24
 set cts_cluster_diameter  40
+
+# Leaf balance. BUFx6f gave the smallest step in front of a leaf buffer
+# (BUFx2 18 ps, BUFx4 26 ps).
+set cts_delay_buffer      BUFx6f_ASAP7_75t_L
+set cts_delay_step_ps     16
+set cts_delay_excess_ps   4
+set cts_delay_passes      4
+set cts_delay_limit       60
 
 # Margins of the repair after the tree. Hold inside the tile reads a few ps
 # worse in flat timing than alone, so the tile keeps that margin.
