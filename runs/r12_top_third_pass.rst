@@ -77,4 +77,95 @@ global routing, and cost 24.6 ps of setup against run r11: the worst path
 runs again from the aligner's sample registers in the west strip to the
 estimator's partial sums in the south strip.
 
-ROUTING_PLACEHOLDER
+Routing and final database
+==========================
+
+Detailed routing on seven threads took 2 hours 41 minutes and eight
+iterations, and ended without violations:
+
+.. code-block:: text
+
+   violations by iteration: 18,035  3,772  3,032  183  10  1  1  0
+
+The final stage read, on its extracted wires (flow's own figures, setup at
+SS and hold at FF in the functional mode):
+
+=========================  ===============  ===============
+Final database             Run r09          Run r12
+=========================  ===============  ===============
+Setup WNS                  -54.4 ps         -35.3 ps
+Setup TNS                  -4.49 ns         -1.15 ns
+Hold WNS                   -14.8 ps         -17.5 ps
+Slew misses                267 pins         42 pins
+=========================  ===============  ===============
+
+While run r12 waited to be judged, ``make top-gds`` with the same variables
+ran the tile views, synthesis and every stage to the clock tree again,
+because the tile's settings had changed in between (commit 4f1b418). Each of
+them wrote a database with the same content, so the global-route, route and
+final stages stood as they were. This is the first check that the top's
+stages repeat exactly at a fixed thread count.
+
+Sign-off
+========
+
+The sign-off command's lines for the checks that missed, without their
+pending notes:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 143 s
+           fail slew/func/SS: 42 pins over; worst _33545_/A1 0.3791 ns (at most 0.32), _33429_/A1 0.3782 ns (at most 0.32)
+   OPEN  slack        35 of 42 items passed, 145 s
+           fail setup/func/SS: -0.035264 ns (at least 0), u_input_aligner.fine_shift[0]_reg/QN to u_input_aligner.g_slot[3].u_staging_slot.g_block[4].block_data[4]_reg/D; 90 of 13683 endpoints miss, by 1.146 ns in all
+           fail hold/func/SS: -0.031572 ns (at least 0), smp_data[49] to u_input_aligner.sample_data[49]_reg/D; 6 of 13652 endpoints miss, by 0.07095 ns in all
+           fail hold/func/FF: -0.015977 ns (at least 0), smp_data[49] to u_input_aligner.sample_data[49]_reg/D; 4 of 13652 endpoints miss, by 0.03653 ns in all
+   OPEN  clocks       13 of 16 items passed, 491 s
+           fail port_skew/func/SS/core_clk: 0.04917 ns (at most 0.04515), u_output_reorder.dec_data[30]_reg/CLK at 0.3914, mean 0.4405; 66 of 234 port registers over
+           fail slew/func/TT: 116.64 ps (at most 60), u_input_aligner.u_start_scheduler.recent[113]_reg/CLK; 72 of 5859 pins over
+   OPEN  ir           0 of 2 items passed, 748 s
+           fail drop/VDD: 4.7516 % (at most 2), 33.3 mV at u_output_reorder.u_reorder_1.u_regfile (412.42, 169.44)
+           fail drop/VSS: 2.6947 % (at most 2), 18.9 mV at u_output_reorder.u_reorder_1.u_regfile (412.42, 169.44)
+
+Register matching now passes, so the pending row of run r09 was removed
+(the command failed ``rtl`` only on that row: "nothing fails under the
+pending row portree_mlse:rtl:registers: remove the row"). The hold misses in
+``shift`` from the scan inputs are gone. The SRAM clock pins, which led the
+clock slew misses of run r09, are off the list, and a leaf of the aligner's
+start scheduler leads it now. The mesh took the drop at the reorder buffers
+from 6.20% to 4.75% on VDD.
+
+The project's own checks (``make check-flat-timing check-clock-flat
+check-layout check-layout-bad check-scan-shift`` on this run's final folder
+and the tile of run r06):
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+Scan shift                 passed through all 28 chains (146, 1,902, 1,902
+                           and 1,903 top flops, 1,292 or 1,293 per tile
+                           chain)
+Flat timing                setup -35.3 ps (SS func); hold -51.8 ps (SS
+                           func), -53.2 ps (SS shift), -30.2 ps (FF func),
+                           -32.5 ps (FF shift), all from smp_data[49];
+                           add-compare-select loop +52.1 ps
+Flat clock                 insertion 537.4 ps met, tile pins 205.1 to
+                           265.5 ps met, skew 202.6 ps failed; the tile
+                           session fails on run r06's tile (267.9 ps,
+                           78.3 ps)
+Layout                     SLVT share, channels, slices and the 90 power
+                           sources on their M9 straps passed; tile
+                           utilization 62.3% (run r06's tile) failed
+Layout, bad inputs         failed on the moved slice sites, the moved VDD
+                           bump and the missing VSS bumps, as it must
+=========================  ==================================================
+
+The flat hold reads 20 ps worse than the block's own, because the flat
+session counts the port budgets from the mean arrival over every flop,
+tiles included.
+
+The command's drc check was still running when this record was written,
+so the run's verdict is not part of it.
+
+.. image:: images/r12_portree_mlse_routed.png
+   :width: 700

@@ -37,6 +37,8 @@ r10    9ba4e25  ``mlse_tile``  GDS               +11.6     0        +10.5 FF    
                                                                                                    die, 57.8%
 r11    b6d7922  top            detailed routing  +2.4 GR   0        +14.0 FF GR  0         not    45,472 instances, r06 tile
                                 (stopped)                                                   read
+r12    1f151d3  top            GDS               -35.3     -1,146   -16.0 FF     0         0      45,491 instances, r06 tile,
+                                                                                                   418.6 x 220.3 um die
 r13    1f151d3  ``mlse_tile``  extraction        +6.3      0        +10.2 FF     0         0      70,430 instances with fill
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
@@ -44,7 +46,8 @@ Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r03_top_reset_copies.rst``, ``r04_top_copies_lost.rst``,
 ``r05_top_reset_copies_kept.rst``, ``r06_tile_first_routing.rst``, ``r07_top_first_pass.rst``, the sign-off record ``r08_tile_signoff.rst``,
 ``r09_top_second_pass.rst``, ``r10_tile_second_pass.rst``,
-``r11_top_route_stopped.rst`` and ``r13_tile_leaf_balance.rst``. Run r11
+``r11_top_route_stopped.rst``, ``r12_top_third_pass.rst`` and
+``r13_tile_leaf_balance.rst``. Run r11
 was stopped in detailed routing on a misread log, so its figures are those
 of global routing (GR). Runs r11 and r12 were built on the tile of run r06.
 Run r13 ran its stages by hand from a copy of the clock-tree script, and

@@ -9,18 +9,21 @@ top (`portree_mlse`) holds the input aligner, the preamble estimator with its
 channel memory, the output reorder and the configuration decoder, with 11 SRAM
 macros in all.
 
-<img src="runs/images/r09_portree_mlse_routed.png" width="640" alt="routed detector top">
+<img src="runs/images/r12_portree_mlse_routed.png" width="640" alt="routed detector top">
 
-*Routed top with its eight tiles, M2 to M7: run r09, commit 5b0ec16. The
+*Routed top with its eight tiles, M2 to M7: run r12, commit 1f151d3. The
 aligner fills the west strip, the estimator and the configuration decoder
 the south strip, and the channel memory and reorder buffers the east strip.*
 
 **Status: not signed off. RTL frozen at commit 089ed2b.** Both levels are
 routed to GDS. The tile of run r10 passes its full `signoff` run (SIGNOFF
-PASS, 27 checks) but misses the 25 ps clock spread inside it. The top of
-run r09, built on the earlier tile of run r06, passes drc, lvs, routing,
-the bench, gate-level runs and 18 more checks, and fails setup (-54.4 ps),
-hold, slew, clock slew, port skew, IR drop and one register-matching check.
+PASS, 27 checks) but misses the 25 ps clock spread inside it, which the
+clock change of run r13 brings to 17.0 ps on an extracted tile that has not
+yet been taken to GDS. The top of run r12, built on the earlier tile of run
+r06, passes register matching, lvs, routing, the bench, gate-level runs and
+the other function and layout checks that have been read (drc was still
+running), and misses setup (-35.3 ps), hold (-31.6 ps at SS on
+input ports), slew on 42 pins, clock slew, port skew and IR drop (4.75%).
 Its flat clock meets the 595 ps insertion cap but not the 100 ps skew.
 
 ## Targets and measured results
@@ -34,26 +37,26 @@ are estimates. The top's figures rest on the tile of run r06.
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 1.107 GHz (0.903 ns) | setup +11.6 ps, hold +10.5 ps (signoff, every corner and mode) | r10 |
-| Core clock, top | 1.107 GHz (0.903 ns) | setup -54.4 ps (281 endpoints), hold -14.8 ps func, -320.1 ps shift (constraints since corrected) | r09 |
-| Add-compare-select loop in one cycle | setup met | +59.2 ps routed (tile of r10), +52.1 ps flat (tile of r06), LVT only | r10, r09 |
+| Core clock, top | 1.107 GHz (0.903 ns) | setup -35.3 ps (90 endpoints), hold -31.6 ps at SS, -16.0 ps at FF (4 to 6 input-port endpoints, both modes) | r12 |
+| Add-compare-select loop in one cycle | setup met | +59.2 ps routed (tile of r10), +52.1 ps flat (tile of r06), LVT only | r10, r12 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
 | Cells, tile | about 25,000 | 25,927 synthesized, 28,524 routed | r10 |
-| Cells, top | about 16,000 | 25,709 synthesized, 43,161 instances routed (5,810 hold buffers) | r09 |
+| Cells, top | about 16,000 | 25,637 synthesized, 45,491 instances routed (7,188 hold buffers) | r12 |
 | Tile utilization | 58%, near square | 57.8% routed, 87.5 x 86.9 um | r10 |
-| Channels between tiles | at most 12 um | 10.152 um and 10.800 um | r09 |
-| SLVT share | at most 25% of cells | 0% on both levels | r09, r10 |
-| Tile clock | at most 240 ps, skew at most 25 ps | latest sink 231.2 ps, spread 34.7 ps | r10 |
-| Clock to a tile pin | at most 300 ps | 211.5 to 258.9 ps | r09 |
-| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 529.7 ps, skew 190.3 ps | r09 |
-| Clock slew | at most 60 ps (kit) | tile 54.8 ps; top 115.4 ps on 142 pins | r10, r09 |
-| Static IR drop | 1% tile, 2% top per rail | tile 0.21%; top 6.20% VDD, 3.57% VSS | r10, r09 |
+| Channels between tiles | at most 12 um | 10.152 um and 10.800 um | r12 |
+| SLVT share | at most 25% of cells | 0% on both levels | r10, r12 |
+| Tile clock | at most 240 ps, skew at most 25 ps | latest sink 231.2 ps, spread 34.7 ps (r13: 224.9 ps, 17.0 ps, no GDS yet) | r10, r13 |
+| Clock to a tile pin | at most 300 ps | 205.1 to 265.5 ps | r12 |
+| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 537.4 ps, skew 202.6 ps | r12 |
+| Clock slew | at most 60 ps (kit) | tile 54.8 ps; top 116.6 ps on 72 pins | r10, r12 |
+| Static IR drop | 1% tile, 2% top per rail | tile 0.21%; top 4.75% VDD, 2.69% VSS | r10, r12 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
 | Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r10 |
 | Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top: 23 checks pass, 5 fail, levels open | r10, r09 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
 the estimator and the reorder each came out above their planned sizes, and
-5,865 flops are needed for the staging of four windows, the level registers
+5,859 flops are needed for the staging of four windows, the level registers
 and the crossing. The count is within the specification's limit of 32,000
 for the top.
 
@@ -69,32 +72,37 @@ Closed:
   own buffer for the sample buffer, repair at SS and FF, routing with no
   violations, fill, extraction, hand-off views written one corner per
   session, utilization 57.8%.
-- The top from RTL to GDS (run r09): clock built in groups (a hand-placed
+- The top from RTL to GDS (run r12): clock built in groups (a hand-placed
   trunk to the tiles, a tree per strip, delay buffers that balance each
-  group against the tiles' internal latency), routing with no violations
-  in nine iterations, drc, lvs and routing checks passing.
+  group against the tiles' internal latency), each top SRAM on a clock
+  buffer of its own, a tie cell for each load, repair at global routing
+  with slew, capacitance, setup and hold margins, routing with no
+  violations in eight iterations, and register matching, lvs and routing
+  checks passing.
 - The project's own checks, each seen to fail on a bad input: the scan shift
   through all 28 chains of the routed top, the four-state reset, flat timing
   and the flat clock, and the layout check (SLVT share, utilization,
-  channels, slices).
+  channels, slices, and sign-off's power sources on the top's M9 straps).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top timing on extracted wires: setup -54.4 ps and hold -14.8 ps, with slew
-  and capacitance misses, left by the repair at global routing. An ECO round
-  on the routed database was tried and its router failed (437,434
-  violations at a fifth of its first iteration); the cause is not found,
-  and the flow has no ECO stage yet.
-- The scan ports in shift mode were timed against both clocks (hold
-  -320.1 ps). The constraints now give each chain its own clock, which
-  leaves -50.7 ps at SS on the routed top (8 endpoints) and clears the
-  scan output's hold, for the next layout to repair.
-- The top's clock slew at SRAM leaves, its port skew (46.9 ps against
-  45.15 ps), and the flat skew (190.3 ps against 100 ps).
-- The top's IR drop at the east-edge reorder buffer (6.20%).
-- The register-matching check of the preamble sums, not proved either way.
-- The tile's clock spread (34.7 ps against 25 ps).
-- The top has not yet been built on the tile of run r10.
+- Top timing on extracted wires: setup -35.3 ps (90 endpoints, inside the
+  aligner), hold -31.6 ps at SS from the sample inputs into the aligner, and
+  42 slew misses. The flow has no ECO stage yet: on a tile, a repair round
+  on the routed database left the router with 826,008 violations after its
+  first iteration and broken nets, because hold repair removes the wires of
+  more nets than it changes.
+- The top's clock slew (116.6 ps on 72 pins at an aligner leaf), its port
+  skew (49.2 ps against 45.15 ps) and the flat skew (202.6 ps against
+  100 ps, most of it from the tile of run r06 and the tile trunk's pins,
+  which arrive 60 ps apart).
+- The top's IR drop at the east-edge reorder buffers (4.75% on VDD).
+- The tile's clock spread: 34.7 ps in run r10, 17.0 ps with the leaf
+  balance of run r13, which is committed but not yet taken to GDS and
+  sign-off.
+- The top has not yet been built on a tile newer than run r06's: runs r11
+  and r12 were meant for run r10's tile but read run r06's database from
+  the build folder.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
