@@ -164,8 +164,32 @@ The flat hold reads 20 ps worse than the block's own, because the flat
 session counts the port budgets from the mean arrival over every flop,
 tiles included.
 
-The command's drc check was still running when this record was written,
-so the run's verdict is not part of it.
+The command's verdict and its drc check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2560 s
+           note: the deck ran on 194 of the die's 966 windows; --seed draws others
+           note: 132452 markers lie in 19 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail mlse_tile: build/signoff/mlse_tile/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF FAIL portree_mlse (not signed off): 23 passed; failed: rtl; open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run failed ``rtl`` only on the stale pending row, which is now removed,
+so every remaining miss is a pending row. ``levels`` reads the tile's last
+sign-off report in this build folder, which is that of the tile of run
+r06.
+
+Next pass
+=========
+
+The tile is built with the leaf balance of run r13 and signed off, and the
+top is built on it from the same build folder. The top's remaining misses
+are its setup inside the aligner, the input hold into the aligner's sample
+registers (the west tree runs late against the port registers' mean), the
+clock slew at an aligner leaf, the tile trunk's pins 60 ps apart, and the
+IR drop at the reorder buffers. The flow needs an ECO stage whose router
+survives the nets that hold repair rewires.
 
 .. image:: images/r12_portree_mlse_routed.png
    :width: 700

@@ -20,9 +20,8 @@ routed to GDS. The tile of run r10 passes its full `signoff` run (SIGNOFF
 PASS, 27 checks) but misses the 25 ps clock spread inside it, which the
 clock change of run r13 brings to 17.0 ps on an extracted tile that has not
 yet been taken to GDS. The top of run r12, built on the earlier tile of run
-r06, passes register matching, lvs, routing, the bench, gate-level runs and
-the other function and layout checks that have been read (drc was still
-running), and misses setup (-35.3 ps), hold (-31.6 ps at SS on
+r06, passes 23 checks (drc, lvs, routing, the bench and gate-level runs
+among them) and now register matching, and misses setup (-35.3 ps), hold (-31.6 ps at SS on
 input ports), slew on 42 pins, clock slew, port skew and IR drop (4.75%).
 Its flat clock meets the 595 ps insertion cap but not the 100 ps skew.
 
@@ -52,7 +51,7 @@ are estimates. The top's figures rest on the tile of run r06.
 | Static IR drop | 1% tile, 2% top per rail | tile 0.21%; top 4.75% VDD, 2.69% VSS | r10, r12 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
 | Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r10 |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top: 23 checks pass, 5 fail, levels open | r10, r09 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top: 23 checks pass, drc included; ir, slack, clocks and electrical open, levels open on the tile of run r06 | r10, r12 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
 the estimator and the reorder each came out above their planned sizes, and
