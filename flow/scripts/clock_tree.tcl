@@ -88,42 +88,18 @@ proc is_leaf_net {net} {
 # that feeds the nearest leaf buffer, so that its pins arrive with the
 # flops. Its two pins load a leaf ten times more than a flop, which on a
 # shared leaf broke the clock slew limit.
-set sram_buffer_master [[ord::get_db] findMaster $cts_sram_buffer]
 set sram_pins {}
 foreach {iterm net} $detached {
   dict lappend sram_pins [[$iterm getInst] getName] $iterm $net
 }
 dict for {name pins} $sram_pins {
-  lassign [[lindex $pins 0] getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  foreach candidate [tree_nets [lindex $pins 1]] {
-    set driver [$candidate getFirstOutput]
-    if {$driver eq "NULL" || ![is_leaf_net $candidate]} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $candidate
+  set leaf_nets {}
+  foreach net [tree_nets [lindex $pins 1]] {
+    if {[$net getFirstOutput] ne "NULL" && [is_leaf_net $net]} {
+      lappend leaf_nets $net
     }
   }
-  if {$best eq ""} {
-    error "no buffered clock net found for $name"
-  }
-  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer_master clock_sram_[llength [$block getInsts]]]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  set output [odb::dbNet_create $block [$buffer getName]]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  foreach {iterm net} $pins {
-    $iterm connect $output
-  }
-  puts "$name clock pins on [$buffer getName], fed from [$feed getName]"
+  buffer_sram_clock $name [lmap {iterm net} $pins {set iterm}] $leaf_nets $cts_sram_buffer
 }
 
 # ----------------------------------------------------------------------------

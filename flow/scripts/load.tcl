@@ -82,6 +82,40 @@ proc repair_shift_hold {margin} {
   }
 }
 
+# An SRAM's clock pins get a buffer of their own beside them, fed from the
+# net that feeds the nearest driver of the given leaf nets
+proc buffer_sram_clock {name pins leaf_nets buffer_cell} {
+  set block [ord::get_db_block]
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach candidate $leaf_nets {
+    lassign [[$candidate getFirstOutput] getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net found for $name"
+  }
+
+  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set buffer [odb::dbInst_create $block $master clock_sram_[llength [$block getInsts]]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set output [odb::dbNet_create $block [$buffer getName]]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $pins {
+    $iterm connect $output
+  }
+  puts "$name clock pins on [$buffer getName], fed from [$feed getName]"
+}
+
 # Slack at each corner and the instance count of a stage
 proc write_summary {path} {
   set handle [open $path w]

@@ -237,38 +237,12 @@ foreach region {south east} {
   }
 }
 
-set sram_buffer_master [[ord::get_db] findMaster $cts_sram_buffer]
 set sram_pins {}
 foreach {iterm net} $detached {
   dict lappend sram_pins [[$iterm getInst] getName] $iterm
 }
 dict for {name pins} $sram_pins {
-  lassign [[lindex $pins 0] getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  foreach candidate $leaf_nets {
-    lassign [[$candidate getFirstOutput] getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $candidate
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf net found for $name"
-  }
-  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer_master clock_sram_[llength [$block getInsts]]]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  set output [odb::dbNet_create $block [$buffer getName]]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  foreach iterm $pins {
-    $iterm connect $output
-  }
-  puts "$name clock pins on [$buffer getName], fed from [$feed getName]"
+  buffer_sram_clock $name $pins $leaf_nets $cts_sram_buffer
 }
 
 # ----------------------------------------------------------------------------
