@@ -18,12 +18,12 @@ export FLOW_SCRIPTS := flow/scripts
 
 .PHONY: help ci-flow clean-tile
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-slices tile-place
-.PHONY: tile-cts tile-grt tile-route tile-final tile-gds
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-gds
 .PHONY: tile-report tile-image tile-early tile-check tile-check-bad tile-runtimes
 
 help:
 	@echo "tile stages:  tile-synth tile-floorplan tile-pdn tile-scan tile-slices tile-place tile-report"
-	@echo "              tile-cts tile-grt tile-route tile-final tile-gds"
+	@echo "              tile-cts tile-grt tile-route tile-eco tile-final tile-gds"
 	@echo "tile checks:  tile-early tile-check tile-check-bad"
 	@echo "other:        tile-image tile-runtimes ci-flow clean-tile"
 
@@ -38,6 +38,7 @@ TILE_SETTINGS := flow/settings/mlse_tile.tcl
 TILE_SDC      := constraints/mlse_tile.sdc
 TILE_RTL      := $(shell $(PYTHON) flow/tools/design_files.py $(TILE_DESIGN))
 TILE_NETLIST  := $(TILE)/synth/mlse_tile.v
+ECO_SCRIPTS   := flow/scripts/extract.tcl flow/scripts/net_names.tcl
 
 # $(call tile_stage,STAGE,SCRIPT,INPUT_DB,OUTPUT,MORE_INPUTS)
 define tile_stage
@@ -97,8 +98,11 @@ tile-grt: tile-cts
 tile-route: tile-grt
 	$(call tile_stage,route,detail_route.tcl,$(TILE)/grt/global_route.odb,routed.odb,$(TILE_SDC))
 
-tile-final: tile-route
-	$(call tile_stage,final,finish.tcl,$(TILE)/route/routed.odb,$(TILE_NAME).odb,$(TILE_SDC))
+tile-eco: tile-route
+	$(call tile_stage,eco,eco.tcl,$(TILE)/route/routed.odb,eco.odb,$(TILE_SDC) $(ECO_SCRIPTS))
+
+tile-final: tile-eco
+	$(call tile_stage,final,finish.tcl,$(TILE)/eco/eco.odb,$(TILE_NAME).odb,$(TILE_SDC) flow/scripts/net_names.tcl)
 
 tile-gds: tile-final
 	$(call stream_gds,$(TILE),$(TILE_NAME))

@@ -549,6 +549,14 @@ shortest and longest clock-tree paths in its slow view. Delay buffers are
 then placed ahead of each group's root until the mean late arrival of its
 sinks is within half a buffer delay of the latest group's.
 
+The tile pins are balanced once more on the global routes, each pair of
+tiles as a group of its own, because the router takes the south row's trunk
+round the crowded south strip, which the placement estimate does not see.
+Delay buffers go ahead of each early pair's buffer until its mean is within
+half a buffer delay of the latest pair's. Clock buffers whose sinks see more than 65 ps of slew at SS on the
+global routes are then sized up one step, which keeps the 60 ps clock slew
+limit at TT.
+
 Clock gates sit behind the ``clock_gate`` wrapper: two per engine (its
 pipeline and its level register), one per level bank, and in the aligner
 one per staging storage block and one for the previous input word. The
@@ -560,10 +568,20 @@ straps, which land on the tiles' M5, and an M8 and M9 mesh fed at bumps of
 each rail on a 50 um grid. The 3% static IR budget is split as 1% inside a
 tile and 2% at the top, because the drops add. Each SRAM counts 2.0 mW.
 
-The mesh straps are 1.6 um wide on a 10 um pitch, so that five straps of
-each rail lie between two bumps. Over the top's SRAMs the M5 straps stand at
-half their pitch elsewhere, because an SRAM draws its current through M4
-rails only 0.096 um wide to the nearest M5 via.
+Each bump is a 16 um pad over one M9 strap of its rail, at a crossing with
+an M8 strap of that rail. Each rail's rows of bumps are centred on the die,
+as many as fit with every pad on its strap, and the VSS bumps stand half a
+pitch (25 um) east of the VDD bumps, so that the pads of the two rails
+interleave.
+The sign-off power sources of a bump are points 2 um apart along the strap
+under its pad, which the power grid stage lists and
+``make top-power-sources`` writes into the top's sign-off configuration.
+
+The mesh straps are 1.6 um wide on a 5 um pitch, so that ten straps of
+each rail lie between two bumps. Over the top's SRAMs the M5 straps are
+0.312 um wide on a 0.96 um pitch, against 0.12 um on 2.976 um elsewhere,
+because an SRAM draws its current through M4 rails only 0.096 um wide to
+the nearest M5 vias.
 
 Cells are LVT, with SLVT only where a path needs it and at most 25% of each
 level's cells.

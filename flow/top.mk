@@ -3,8 +3,8 @@
 # ============================================================================
 
 .PHONY: top top-abstract top-synth top-floorplan top-pdn top-scan top-place
-.PHONY: top-cts top-grt top-route top-final top-gds top-views handoff
-.PHONY: top-report top-early top-early-netlist top-runtimes clean-top help-top
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-views handoff
+.PHONY: top-power-sources top-report top-early top-early-netlist top-runtimes clean-top help-top
 
 TOP_NAME     := portree_mlse
 TOP          ?= $(BUILD)/$(TOP_NAME)
@@ -29,7 +29,7 @@ TOP_VALUES      = $(TOOL_VALUES) TILE_DB=$(TILE_DB)
 help: help-top
 help-top:
 	@echo "top stages:   top-abstract top-synth top-floorplan top-pdn top-scan top-place top-report"
-	@echo "              top-cts top-grt top-route top-final top-gds top-views handoff"
+	@echo "              top-cts top-grt top-route top-eco top-final top-gds top-views handoff"
 	@echo "top checks:   top-early"
 	@echo "other:        top-runtimes clean-top (TILE_DB=... TILE_DB_TARGET= picks a tile database)"
 
@@ -92,19 +92,27 @@ top-place: top-scan
 	$(call top_stage,place,global_place.tcl,$(TOP)/scan/scan.odb,placed.odb,flow/scripts/scan_stitch.tcl $(TOP_SDC))
 
 top-cts: top-place
-	$(call top_stage,cts,top_clock_tree.tcl,$(TOP)/place/placed.odb,clock_tree.odb,$(TOP_SDC) flow/scripts/clock_repair.tcl)
+	$(call top_stage,cts,top_clock_tree.tcl,$(TOP)/place/placed.odb,clock_tree.odb,$(TOP_SDC) flow/scripts/clock_repair.tcl flow/scripts/clock_groups.tcl)
 
 top-grt: top-cts
-	$(call top_stage,grt,global_route.tcl,$(TOP)/cts/clock_tree.odb,global_route.odb,$(TOP_SDC))
+	$(call top_stage,grt,global_route.tcl,$(TOP)/cts/clock_tree.odb,global_route.odb,$(TOP_SDC) flow/scripts/clock_groups.tcl)
 
 top-route: top-grt
 	$(call top_stage,route,detail_route.tcl,$(TOP)/grt/global_route.odb,routed.odb,$(TOP_SDC))
 
-top-final: top-route
-	$(call top_stage,final,finish.tcl,$(TOP)/route/routed.odb,$(TOP_NAME).odb,$(TOP_SDC))
+top-eco: top-route
+	$(call top_stage,eco,eco.tcl,$(TOP)/route/routed.odb,eco.odb,$(TOP_SDC) $(ECO_SCRIPTS))
+
+top-final: top-eco
+	$(call top_stage,final,finish.tcl,$(TOP)/eco/eco.odb,$(TOP_NAME).odb,$(TOP_SDC) flow/scripts/net_names.tcl)
 
 top-gds: top-final tile-gds
 	$(call stream_gds,$(TOP),$(TOP_NAME),$(TILE)/final/$(TILE_NAME).gds)
+
+# The sign-off configuration's power sources follow the die: after a change
+# of the floorplan, this writes the power grid stage's bumps into it
+top-power-sources: top-pdn
+	$(PYTHON) flow/tools/power_sources.py $(TOP)/pdn/reports/bumps.toml signoff/portree_mlse.toml
 
 top-report: top-place
 	$(call top_stage,report,top_report.tcl,$(TOP)/place/placed.odb,reports/summary.txt,$(TOP_SDC))

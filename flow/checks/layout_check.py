@@ -27,6 +27,7 @@ SLICE_REGISTERS = 4 * 10 + 4 * 16 * 2
 SLICE_NAMES = ("path_metric", "survivor")
 FIXED_STATUSES = {"FIRM", "LOCKED"}
 BUMP_PITCH_UM = 50.0
+BUMP_PAD_UM = 16.0
 BUMP_LAYER = "M9"
 
 
@@ -219,9 +220,20 @@ def check_tile_array(block, tile_block):
         judge(0 < width <= CHANNEL_LIMIT_UM, f"channel {label} {width:.3f} um, limit {CHANNEL_LIMIT_UM:.0f} um")
 
 
-# Each rail's power sources in the sign-off configuration must be bumps on
-# its own M9 straps, on a 50 um grid that leaves no part of the die farther
-# from a bump than the grid allows
+# Each rail's power sources in the sign-off configuration must lie on its own
+# M9 straps and form bumps: groups of sources on one strap, no longer than a
+# pad, whose centres make a grid of the bump pitch that leaves no part of
+# the die farther from a bump than the pitch
+def group_bumps(points):
+    bumps = []
+    for x, y in sorted(points):
+        if bumps and abs(bumps[-1][0][0] - x) < 1e-6 and y - bumps[-1][-1][1] <= BUMP_PAD_UM / 2:
+            bumps[-1].append((x, y))
+        else:
+            bumps.append([(x, y)])
+    return bumps
+
+
 def check_bumps(block, path):
     try:
         with open(path, "rb") as handle:
@@ -255,14 +267,19 @@ def check_bumps(block, path):
         judge(not off, f"{rail}: every source on a {BUMP_LAYER} strap of its rail"
               + (f" ({len(off)} not, first {off[0]})" if off else ""))
 
-        columns = sorted({round(x, 3) for _, x, _ in points})
-        rows = sorted({round(y, 3) for _, _, y in points})
+        bumps = group_bumps([(x, y) for _, x, y in points])
+        lengths = [bump[-1][1] - bump[0][1] for bump in bumps]
+        judge(max(lengths) <= BUMP_PAD_UM + 0.01,
+              f"{rail}: {len(bumps)} bumps, longest row of sources {max(lengths):.1f} um, pad {BUMP_PAD_UM:.0f} um")
+        centres = [(bump[0][0], round((bump[0][1] + bump[-1][1]) / 2, 3)) for bump in bumps]
+        columns = sorted({x for x, _ in centres})
+        rows = sorted({y for _, y in centres})
         steps = [b - a for a, b in zip(columns, columns[1:])] + [b - a for a, b in zip(rows, rows[1:])]
-        judge(len(points) == len(columns) * len(rows) and all(abs(step - BUMP_PITCH_UM) < 0.01 for step in steps),
-              f"{rail}: {len(columns)} x {len(rows)} sources, pitch {BUMP_PITCH_UM:.0f} um")
+        judge(len(centres) == len(columns) * len(rows) and all(abs(step - BUMP_PITCH_UM) < 0.01 for step in steps),
+              f"{rail}: bumps in {len(columns)} x {len(rows)}, pitch {BUMP_PITCH_UM:.0f} um")
         margins = [columns[0], width - columns[-1], rows[0], height - rows[-1]]
         judge(all(0 <= margin <= BUMP_PITCH_UM for margin in margins),
-              f"{rail}: sources within {BUMP_PITCH_UM:.0f} um of every die edge "
+              f"{rail}: bumps within {BUMP_PITCH_UM:.0f} um of every die edge "
               f"({', '.join(f'{margin:.1f}' for margin in margins)} um from west, east, south, north)")
 
 

@@ -19,15 +19,8 @@ check_placement -verbose
 # Net names
 # ----------------------------------------------------------------------------
 
-# SPEF names a net's inner nodes NET:N, which a reader takes for a pin of an
-# instance of the same name, so no net keeps an instance's name
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    puts "net $name renamed ${name}_net"
-  }
-}
+source $::env(FLOW_SCRIPTS)/net_names.tcl
+rename_instance_nets
 
 # ----------------------------------------------------------------------------
 # Database and hand-off files

@@ -37,6 +37,104 @@ estimate_parasitics -global_routing
 write_summary $stage_dir/reports/summary_before_repair.txt
 
 # ----------------------------------------------------------------------------
+# Clock groups on routed wires
+# ----------------------------------------------------------------------------
+
+# At the top the router takes the south row's tile trunk round the crowded
+# south strip, which made it 60 ps later than the north row's after routing
+# and which the clock stage's estimate does not see. The tile pairs are
+# balanced again here, by delay buffers in front of the early pairs' roots.
+if {$route_clock_groups} {
+  source $::env(FLOW_SCRIPTS)/clock_groups.tcl
+  set block [ord::get_db_block]
+  set group_roots {}
+  set group_sinks {}
+  set group_offsets {}
+  set tile_internal_ps [tile_internal_latency $tile_lib]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clock_tile_pair_* $name]} {
+      continue
+    }
+    dict set group_roots $name $name
+    dict set group_sinks $name [tree_sinks [[$inst getFirstOutput] getNet]]
+    dict set group_offsets $name $tile_internal_ps
+  }
+  foreach region {gates west south east middle} {
+    set root [$block findInst clock_${region}_root]
+    set sinks [tree_sinks [[$root getFirstOutput] getNet]]
+    if {$region eq "gates"} {
+      set sinks [concat {*}[lmap gate $sinks {tree_sinks [[[$gate getInst] findITerm GCLK] getNet]}]]
+    }
+    dict set group_roots $region clock_${region}_root
+    dict set group_sinks $region $sinks
+    dict set group_offsets $region 0.0
+  }
+  show_clock_groups "clock groups on global routes"
+
+  # The tile pairs are balanced to the latest of them. The region trees
+  # keep the balance of the clock stage: a delay buffer in front of a
+  # region's root unloads the long net from the port, which then arrives
+  # earlier, and on the east tree one buffer made the group 13 ps early.
+  set pairs [lsearch -all -inline [dict keys $group_roots] clock_tile_pair_*]
+  set target [tcl::mathfunc::max {*}[lmap group $pairs {group_mean $group}]]
+  set delay_count 0
+  foreach group $pairs {
+    while {$target - [group_mean $group] >= $route_clock_delay_step_ps / 2.0 && $delay_count < $cts_delay_limit} {
+      global_route -start_incremental
+      delay_group_root $group $cts_delay_buffer route_clock_delay_$delay_count
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      incr delay_count
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "clock delay buffers after global routing: $delay_count"
+  show_clock_groups "clock groups after balance"
+}
+
+# ----------------------------------------------------------------------------
+# Clock drivers
+# ----------------------------------------------------------------------------
+
+
+# The tree builder sized its buffers on placement estimates. A clock buffer
+# whose sinks see more than the clock slew target on the global routes is
+# sized up in place, one step of the ladder, which keeps every net as it is.
+set block [ord::get_db_block]
+set resized_clock 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set size [lsearch -exact $route_clock_buffer_sizes [[$inst getMaster] getName]]
+  if {$size < 0 || $size == [llength $route_clock_buffer_sizes] - 1} {
+    continue
+  }
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+    }
+  }
+  if {$slew > $route_clock_slew_ps} {
+    set larger [lindex $route_clock_buffer_sizes [expr {$size + 1}]]
+    puts [format "clock driver %s %s -> %s, sink slew %.1f ps" [$inst getName] [[$inst getMaster] getName] $larger $slew]
+    replace_cell [$inst getName] [lindex [get_lib_cells */$larger] 0]
+    incr resized_clock
+  }
+}
+puts "clock drivers sized up: $resized_clock"
+
+# ----------------------------------------------------------------------------
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 

@@ -4,6 +4,7 @@
 
 set stage_corners {SS FF}
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/clock_groups.tcl
 
 read_func_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
@@ -12,20 +13,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width_um [expr {[$die dx] / double($dbu)}]
-
-proc master_name {inst} {
-  return [[$inst getMaster] getName]
-}
-
-# Buffers and inverters, including the builder's dummy loads
-proc is_clock_buffer {inst} {
-  set cell [sta::find_liberty_cell [master_name $inst]]
-  return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
-}
-
-proc is_clock_gate {inst} {
-  return [string match ICG* [master_name $inst]]
-}
 
 # ----------------------------------------------------------------------------
 # SRAM and tile clock pins off the net
@@ -179,44 +166,6 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
   -clk_nets $tree_root_names
 
-# Nets of the tree grown from a root net, through buffers only
-proc tree_nets {root} {
-  set found {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![is_clock_buffer [$iterm getInst]]} {
-        continue
-      }
-      set output [[$iterm getInst] getFirstOutput]
-      if {$output eq "NULL"} {
-        continue
-      }
-      set output [$output getNet]
-      if {$output ne "NULL" && $output ni $found} {
-        lappend pending $output
-      }
-    }
-  }
-  return $found
-}
-
-# Sink pins of a tree: every input on it that is not a clock buffer's
-proc tree_sinks {root} {
-  set sinks {}
-  foreach net [tree_nets $root] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![is_clock_buffer [$iterm getInst]]} {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-
 # ----------------------------------------------------------------------------
 # SRAM clock buffers
 # ----------------------------------------------------------------------------
@@ -256,25 +205,12 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
 
-# The tile's internal latency, the mean of its view's shortest and longest
-# clock paths at the slow corner
-set tile_latency {}
-set handle [open $tile_lib]
-set text [read $handle]
-close $handle
-foreach kind {min max} {
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-  if {![regexp $pattern $text -> value]} {
-    error "no ${kind}_clock_tree_path in $tile_lib"
-  }
-  lappend tile_latency $value
-}
-set tile_internal_ps [expr {([lindex $tile_latency 0] + [lindex $tile_latency 1]) / 2.0}]
-puts [format "tile internal clock latency: %.1f to %.1f ps, middle %.1f ps" {*}$tile_latency $tile_internal_ps]
+set tile_internal_ps [tile_internal_latency $tile_lib]
 
 # Each group has a root buffer and the sinks whose mean late arrival it sets
 set group_roots [dict create tiles clock_tile_root]
 set group_sinks [dict create tiles $tile_pins]
+set group_offsets [dict create tiles $tile_internal_ps]
 foreach region $clock_regions {
   dict set group_roots $region clock_${region}_root
   set sinks {}
@@ -286,33 +222,9 @@ foreach region $clock_regions {
     set sinks [tree_sinks [dict get $region_nets $region]]
   }
   dict set group_sinks $region $sinks
+  dict set group_offsets $region 0.0
 }
 
-# Late arrivals of a group's sinks, and their mean. A tile pin counts with
-# the tile's internal latency.
-proc group_arrivals {group} {
-  set offset [expr {$group eq "tiles" ? $::tile_internal_ps : 0.0}]
-  set arrivals {}
-  foreach iterm [dict get $::group_sinks $group] {
-    lappend arrivals [expr {[get_property [sta::find_pin [$iterm getName]] arrival_max_rise] + $offset}]
-  }
-  return $arrivals
-}
-
-proc group_mean {group} {
-  set arrivals [group_arrivals $group]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-proc show_clock_groups {title} {
-  puts $title
-  foreach group [dict keys $::group_roots] {
-    set arrivals [group_arrivals $group]
-    puts [format "  %-6s %5d sinks, late arrival %6.1f to %6.1f ps, mean %6.1f ps" $group \
-      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-      [group_mean $group]]
-  }
-}
 show_clock_groups "clock groups before balance"
 
 # Delay buffers go in front of each early group's root until its mean is
@@ -323,10 +235,6 @@ foreach group [dict keys $group_roots] {
 }
 set delay_count 0
 foreach group [dict keys $group_roots] {
-  set root [$block findInst [dict get $group_roots $group]]
-  set root_input [$root findITerm A]
-  lassign [$root getLocation] root_x root_y
-  set location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
   set step 0.0
   while {1} {
     set gap [expr {$target - [group_mean $group]}]
@@ -334,9 +242,7 @@ foreach group [dict keys $group_roots] {
       break
     }
     set before [group_mean $group]
-    insert_buffer -buffer_cell $cts_delay_buffer -net [[$root_input getNet] getName] \
-      -load_pins [list [$root_input getName]] -location $location \
-      -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
+    delay_group_root $group $cts_delay_buffer clock_delay_$delay_count
     estimate_parasitics -placement
     set step [expr {[group_mean $group] - $before}]
     incr delay_count

@@ -58,7 +58,7 @@ add_pdn_connect -grid tiles -layers [list $strap_layer M6]
 # M5 straps cross the SRAMs' M4 rails
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_names \
   -halo [lrepeat 4 $sram_halo_um]
-add_pdn_stripe -grid srams -layer $strap_layer -width $strap_width_um -spacing $strap_spacing_um \
+add_pdn_stripe -grid srams -layer $strap_layer -width $sram_strap_width_um -spacing $sram_strap_spacing_um \
   -pitch $sram_strap_pitch_um -offset $strap_offset_um
 add_pdn_connect -grid srams -layers [list M4 $strap_layer]
 add_pdn_connect -grid srams -layers [list $strap_layer M6]
@@ -78,13 +78,28 @@ check_power_grid -net VSS
 # ----------------------------------------------------------------------------
 
 # Each rail's bumps sit where its M9 and M8 straps cross, on the bump pitch.
-# The list gives the sign-off configuration's power sources.
+# Each rail's rows of bumps are centred on the die, as many as fit with
+# every pad on its strap, and the VSS bumps stand half a pitch east of the
+# VDD bumps, so that the pads of the two rails interleave. A bump's pad feeds the
+# rail's M9 strap along its length, so each bump gives the sign-off
+# configuration a row of power sources on that strap, one every
+# bump_point_um.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die_height [[$block getDieArea] dy]
+set step [expr {round($bump_pitch_um / $m9_pitch_um)}]
+set pitch [expr {round($bump_pitch_um * $dbu)}]
+set half_pad [expr {round($bump_pad_um / 2.0 * $dbu)}]
+set point_step [expr {round($bump_point_um * $dbu)}]
 set handle [open $stage_dir/reports/bumps.toml w]
-foreach net_name {VDD VSS} {
+puts $handle "# Power sources of the top, written by its power grid stage: each bump is"
+puts $handle "# a $bump_pad_um um pad on a $bump_pitch_um um grid of its rail, fed along the M9 strap under it"
+puts $handle "\[power\]"
+foreach net_name {VDD VSS} first_column [list 0 [expr {$step / 2}]] {
   set columns {}
   set rows {}
+  set strap_bottom 0
+  set strap_top $die_height
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
@@ -93,22 +108,47 @@ foreach net_name {VDD VSS} {
       set layer [[$box getTechLayer] getName]
       if {$layer eq "M9"} {
         lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+        set strap_bottom [expr {max($strap_bottom, [$box yMin])}]
+        set strap_top [expr {min($strap_top, [$box yMax])}]
       } elseif {$layer eq "M8"} {
         lappend rows [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
   }
-  set step [expr {round($bump_pitch_um / $m9_pitch_um)}]
   set columns [lsort -integer -unique $columns]
   set rows [lsort -integer -unique $rows]
-  set points {}
-  for {set column 0} {$column < [llength $columns]} {incr column $step} {
-    for {set row 0} {$row < [llength $rows]} {incr row $step} {
-      lappend points [format {["M9", %.3f, %.3f]} \
-        [expr {[lindex $columns $column] / double($dbu)}] [expr {[lindex $rows $row] / double($dbu)}]]
+
+  # Rows whose pad fits on the straps, and the centred set of them
+  set fitting {}
+  foreach row $rows {
+    if {$row - $half_pad >= $strap_bottom && $row + $half_pad <= $strap_top} {
+      lappend fitting $row
     }
   }
-  puts $handle "sources.$net_name = \[[join $points {, }]\]"
+  set count [expr {([lindex $fitting end] - [lindex $fitting 0]) / $pitch + 1}]
+  set spread [expr {($count - 1) * $pitch}]
+  set ideal [expr {($die_height - $spread) / 2}]
+  set start ""
+  foreach row $fitting {
+    if {$row + $spread <= [lindex $fitting end] && ($start eq "" || abs($row - $ideal) < abs($start - $ideal))} {
+      set start $row
+    }
+  }
+
+  set points {}
+  set bumps 0
+  for {set column $first_column} {$column < [llength $columns]} {incr column $step} {
+    set x [lindex $columns $column]
+    for {set index 0} {$index < $count} {incr index} {
+      set y [expr {$start + $index * $pitch}]
+      for {set offset [expr {-$half_pad}]} {$offset <= $half_pad} {incr offset $point_step} {
+        lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {($y + $offset) / double($dbu)}]]
+      }
+      incr bumps
+    }
+  }
+  puts "$net_name: $bumps bumps, [llength $points] power sources"
+  puts $handle "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
 }
 close $handle
 

@@ -200,6 +200,16 @@ set route_hold_margin_ps  10
 set route_electrical_margin 0
 set route_tie_separation_um 1.0
 set route_end_iteration   64
+set route_clock_groups    0
+
+# Clock buffers whose sinks' slew at SS passes this get the next size; 65 ps
+# at SS reads about 58 ps at TT, where the limit is 60
+set route_clock_slew_ps     65
+set route_clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# ECO on the routed database, judged on extracted wires
+set eco_setup_margin_ps   5
+set eco_hold_margin_ps    6
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -125,9 +125,12 @@ set strap_spacing_um      0.072
 set strap_pitch_um        2.976
 set strap_offset_um       1.5
 
-# Over the SRAMs the M5 straps stand at half that pitch, because each SRAM
-# draws its current through its thin M4 rails to the nearest M5 via
-set sram_strap_pitch_um   1.488
+# Over the SRAMs the M5 straps are wider and stand closer, because sign-off
+# draws each SRAM's current from one point of its thin M4 rails, which only
+# the nearest M5 vias relieve. A 0.312 um strap takes a 12-cut V4 array.
+set sram_strap_width_um   0.312
+set sram_strap_spacing_um 0.168
+set sram_strap_pitch_um   0.96
 
 # M6 and M7 land on the tiles' M5 pins and the strips' M5 straps
 set m6_width_um           0.288
@@ -139,14 +142,19 @@ set m7_pitch_um           10.8
 
 # M8 and M9 mesh. The M9 straps are the supply pins, and each rail has a
 # bump on a 50 um grid. At a 25 um pitch the mesh alone dropped 20 mV in the
-# east strip, so the straps stand 10 um apart.
+# east strip, and at 10 um the tiles still saw 2.4%, so the straps stand
+# 5 um apart. M8 may be at most 2 um wide.
 set m8_width_um           1.6
 set m8_spacing_um         0.4
-set m8_pitch_um           10.0
+set m8_pitch_um           5.0
 set m9_width_um           1.6
 set m9_spacing_um         0.4
-set m9_pitch_um           10.0
+set m9_pitch_um           5.0
 set bump_pitch_um         50.0
+# A bump's pad and the spacing of the sign-off power sources along the M9
+# strap under it
+set bump_pad_um           16.0
+set bump_point_um         2.0
 
 # Via arrays above M5 need a wider cut pitch than pdngen gives them
 set cut_pitch_m6_m7       {0.34 0.08}
@@ -229,6 +237,20 @@ set route_hold_margin_ps  15
 set route_electrical_margin 20
 set route_tie_separation_um 1.0
 set route_end_iteration   64
+
+# The tile pairs are balanced again on the global routes, each until its
+# mean arrival is within half of this step of the latest pair's
+set route_clock_groups    1
+set route_clock_delay_step_ps 19
+
+# Clock buffers whose sinks' slew at SS passes this get the next size; 65 ps
+# at SS reads about 58 ps at TT, where the limit is 60
+set route_clock_slew_ps     65
+set route_clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# ECO on the routed database, judged on extracted wires
+set eco_setup_margin_ps   10
+set eco_hold_margin_ps    10
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -1,0 +1,117 @@
+# ============================================================================
+# clock_groups.tcl: top clock groups, their arrivals and delay buffers
+# ============================================================================
+
+proc master_name {inst} {
+  return [[$inst getMaster] getName]
+}
+
+# Buffers and inverters, including the builder's dummy loads
+proc is_clock_buffer {inst} {
+  set cell [sta::find_liberty_cell [master_name $inst]]
+  return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [master_name $inst]]
+}
+
+# Nets of the tree grown from a root net, through buffers only
+proc tree_nets {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![is_clock_buffer [$iterm getInst]]} {
+        continue
+      }
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set output [$output getNet]
+      if {$output ne "NULL" && $output ni $found} {
+        lappend pending $output
+      }
+    }
+  }
+  return $found
+}
+
+# Sink pins of a tree: every input on it that is not a clock buffer's
+proc tree_sinks {root} {
+  set sinks {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_clock_buffer [$iterm getInst]]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# The tile's internal latency, the mean of its view's shortest and longest
+# clock paths at the slow corner
+proc tile_internal_latency {lib} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set latency {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "no ${kind}_clock_tree_path in $lib"
+    }
+    lappend latency $value
+  }
+  set middle [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+  puts [format "tile internal clock latency: %.1f to %.1f ps, middle %.1f ps" {*}$latency $middle]
+  return $middle
+}
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+# A group is a root buffer (group_roots), the sinks whose mean late arrival
+# it sets (group_sinks) and an offset added to each sink's arrival
+# (group_offsets), which for a tile pin is the tile's internal latency
+proc group_arrivals {group} {
+  set offset [dict get $::group_offsets $group]
+  set arrivals {}
+  foreach iterm [dict get $::group_sinks $group] {
+    lappend arrivals [expr {[get_property [sta::find_pin [$iterm getName]] arrival_max_rise] + $offset}]
+  }
+  return $arrivals
+}
+
+proc group_mean {group} {
+  set arrivals [group_arrivals $group]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc show_clock_groups {title} {
+  puts $title
+  foreach group [dict keys $::group_roots] {
+    set arrivals [group_arrivals $group]
+    puts [format "  %-12s %5d sinks, late arrival %6.1f to %6.1f ps, mean %6.1f ps" $group \
+      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [group_mean $group]]
+  }
+}
+
+# One delay buffer in front of a group's root, beside it
+proc delay_group_root {group buffer_cell name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [$block findInst [dict get $::group_roots $group]]
+  set root_input [$root findITerm A]
+  lassign [$root getLocation] x y
+  insert_buffer -buffer_cell $buffer_cell -net [[$root_input getNet] getName] \
+    -load_pins [list [$root_input getName]] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name $name
+}

@@ -1,0 +1,141 @@
+# ============================================================================
+# eco.tcl: timing and design-rule repair on the routed database
+# ============================================================================
+
+set stage_corners {SS FF}
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+
+# Extraction runs in a session of its own, since it rewrites the router's
+# wires in the database that it reads. Nets that the repair changes get
+# placement estimates, which the extracted values of every other net
+# replace here.
+source $::env(FLOW_SCRIPTS)/net_names.tcl
+rename_instance_nets
+set spef $stage_dir/routed.spef
+exec env SPEF_OUTPUT=$spef STAGE_DIR=$stage_dir/extract \
+  openroad -threads [thread_count] -exit -no_init -log $stage_dir/extract.log \
+  $::env(FLOW_SCRIPTS)/extract.tcl >@ stdout 2>@ stderr
+
+set ::clock_tree_built 1
+read_func_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner $stage_corners {
+  read_spef -corner $corner $spef
+}
+write_summary $stage_dir/reports/summary_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $stage_dir/reports/electrical_before.txt
+
+# Each cell's master and place, and each net's pins, before the repair
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# From here on the global router follows every change
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
+if {[catch {repair_shift_hold $eco_hold_margin_ps} message]} {
+  puts "hold repair stopped: $message"
+  foreach port $repair_live_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
+# Only new and resized cells move: the others are locked while they are
+# legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net whose pins changed or moved loses its wires, so that the router
+# connects it again
+set changed_cells 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: $changed_cells cells added, resized or moved, [dict size $touched] nets touched, $rewired wires removed"
+
+global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion.rpt
+write_summary $stage_dir/reports/summary_repaired.txt
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+# With nothing changed the routed wires stand as they are
+if {[dict size $touched]} {
+  detailed_route -output_drc $stage_dir/reports/route_drc.rpt \
+    -droute_end_iter $route_end_iteration -verbose 1
+}
+
+set handle [open $stage_dir/reports/summary.txt w]
+puts $handle [format "%-24s %10d" "cells changed" $changed_cells]
+puts $handle [format "%-24s %10d" "nets rerouted" [dict size $touched]]
+puts $handle [format "%-24s %10d" "routing violations" [detailed_route_num_drvs]]
+close $handle
+
+write_db $stage_dir/eco.odb
