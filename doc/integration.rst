@@ -64,7 +64,11 @@ section 2 of the specification.
 
 The top's M8 and M9 mesh is fed at bumps of each rail on a 50 um grid. The
 IR budget of 3% per rail is shared as 2% for the top and 1% inside each tile.
-Each SRAM is counted at 2.0 mW.
+Each SRAM is counted at 2.0 mW. The drop was computed with each bump taken
+as a 16 um pad over one M9 strap of its rail, with the VSS bumps half a
+pitch east of the VDD bumps. The bump positions are those that the top's
+power grid stage lists in ``reports/bumps.toml``, which chip integration
+must match or analyze again.
 
 6 Test
 ======

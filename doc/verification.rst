@@ -238,5 +238,6 @@ flat clock                 insertion and skew at every flop and  about 200 ps ad
 layout                     SLVT share, tile utilization and      slice sites moved, turned and
                            shape, channels, bit-slice sites,     missing; a VDD bump moved off its
                            sign-off's power sources on each      strap and no VSS bumps
-                           rail's M9 straps on a 50 um grid      (``tests/cases/power_sources_bad.toml``)
+                           rail's M9 straps, in 16 um pads on a  (``tests/cases/power_sources_bad.toml``)
+                           50 um grid
 =========================  ====================================  ==========================================

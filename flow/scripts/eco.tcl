@@ -126,10 +126,45 @@ write_summary $stage_dir/reports/summary_repaired.txt
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
+# The router can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that the repair did not touch. The wires of every net
+# on that pin's instance are then removed too, and the routing runs again.
+proc route_eco {attempts} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::stage_dir/reports/route_drc.rpt \
+        -droute_end_iter $::route_end_iteration -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance $name for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wires of [$net getName] removed for pin $pin"
+      }
+    }
+  }
+}
+
 # With nothing changed the routed wires stand as they are
 if {[dict size $touched]} {
-  detailed_route -output_drc $stage_dir/reports/route_drc.rpt \
-    -droute_end_iter $route_end_iteration -verbose 1
+  route_eco $eco_route_attempts
 }
 
 set handle [open $stage_dir/reports/summary.txt w]

@@ -251,6 +251,7 @@ set route_clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_7
 # ECO on the routed database, judged on extracted wires
 set eco_setup_margin_ps   10
 set eco_hold_margin_ps    10
+set eco_route_attempts    4
 
 # ----------------------------------------------------------------------------
 # Finish
