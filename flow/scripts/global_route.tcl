@@ -134,6 +134,10 @@ foreach net [$block getNets] {
 }
 puts "clock drivers sized up: $resized_clock"
 
+# The repair stops on an inconsistent parasitics state (EST-0104) after a
+# cell has been replaced, unless the routes are estimated again
+estimate_parasitics -global_routing
+
 # ----------------------------------------------------------------------------
 # Repair on routed wires
 # ----------------------------------------------------------------------------
