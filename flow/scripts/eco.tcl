@@ -162,7 +162,12 @@ proc route_eco {attempts} {
   }
 }
 
-# With nothing changed the routed wires stand as they are
+# The router keeps some markers on the tree's rule-spaced nets beside the
+# rails in every iteration (143 on the tile, which its sign-off routing
+# check then passed), so the ECO's routing stops after ten iterations and
+# the sign-off routing check judges what is left. With nothing changed the
+# routed wires stand as they are.
+set route_end_iteration 10
 if {[dict size $touched]} {
   route_eco $eco_route_attempts
 }
