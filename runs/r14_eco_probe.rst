@@ -61,11 +61,29 @@ An earlier draft, whose SPEF lacked the trunk nets' values because of the
 net names, reached setup WNS -34.5 ps before repair and +11.4 ps after it
 (19 cells resized, 7 buffers), matching sign-off's -35.3 ps before.
 
-ROUTING_RESULT
+The probe's detailed routing of the changed nets (the draft without the
+retry on DRT-1231, five threads beside other runs) took 61 minutes for its
+first iteration, which ended with 2,257 violations, and had brought them
+to 1,581 at half of the second iteration after another 30 minutes, when it
+was stopped to free the cores for the top of run r16:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2257.
+   [INFO DRT-0267] cpu time = 04:40:18, elapsed time = 01:01:30, memory = 18432.12 (MB)
+       Completing 50% with 1581 violations.
+
+The tile's ECO stage of run r15 then showed one kind of marker that such a
+session cannot remove: it kept 143 spacing markers between the tree's rule-spaced clock
+nets and the rails through all 64 iterations, on wires that the repair
+had not touched, and the sign-off routing check, run afresh on the
+result, passed. The ECO stage now stops its routing after ten iterations
+and leaves the judgement to the sign-off check.
 
 Not checked
 ===========
 
-The probe's databases were not extracted again, so the slack after the
-ECO's routing was not read here; the ECO stage of runs r15 and r16 does
-that through the final stage and the sign-off command.
+The top probe's routing was stopped, so neither its final marker count
+nor its slack after the ECO was read. Whether the 2,257 markers of its
+first iteration are of the same kind as the tile's 143 was not checked
+marker by marker.
