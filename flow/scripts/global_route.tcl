@@ -100,12 +100,11 @@ if {$route_clock_groups} {
 # Clock drivers
 # ----------------------------------------------------------------------------
 
-
 # The tree builder sized its buffers on placement estimates. A clock buffer
 # whose sinks see more than the clock slew target on the global routes is
 # sized up in place, one step of the ladder, which keeps every net as it is.
 set block [ord::get_db_block]
-set resized_clock 0
+set larger_sizes {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -128,15 +127,19 @@ foreach net [$block getNets] {
   if {$slew > $route_clock_slew_ps} {
     set larger [lindex $route_clock_buffer_sizes [expr {$size + 1}]]
     puts [format "clock driver %s %s -> %s, sink slew %.1f ps" [$inst getName] [[$inst getMaster] getName] $larger $slew]
-    replace_cell [$inst getName] [lindex [get_lib_cells */$larger] 0]
-    incr resized_clock
+    dict set larger_sizes [$inst getName] $larger
   }
 }
-puts "clock drivers sized up: $resized_clock"
 
-# The repair stops on an inconsistent parasitics state (EST-0104) after a
-# cell has been replaced, unless the routes are estimated again
+# Outside an incremental global route, a replaced cell leaves the
+# parasitics in a state that the next estimate refuses (EST-0104)
+global_route -start_incremental
+dict for {name larger} $larger_sizes {
+  replace_cell $name [lindex [get_lib_cells */$larger] 0]
+}
+global_route -end_incremental
 estimate_parasitics -global_routing
+puts "clock drivers sized up: [dict size $larger_sizes]"
 
 # ----------------------------------------------------------------------------
 # Repair on routed wires
