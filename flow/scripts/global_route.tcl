@@ -97,6 +97,26 @@ if {$route_clock_groups} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
+repair_timing -setup -setup_margin $route_setup_margin_ps
+# Where the tree leaves more hold misses than repair may buffer (RSZ-0060),
+# the stage goes on, and the misses stay in the reports of this stage and of
+# the routed database
+if {[catch {repair_shift_hold $route_hold_margin_ps} message]} {
+  puts "hold repair stopped: $message"
+  foreach port $repair_live_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
+# Hold buffers can stand far from the loads they split off, so the design
+# rules are repaired once more
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
+
+# ----------------------------------------------------------------------------
 # Clock drivers
 # ----------------------------------------------------------------------------
 
@@ -131,37 +151,15 @@ foreach net [$block getNets] {
   }
 }
 
-# Outside an incremental global route, a replaced cell leaves the
-# parasitics in a state that the next estimate refuses (EST-0104)
+# A replaced cell leaves the parasitics in a state that the next repair
+# refuses (EST-0104), so the clock buffers are sized after the repair, and
+# inside the incremental global route that follows it
 global_route -start_incremental
 dict for {name larger} $larger_sizes {
   replace_cell $name [lindex [get_lib_cells */$larger] 0]
 }
-global_route -end_incremental
-estimate_parasitics -global_routing
 puts "clock drivers sized up: [dict size $larger_sizes]"
 
-# ----------------------------------------------------------------------------
-# Repair on routed wires
-# ----------------------------------------------------------------------------
-
-repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
-repair_timing -setup -setup_margin $route_setup_margin_ps
-# Where the tree leaves more hold misses than repair may buffer (RSZ-0060),
-# the stage goes on, and the misses stay in the reports of this stage and of
-# the routed database
-if {[catch {repair_shift_hold $route_hold_margin_ps} message]} {
-  puts "hold repair stopped: $message"
-  foreach port $repair_live_ports {
-    set_case_analysis 0 [get_ports $port]
-  }
-}
-
-# Hold buffers can stand far from the loads they split off, so the design
-# rules are repaired once more
-repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
-
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_after_repair.rpt
 
