@@ -40,14 +40,24 @@ r11    b6d7922  top            detailed routing  +2.4 GR   0        +14.0 FF GR 
 r12    1f151d3  top            GDS               -35.3     -1,146   -16.0 FF     0         0      45,491 instances, r06 tile,
                                                                                                    418.6 x 220.3 um die
 r13    1f151d3  ``mlse_tile``  extraction        +6.3      0        +10.2 FF     0         0      70,430 instances with fill
+r14    2d695e8  top, tile      ECO probes        -34.5     -1,201   -20.2 FF     n/a       2,257  r12 and r10 databases, stopped
+                                                  before                                    iter 0
+r15    9e290df  ``mlse_tile``  GDS, sign-off     +25.1     0        +9.6 FF      0         0      28,610 cells, 87.48 x 86.94 um
+                                                                                                   die, 57.9%
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r03_top_reset_copies.rst``, ``r04_top_copies_lost.rst``,
 ``r05_top_reset_copies_kept.rst``, ``r06_tile_first_routing.rst``, ``r07_top_first_pass.rst``, the sign-off record ``r08_tile_signoff.rst``,
 ``r09_top_second_pass.rst``, ``r10_tile_second_pass.rst``,
-``r11_top_route_stopped.rst``, ``r12_top_third_pass.rst`` and
-``r13_tile_leaf_balance.rst``. Run r11
+``r11_top_route_stopped.rst``, ``r12_top_third_pass.rst``,
+``r13_tile_leaf_balance.rst``, ``r14_eco_probe.rst`` and
+``r15_tile_third_pass.rst``. Run r14's figures are those of the top
+probe before its repair, and its DRC column the router's count after
+the first iteration, when it was stopped. Run r15 routed up to detailed
+routing at commit 3753dbd and ran its ECO and final stages at commit
+9e290df; its DRC column is the sign-off routing check's, since the ECO
+session's router kept 143 markers that the check does not find. Run r11
 was stopped in detailed routing on a misread log, so its figures are those
 of global routing (GR). Runs r11 and r12 were built on the tile of run r06.
 Run r13 ran its stages by hand from a copy of the clock-tree script, and

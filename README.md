@@ -16,14 +16,14 @@ aligner fills the west strip, the estimator and the configuration decoder
 the south strip, and the channel memory and reorder buffers the east strip.*
 
 **Status: not signed off. RTL frozen at commit 089ed2b.** Both levels are
-routed to GDS. The tile of run r10 passes its full `signoff` run (SIGNOFF
-PASS, 27 checks) but misses the 25 ps clock spread inside it, which the
-clock change of run r13 brings to 17.0 ps on an extracted tile that has not
-yet been taken to GDS. The top of run r12, built on the earlier tile of run
-r06, passes 23 checks (drc, lvs, routing, the bench and gate-level runs
-among them) and now register matching, and misses setup (-35.3 ps), hold (-31.6 ps at SS on
-input ports), slew on 42 pins, clock slew, port skew and IR drop (4.75%).
-Its flat clock meets the 595 ps insertion cap but not the 100 ps skew.
+routed to GDS. The tile of run r15 passes its full `signoff` run (SIGNOFF
+PASS, 27 checks) and the project's tile clock check (latest sink 226.1 ps,
+spread 17.9 ps). The top of run r12, built on the earlier tile of run r06,
+passes 23 checks (drc, lvs, routing, the bench and gate-level runs among
+them) and register matching, and misses setup (-35.3 ps), hold (-31.6 ps at
+SS on input ports), slew on 42 pins, clock slew, port skew and IR drop
+(4.75%). Its flat clock meets the 595 ps insertion cap but not the 100 ps
+skew. The top on the tile of run r15, with the new ECO stage, is run r16.
 
 ## Targets and measured results
 
@@ -35,23 +35,23 @@ are estimates. The top's figures rest on the tile of run r06.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, tile | 1.107 GHz (0.903 ns) | setup +11.6 ps, hold +10.5 ps (signoff, every corner and mode) | r10 |
+| Core clock, tile | 1.107 GHz (0.903 ns) | setup +25.1 ps, hold +9.6 ps (signoff, every corner and mode) | r15 |
 | Core clock, top | 1.107 GHz (0.903 ns) | setup -35.3 ps (90 endpoints), hold -31.6 ps at SS, -16.0 ps at FF (4 to 6 input-port endpoints, both modes) | r12 |
-| Add-compare-select loop in one cycle | setup met | +59.2 ps routed (tile of r10), +52.1 ps flat (tile of r06), LVT only | r10, r12 |
+| Add-compare-select loop in one cycle | setup met | +49.5 ps routed (tile of r15), +52.1 ps flat (tile of r06), LVT only | r15, r12 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
-| Cells, tile | about 25,000 | 25,927 synthesized, 28,524 routed | r10 |
+| Cells, tile | about 25,000 | 25,927 synthesized, 28,610 routed | r15 |
 | Cells, top | about 16,000 | 25,637 synthesized, 45,491 instances routed (7,188 hold buffers) | r12 |
-| Tile utilization | 58%, near square | 57.8% routed, 87.5 x 86.9 um | r10 |
+| Tile utilization | 58%, near square | 57.9% routed, 87.48 x 86.94 um | r15 |
 | Channels between tiles | at most 12 um | 10.152 um and 10.800 um | r12 |
 | SLVT share | at most 25% of cells | 0% on both levels | r10, r12 |
-| Tile clock | at most 240 ps, skew at most 25 ps | latest sink 231.2 ps, spread 34.7 ps (r13: 224.9 ps, 17.0 ps, no GDS yet) | r10, r13 |
+| Tile clock | at most 240 ps, skew at most 25 ps | latest sink 226.1 ps, spread 17.9 ps | r15 |
 | Clock to a tile pin | at most 300 ps | 205.1 to 265.5 ps | r12 |
 | Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 537.4 ps, skew 202.6 ps | r12 |
-| Clock slew | at most 60 ps (kit) | tile 54.8 ps; top 116.6 ps on 72 pins | r10, r12 |
-| Static IR drop | 1% tile, 2% top per rail | tile 0.21%; top 4.75% VDD, 2.69% VSS | r10, r12 |
+| Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 116.6 ps on 72 pins | r15, r12 |
+| Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 4.75% VDD, 2.69% VSS | r15, r12 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
 | Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r10 |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top: 23 checks pass, drc included; ir, slack, clocks and electrical open, levels open on the tile of run r06 | r10, r12 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top: 23 checks pass, drc included; ir, slack, clocks and electrical open, levels open on the tile of run r06 | r15, r12 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
 the estimator and the reorder each came out above their planned sizes, and
@@ -67,10 +67,11 @@ Closed:
   reference model and the self-checking testbench (twelve runs, all
   passing), 100% line and branch coverage, mutants passing signoff's bars,
   and gate-level runs of both levels passing.
-- The tile from RTL to GDS with SIGNOFF PASS (run r10): clock tree with its
-  own buffer for the sample buffer, repair at SS and FF, routing with no
-  violations, fill, extraction, hand-off views written one corner per
-  session, utilization 57.8%.
+- The tile from RTL to GDS with SIGNOFF PASS (run r15): clock tree with its
+  own buffer for the sample buffer and delay buffers that balance its
+  leaves (spread 17.9 ps), repair at SS and FF, routing with no violations,
+  an ECO stage on the routed database, fill, extraction, hand-off views
+  written one corner per session, utilization 57.9%.
 - The top from RTL to GDS (run r12): clock built in groups (a hand-placed
   trunk to the tiles, a tree per strip, delay buffers that balance each
   group against the tiles' internal latency), each top SRAM on a clock
@@ -85,23 +86,19 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top timing on extracted wires: setup -35.3 ps (90 endpoints, inside the
-  aligner), hold -31.6 ps at SS from the sample inputs into the aligner, and
-  42 slew misses. The flow has no ECO stage yet: on a tile, a repair round
-  on the routed database left the router with 826,008 violations after its
-  first iteration and broken nets, because hold repair removes the wires of
-  more nets than it changes.
+- Top timing on extracted wires in run r12: setup -35.3 ps (90 endpoints,
+  inside the aligner), hold -31.6 ps at SS from the sample inputs into the
+  aligner, and 42 slew misses. Run r12 was built before the ECO stage,
+  which repairs such misses on the routed database (run r14 records the
+  probes that shaped it).
 - The top's clock slew (116.6 ps on 72 pins at an aligner leaf), its port
   skew (49.2 ps against 45.15 ps) and the flat skew (202.6 ps against
   100 ps, most of it from the tile of run r06 and the tile trunk's pins,
   which arrive 60 ps apart).
 - The top's IR drop at the east-edge reorder buffers (4.75% on VDD).
-- The tile's clock spread: 34.7 ps in run r10, 17.0 ps with the leaf
-  balance of run r13, which is committed but not yet taken to GDS and
-  sign-off.
-- The top has not yet been built on a tile newer than run r06's: runs r11
-  and r12 were meant for run r10's tile but read run r06's database from
-  the build folder.
+- The top has not yet been signed off on a tile newer than run r06's: runs
+  r11 and r12 were meant for run r10's tile but read run r06's database
+  from the build folder.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
