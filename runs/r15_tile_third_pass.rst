@@ -82,5 +82,8 @@ Not checked
 ===========
 
 The stages up to detailed routing were not rebuilt with the settings file
-of commit 9e290df. The 143 markers of the ECO session were not compared
+of commit 9e290df. The ECO stage's routing limit of ten iterations (commit
+c964cfe) came after this run: its database is from the stage at commit
+9e290df, which ran 64 iterations, and the top of run r16 was built with
+``-o tile-route -o tile-eco`` so that it reads that database. The 143 markers of the ECO session were not compared
 one by one with the sign-off routing check's trace.
