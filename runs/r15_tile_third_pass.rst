@@ -75,6 +75,12 @@ The project's tile clock session (``make tile-clock-session``):
    ok    latest sink                226.1 ps, limit 240
    ok    skew                        17.9 ps, limit 25
 
+.. figure:: images/r15_mlse_tile_routed.png
+   :width: 480
+
+   Routed tile, M2 to M5, from its GDS: run r15, ECO and final stages at
+   commit 9e290df. The sample buffer stands at the middle of the west edge.
+
 Stage times: detailed routing 41 minutes (eight threads), ECO 32 minutes
 (two routing attempts, twelve threads), final 75 seconds.
 
