@@ -44,6 +44,9 @@ r14    2d695e8  top, tile      ECO probes        -34.5     -1,201   -20.2 FF    
                                                   before                                    iter 0
 r15    9e290df  ``mlse_tile``  GDS, sign-off     +25.1     0        +9.6 FF      0         0      28,610 cells, 87.48 x 86.94 um
                                                                                                    die, 57.9%
+r16    dfba0a5  top            GDS, sign-off     -35.3     -278     -4.4 FF      0         0      37,155 cells, r15 tile,
+                                (ECO routing                                                      430.7 x 224.6 um die
+                                open)
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
@@ -51,13 +54,15 @@ Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r05_top_reset_copies_kept.rst``, ``r06_tile_first_routing.rst``, ``r07_top_first_pass.rst``, the sign-off record ``r08_tile_signoff.rst``,
 ``r09_top_second_pass.rst``, ``r10_tile_second_pass.rst``,
 ``r11_top_route_stopped.rst``, ``r12_top_third_pass.rst``,
-``r13_tile_leaf_balance.rst``, ``r14_eco_probe.rst`` and
-``r15_tile_third_pass.rst``. Run r14's figures are those of the top
+``r13_tile_leaf_balance.rst``, ``r14_eco_probe.rst``,
+``r15_tile_third_pass.rst`` and ``r16_top_fourth_pass.rst``. Run r14's figures are those of the top
 probe before its repair, and its DRC column the router's count after
 the first iteration, when it was stopped. Run r15 routed up to detailed
 routing at commit 3753dbd and ran its ECO and final stages at commit
 9e290df; its DRC column is the sign-off routing check's, since the ECO
-session's router kept 143 markers that the check does not find. Run r11
+session's router kept 143 markers that the check does not find. Run r16's
+figures are the sign-off run's on its routed database before the ECO
+stage, whose routing had not ended when the record was written. Run r11
 was stopped in detailed routing on a misread log, so its figures are those
 of global routing (GR). Runs r11 and r12 were built on the tile of run r06.
 Run r13 ran its stages by hand from a copy of the clock-tree script, and

@@ -9,21 +9,22 @@ top (`portree_mlse`) holds the input aligner, the preamble estimator with its
 channel memory, the output reorder and the configuration decoder, with 11 SRAM
 macros in all.
 
-<img src="runs/images/r12_portree_mlse_routed.png" width="640" alt="routed detector top">
+<img src="runs/images/r16_portree_mlse_routed.png" width="640" alt="routed detector top">
 
-*Routed top with its eight tiles, M2 to M7: run r12, commit 1f151d3. The
+*Routed top with its eight tiles, M2 to M7: run r16, commit dfba0a5. The
 aligner fills the west strip, the estimator and the configuration decoder
 the south strip, and the channel memory and reorder buffers the east strip.*
 
 **Status: not signed off. RTL frozen at commit 089ed2b.** Both levels are
-routed to GDS. The tile of run r15 passes its full `signoff` run (SIGNOFF
-PASS, 27 checks) and the project's tile clock check (latest sink 226.1 ps,
-spread 17.9 ps). The top of run r12, built on the earlier tile of run r06,
-passes 23 checks (drc, lvs, routing, the bench and gate-level runs among
-them) and register matching, and misses setup (-35.3 ps), hold (-31.6 ps at
-SS on input ports), slew on 42 pins, clock slew, port skew and IR drop
-(4.75%). Its flat clock meets the 595 ps insertion cap but not the 100 ps
-skew. The top on the tile of run r15, with the new ECO stage, is run r16.
+routed to GDS and have full `signoff` records. The tile of run r15 passes
+(SIGNOFF PASS, 27 checks) and meets its clock budget (latest sink 226.1 ps,
+spread 17.9 ps). The top of run r16, built on that tile, passes 25 checks
+(drc, lvs, routing, IR drop, port skew, the bench and gate-level runs among
+them) and misses setup (-35.3 ps on 19 endpoints), hold on sample inputs
+(-24.9 ps at SS, -4.4 ps at FF), slew on 20 pins and clock slew (166.9 ps
+on 42 pins). Those figures are of its routed database before the ECO
+stage, whose repair reached setup -3.9 ps and hold +10.0 ps on the same
+database but whose routing had not ended at the time of writing.
 
 ## Targets and measured results
 
@@ -31,27 +32,27 @@ Figures come from the runs named, at the commits in the runs table
 (`runs/runs.rst`). Slacks are at SS with 5% OCV and 27 ps setup uncertainty,
 hold at FF with 8 ps, as the sign-off command reads them. Paths through the
 SRAMs rest on the platform's typical-only views with a 10% derate, so they
-are estimates. The top's figures rest on the tile of run r06.
+are estimates. The top's figures are those of run r16 before its ECO stage.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 1.107 GHz (0.903 ns) | setup +25.1 ps, hold +9.6 ps (signoff, every corner and mode) | r15 |
-| Core clock, top | 1.107 GHz (0.903 ns) | setup -35.3 ps (90 endpoints), hold -31.6 ps at SS, -16.0 ps at FF (4 to 6 input-port endpoints, both modes) | r12 |
+| Core clock, top | 1.107 GHz (0.903 ns) | setup -35.3 ps (19 endpoints), hold -24.9 ps at SS, -4.4 ps at FF (input-port endpoints) | r16 |
 | Add-compare-select loop in one cycle | setup met | +49.5 ps routed (tile of r15), +52.1 ps flat (tile of r06), LVT only | r15, r12 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
 | Cells, tile | about 25,000 | 25,927 synthesized, 28,610 routed | r15 |
-| Cells, top | about 16,000 | 25,637 synthesized, 45,491 instances routed (7,188 hold buffers) | r12 |
+| Cells, top | about 16,000 | 25,637 synthesized, 37,155 placed cells | r16 |
 | Tile utilization | 58%, near square | 57.9% routed, 87.48 x 86.94 um | r15 |
-| Channels between tiles | at most 12 um | 10.152 um and 10.800 um | r12 |
-| SLVT share | at most 25% of cells | 0% on both levels | r10, r12 |
+| Channels between tiles | at most 12 um | 10.152 um and 10.260 um | r16 |
+| SLVT share | at most 25% of cells | 0% on both levels | r15, r16 |
 | Tile clock | at most 240 ps, skew at most 25 ps | latest sink 226.1 ps, spread 17.9 ps | r15 |
-| Clock to a tile pin | at most 300 ps | 205.1 to 265.5 ps | r12 |
+| Clock to a tile pin | at most 300 ps | 205.1 to 265.5 ps (flat check of run r12) | r12 |
 | Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 537.4 ps, skew 202.6 ps | r12 |
-| Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 116.6 ps on 72 pins | r15, r12 |
-| Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 4.75% VDD, 2.69% VSS | r15, r12 |
+| Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 166.9 ps on 42 pins | r15, r16 |
+| Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.89% VDD, 1.44% VSS | r15, r16 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
 | Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r10 |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top: 23 checks pass, drc included; ir, slack, clocks and electrical open, levels open on the tile of run r06 | r15, r12 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top: 25 checks pass, drc and ir included; slack, electrical and clock slew open | r15, r16 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
 the estimator and the reorder each came out above their planned sizes, and
@@ -72,13 +73,17 @@ Closed:
   leaves (spread 17.9 ps), repair at SS and FF, routing with no violations,
   an ECO stage on the routed database, fill, extraction, hand-off views
   written one corner per session, utilization 57.9%.
-- The top from RTL to GDS (run r12): clock built in groups (a hand-placed
-  trunk to the tiles, a tree per strip, delay buffers that balance each
-  group against the tiles' internal latency), each top SRAM on a clock
-  buffer of its own, a tie cell for each load, repair at global routing
-  with slew, capacitance, setup and hold margins, routing with no
-  violations in eight iterations, and register matching, lvs and routing
-  checks passing.
+- The top from RTL to GDS (run r16) on the signed-off tile: clock built in
+  groups (a hand-placed trunk to the tiles, a tree per strip, delay buffers
+  that balance each group against the tiles' internal latency, the tile
+  pairs balanced again on the global routes), each top SRAM on a clock
+  buffer of its own, repair at global routing with margins, routing with
+  no violations, and sign-off's drc, lvs, routing, IR drop (1.89%), port
+  skew, levels and register matching passing.
+- An ECO stage on the routed database at both levels, with extraction in
+  a session of its own (run r14 found that extraction in the ECO session
+  breaks the router) and a retry when the router finds a pin without an
+  access point.
 - The project's own checks, each seen to fail on a bad input: the scan shift
   through all 28 chains of the routed top, the four-state reset, flat timing
   and the flat clock, and the layout check (SLVT share, utilization,
@@ -86,19 +91,14 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top timing on extracted wires in run r12: setup -35.3 ps (90 endpoints,
-  inside the aligner), hold -31.6 ps at SS from the sample inputs into the
-  aligner, and 42 slew misses. Run r12 was built before the ECO stage,
-  which repairs such misses on the routed database (run r14 records the
-  probes that shaped it).
-- The top's clock slew (116.6 ps on 72 pins at an aligner leaf), its port
-  skew (49.2 ps against 45.15 ps) and the flat skew (202.6 ps against
-  100 ps, most of it from the tile of run r06 and the tile trunk's pins,
-  which arrive 60 ps apart).
-- The top's IR drop at the east-edge reorder buffers (4.75% on VDD).
-- The top has not yet been signed off on a tile newer than run r06's: runs
-  r11 and r12 were meant for run r10's tile but read run r06's database
-  from the build folder.
+- Top timing on extracted wires in run r16 before the ECO: setup -35.3 ps
+  (19 endpoints), hold -24.9 ps at SS from the sample inputs, and 20 slew
+  misses. The ECO stage's repair closes them on estimates, but its routing
+  at the top costs a full detailed-routing pass per iteration and had not
+  ended; its result is not yet signed off.
+- The top's clock slew (166.9 ps on 42 pins, the tile reset copies' tree
+  across the channels) and the flat clock and flat timing checks (see
+  `signoff/pending`).
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
