@@ -97,8 +97,8 @@ the budgets.
      - Clock budgets without OCV exceed the 595 ps insertion cap.
      - At most 240 ps inside a tile, 300 ps to a tile's clock pin, nominal
        total under 566 ps.
-     - flat clock script at SS with 5% derate: insertion 537.4 ps met,
-       skew 202.6 ps against 100 ps still open (run r12)
+     - flat clock script at SS with 5% derate: insertion 520.5 ps met,
+       skew 154.1 ps against 100 ps still open (run r16)
    * - 10
      - minor
      - Counting preamble position 0 adds a ninth, biased term to one

@@ -47,9 +47,10 @@ degrees is not allowed, because the FinFET SRAMs inside cannot be turned.
 ``core_clk`` enters at the south centre. The block's tree is planned for at
 most 595 ps of insertion at SS with at most 100 ps of skew to every flop and
 SRAM, so that the equalizer's and the FEC decoder's port registers can be
-balanced against it. In run r12 the latest sink was reached at 537.4 ps with
-the derate, and the port registers' mean arrival, which the port budgets
-count from, was about 441 ps. The skew (202.6 ps) is still over its limit.
+balanced against it. In run r16 the latest sink was reached at 520.5 ps
+with the derate, and the port registers' mean arrival, which the port
+budgets count from, was about 446 ps at SS. The skew (154.1 ps) is still
+over its limit.
 ``fab_clk`` is asynchronous to ``core_clk`` and drives only the
 configuration decoder. In scan shift each chain is shifted with its own
 clock: ``scan_in[24]`` and ``scan_out[24]`` with ``fab_clk``, the other

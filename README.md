@@ -38,7 +38,7 @@ are estimates. The top's figures are those of run r16 before its ECO stage.
 |---|---|---|---|
 | Core clock, tile | 1.107 GHz (0.903 ns) | setup +25.1 ps, hold +9.6 ps (signoff, every corner and mode) | r15 |
 | Core clock, top | 1.107 GHz (0.903 ns) | setup -35.3 ps (19 endpoints), hold -24.9 ps at SS, -4.4 ps at FF (input-port endpoints) | r16 |
-| Add-compare-select loop in one cycle | setup met | +49.5 ps routed (tile of r15), +52.1 ps flat (tile of r06), LVT only | r15, r12 |
+| Add-compare-select loop in one cycle | setup met | +49.5 ps routed and flat (tile of r15), LVT only | r15, r16 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
 | Cells, tile | about 25,000 | 25,927 synthesized, 28,610 routed | r15 |
 | Cells, top | about 16,000 | 25,637 synthesized, 37,155 placed cells | r16 |
@@ -46,8 +46,8 @@ are estimates. The top's figures are those of run r16 before its ECO stage.
 | Channels between tiles | at most 12 um | 10.152 um and 10.260 um | r16 |
 | SLVT share | at most 25% of cells | 0% on both levels | r15, r16 |
 | Tile clock | at most 240 ps, skew at most 25 ps | latest sink 226.1 ps, spread 17.9 ps | r15 |
-| Clock to a tile pin | at most 300 ps | 205.1 to 265.5 ps (flat check of run r12) | r12 |
-| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 537.4 ps, skew 202.6 ps | r12 |
+| Clock to a tile pin | at most 300 ps | 252.8 to 279.8 ps | r16 |
+| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 520.5 ps, skew 154.1 ps | r16 |
 | Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 166.9 ps on 42 pins | r15, r16 |
 | Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.89% VDD, 1.44% VSS | r15, r16 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
