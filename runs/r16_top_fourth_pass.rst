@@ -72,10 +72,20 @@ Hold WNS at SS         -35.5 ps            +10.4 ps
 
 Its routing of the changed nets ended its first iteration with 1,921
 markers after about half an hour on twelve threads, beside the sign-off
-run. It was still routing when this record was written: its second
-iteration stood at 50% with 1,521 markers after 16 minutes. Its database,
-final stage and sign-off are open. An ECO round at the top costs a whole
-detailed-routing pass per iteration, so it needs a router run limited to
+run, and its second with 463. In the third it stopped on a pin without an
+access point, and the stage removed that flop's nets' wires and started
+its routing again, from a first iteration over the whole die:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1921.
+   [INFO DRT-0199]   Number of violations = 463.
+   [ERROR DRT-1231] Pin u_input_aligner.g_slot\[1\].u_staging_slot.g_block\[4\].block_data\[8\]_reg/SE does not have access point
+
+That second attempt was still running when this record was written, so
+the ECO's database, its final stage and its sign-off are open. An ECO round
+at the top costs a whole detailed-routing pass per iteration and per
+attempt, about half an hour each here, so it needs a router run limited to
 the changed nets' region.
 
 Results
