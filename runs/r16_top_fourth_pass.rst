@@ -82,8 +82,9 @@ its routing again, from a first iteration over the whole die:
    [INFO DRT-0199]   Number of violations = 463.
    [ERROR DRT-1231] Pin u_input_aligner.g_slot\[1\].u_staging_slot.g_block\[4\].block_data\[8\]_reg/SE does not have access point
 
-That second attempt was still running when this record was written, so
-the ECO's database, its final stage and its sign-off are open. An ECO round
+That second attempt was stopped in its first iteration at the end of the
+session, so the ECO's database, its final stage and its sign-off are
+open. An ECO round
 at the top costs a whole detailed-routing pass per iteration and per
 attempt, about half an hour each here, so it needs a router run limited to
 the changed nets' region.
@@ -136,6 +137,9 @@ Not checked
 The sign-off run judges the routed database before the ECO. The ECO
 stage's own database was not signed off in this run (see its state
 above). The global-route stage's clock balance was not compared with the
-extracted tile-pin arrivals. The SLVT share, utilization, channels and
-power sources were checked by ``make check-layout`` on the database before
-the ECO (passed).
+extracted tile-pin arrivals. The project's own checks ran on the
+database before the ECO: ``make check-layout`` (SLVT share, utilization,
+channels, slices, power sources) and ``make check-scan-shift`` (all 28
+chains) passed, ``make check-flat-timing`` and ``make check-clock-flat``
+failed with the figures in ``signoff/pending``. The four-state reset
+simulation, which runs on RTL, was not run again.
