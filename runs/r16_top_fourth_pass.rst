@@ -100,8 +100,17 @@ named, from the sign-off run of the routed database before the ECO:
    SIGNOFF FAIL portree_mlse (not signed off): 25 passed; failed: ir, clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 The two failures are pending rows of run r12 that nothing fails under any
-more (IR drop and port skew), which sign-off asks to remove; they are
-removed, so the same run now reads OPEN.
+more (IR drop and port skew), which sign-off asks to remove. With them
+removed and the other rows rewritten from this run, the four checks
+concerned were run again on the same database
+(``--only slack,clocks,electrical,ir``):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 310 s
+   OPEN  slack        35 of 42 items passed, 311 s
+   OPEN  clocks       14 of 16 items passed, 682 s
+   PASS  ir           2 of 2 items passed, 815 s
 
 ==============================  =====================  =====================
 Figure                          Run r12 (tile r06)     This run (tile r15)
