@@ -51,7 +51,7 @@ are estimates. The top's figures are those of run r16 before its ECO stage.
 | Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 166.9 ps on 42 pins | r15, r16 |
 | Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.89% VDD, 1.44% VSS | r15, r16 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
-| Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r10 |
+| Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r15 |
 | Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top: 25 checks pass, drc and ir included; slack, electrical and clock slew open | r15, r16 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
