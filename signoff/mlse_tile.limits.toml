@@ -29,3 +29,10 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Outline at RTL freeze: 58% utilization, near square (87.48 x 86.94 um at
+# 57.9%), within 2% either way
+[[goal]]
+figure = "die_area_um2"
+min = 7450
+max = 7750

@@ -78,3 +78,9 @@ macro_mw.fakeregfile_64x64 = 2.0
 [[goal]]
 figure = "bench_decoded_symbols_per_kcycle"
 min = 23800
+
+# Outline at RTL freeze: two rows of four tiles with channels of at most
+# 12 um and the west, south and east strips (430.7 x 224.6 um)
+[[goal]]
+figure = "die_area_um2"
+max = 99000
