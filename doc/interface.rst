@@ -151,43 +151,192 @@ crossing               a configuration packet and either   a cut packet writes n
 7 Tile ports
 ============
 
-Every port of ``mlse_tile`` is registered inside the tile, so that each
-crossing between the top and a tile has one flop at each end. The tile has
-one clock, ``core_clk``, and no asynchronous input.
+7.1 Ports
+---------
 
-===============  =====  =====  ====  ========================================================
-Port             Dir    Width  Edge  Function
-===============  =====  =====  ====  ========================================================
-``core_clk``     in     1      S     core clock
-``rst_n``        in     1      S     synchronous reset, active low, from a top flop
-``bw_en``        in     1      W     sample buffer write
-``bw_addr``      in     7      W     32e + 16h + k: engine, half, word
-``bw_data``      in     60     W     10 samples, sample 10k in bits 5:0
-``ws_valid``     in     1      W     window start
-``ws_engine``    in     3      W     engine of the start, 0 to 3
-``ws_half``      in     1      W     buffer half of the window
-``ws_bank``      in     1      W     level bank of the window's burst
-``lv_valid``     in     1      S     level set broadcast
-``lv_bank``      in     1      S     bank to load
-``lv_data``      in     128    S     level k = 4c + p in bits 8k+7:8k
-``rs_grant``     in     1      E     the tile may send one result word
-``rs_valid``     out    1      E     a result word is on ``rs_data``
-``rs_engine``    out    3      E     engine of the word
-``rs_word``      out    2      E     word j (0 to 3) of the engine's window
-``rs_data``      out    64     E     32 symbols, oldest in bits 1:0
-``scan_en``      in     1      S     scan shift enable and clock gate test enable
-``scan_in``      in     3      S     scan chain inputs
-``scan_out``     out    3      S     scan chain outputs
-===============  =====  =====  ====  ========================================================
+``mlse_tile`` has one clock, ``core_clk``, and no asynchronous input. Every
+functional input is captured in an input register at the tile's edge, and
+every functional output comes straight from a register, so each crossing
+between the top and a tile has one flop at each end. The table gives each
+port with the die edge that it sits on and the value that its register takes
+in reset ("none" for a register without reset).
 
-The timing relations between the tile's ports are:
+===============  =====  =====  ====  ======  =========================================================
+Port             Dir    Width  Edge  Reset   Function
+===============  =====  =====  ====  ======  =========================================================
+``core_clk``     in     1      S             core clock
+``rst_n``        in     1      S     none    synchronous reset, active low, from a top flop
+``bw_en``        in     1      W     0       sample buffer write
+``bw_addr``      in     7      W     none    32e + 16h + k (engine, half, word), loaded with ``bw_en``
+``bw_data``      in     60     W     none    10 samples, sample 10k in bits 5:0, loaded with ``bw_en``
+``ws_valid``     in     1      W     0       window start
+``ws_engine``    in     3      W     0       engine of the start, 0 to 3 (4 to 7 start no engine)
+``ws_half``      in     1      W     0       buffer half of the window
+``ws_bank``      in     1      W     0       level bank of the window's burst
+``lv_valid``     in     1      S     0       level set broadcast
+``lv_bank``      in     1      S     0       bank to load
+``lv_data``      in     128    S     none    level k = 4c + p in bits 8k+7:8k, loaded with ``lv_valid``
+``rs_grant``     in     1      E     0       the tile may send one result word
+``rs_valid``     out    1      E     0       a result word is on ``rs_data``
+``rs_engine``    out    3      E     0       engine of the word
+``rs_word``      out    2      E     0       word j (0 to 3) of the engine's window
+``rs_data``      out    64     E     none    32 symbols, oldest in bits 1:0
+``scan_en``      in     1      S             scan shift enable and clock gate test enable
+``scan_in``      in     3      S             scan chain inputs
+``scan_out``     out    3      S             scan chain outputs
+===============  =====  =====  ====  ======  =========================================================
 
-* a ``bw_en`` cycle writes its word two edges later; a start is sent no
-  sooner than the cycle after the window's 16th ``bw_en``;
-* a ``lv_valid`` cycle loads the bank two edges later (edges 6 and 7 of the
-  level budget in the specification, section 5);
-* a ``ws_valid`` for a window comes no sooner than the cycle after
-  ``lv_valid`` for its bank, and no sooner than 168 cycles after the previous
-  start of the same engine;
-* ``rs_valid`` comes exactly two cycles after ``rs_grant``, and at most one
-  word per grant.
+``scan_en`` must be 0 in functional operation, because it opens every clock
+gate. ``scan_out`` is 0 in the RTL, where the chains do not yet exist, and
+carries the last flop of each chain in the netlist. It has no function in
+``func``, where the top gates it off.
+
+7.2 Cycles
+----------
+
+Cycle n is the clock period that ends with rising edge n of ``core_clk``. An
+input driven in cycle n is sampled at edge n, and an output loaded at edge n
+is valid throughout cycle n+1. All timing below counts in these cycles. The
+input register takes ``bw_en``, ``ws_valid``, ``lv_valid`` and ``rs_grant``
+in every cycle that follows a cycle with ``rst_n`` high, and clears them
+otherwise (section 7.6). A start is a taken ``ws_valid`` that names engine 0
+to 3, and an engine started in cycle s is one whose ``ws_valid`` is in cycle
+s. The engines and the selection of result words act one edge after the
+input register.
+
+7.3 Sample buffer and read port
+-------------------------------
+
+A ``bw_en`` in cycle n writes ``bw_data`` at ``bw_addr`` at edge n+1. Engine
+e reads word k of its window from address 32e + 16h + k, where h is the
+window's ``ws_half``. The buffer has no reset and keeps its words through a
+reset.
+
+The four engines share the buffer's one read port, which serves one read in
+each cycle. In a cycle in which several engines ask, the port serves the first
+of them in the order p, p+1, p+2, p+3 (modulo 4), where p is the engine
+after the one served last, and 0 after a reset. An engine that is not served
+asks again in the next cycle, so it waits at most three cycles. The word is
+read at the edge after the cycle in which the engine is served.
+
+An engine started in cycle s asks for word 0 from cycle s+2. If it is served
+in cycle s+2+d, it asks for word k (1 to 15) from cycle s-3+d+10k. The wait d
+of the first read (0 to 3) moves every result word of the window by d
+cycles. A later read keeps the samples flowing if it is served within five
+cycles of asking, and it waits at most three, so it never moves a result. The
+order of the port therefore shows at the ports of the tile through the cycle
+of each window's result words. For example, when engine 1 asks for its first
+word in a cycle in which engines 0 and 3 ask for later words, and engine 3
+was served last, the port serves engine 0 in that cycle, then engine 1 and
+then engine 3, and each word of engine 1's window is ready one cycle later
+than with no other read.
+
+7.4 Level banks
+---------------
+
+The tile has two level banks and a level input register in front of them.
+The level input register takes ``lv_data`` in every cycle with ``lv_valid``
+high, in reset too, and has no reset. A ``lv_valid`` in cycle n that the input
+register takes loads the level input register into bank ``lv_bank`` at edge
+n+1. An engine started in cycle s copies bank ``ws_bank`` into its own level
+register at edge s+1 and decodes the whole window with that copy. A load
+from a ``lv_valid`` in cycle s-1 or earlier is therefore in the copy, and a
+load from a ``lv_valid`` in cycle s+1 or later is not.
+
+At every reset edge both banks load the level input register. After a reset
+both banks therefore hold the ``lv_data`` of the last cycle with ``lv_valid``
+high up to the last cycle with ``rst_n`` low. A ``lv_valid`` in the cycle
+after the reset is not taken into a bank, but its ``lv_data`` stays in the
+level input register, which the next reset loads into both banks. A start
+may name a bank that no broadcast has loaded since the reset, and then
+decodes with these levels. The top never does this (section 6), and a bank
+holds no defined value before the first ``lv_valid`` after power-up.
+
+7.5 Results
+-----------
+
+Word j (0 to 3) of the window of an engine started in cycle s, whose first
+read waited d cycles, is ready from cycle R = s+75+d+32j. A ``rs_grant`` in
+cycle R-1 or later can send it. The engine replaces it with its next word
+after cycle R+30, so a word that no grant up to cycle R+29 has sent is lost.
+Word 3 is held until the engine's next window has its word 0 ready.
+
+A taken ``rs_grant`` in cycle c sends the first word that is ready in cycle
+c+1, in the order q, q+1, q+2, q+3 (modulo 4), where q is the engine after
+the one whose word was sent last, and 0 after a reset. The word is on
+``rs_valid``, ``rs_engine``, ``rs_word`` and ``rs_data`` in cycle c+2, so
+``rs_valid`` comes exactly two cycles after its ``rs_grant``, with at most
+one word for each grant. A grant that finds no word ready sends nothing.
+
+In a cycle with ``rs_valid`` low, ``rs_engine``, ``rs_word`` and ``rs_data``
+keep the values of the last word sent. A reset sets ``rs_engine`` and
+``rs_word`` to 0 with ``rs_valid``. ``rs_data`` has no reset and keeps its
+value through a reset, with one exception. A ``rs_grant`` in the first cycle
+of ``rst_n`` low still selects a word at the first reset edge, and that
+word's data then appears on ``rs_data`` with ``rs_valid`` low. The word is
+not sent. After power-up ``rs_data`` is undefined until the first word.
+
+7.6 Reset
+---------
+
+One cycle of ``rst_n`` low is a complete reset. If ``rst_n`` is low in cycles
+a to b, the edges a+1 to b+1 are reset edges. The table gives what a reset
+does at the ports.
+
+=====================================================  ========================================================
+Item                                                   In reset
+=====================================================  ========================================================
+``rs_valid``, ``rs_engine``, ``rs_word``               0 in cycles a+2 to b+2
+``rs_data``                                            kept, except as in section 7.5
+``ws_valid``, ``bw_en``, ``lv_valid``, ``rs_grant``    ignored in cycles a+1 to b+1, taken again from cycle b+2
+a start in cycle a or a-1                              lost, or ended at edge a+1 with no result
+a ``bw_en`` in cycle a                                 written at edge a+1
+windows in progress                                    ended at edge a+1, and their words not yet sent dropped
+read port and result pointers                          0
+level banks                                            both loaded from the level input register at every reset
+                                                       edge (section 7.4)
+sample buffer                                          kept
+=====================================================  ========================================================
+
+A reset ends every window, so a start after a reset needs no spacing from a
+start before it.
+
+7.7 Rules for the inputs
+------------------------
+
+The outcomes above hold when the inputs keep these rules, which the top
+keeps (specification, sections 7.3 and 8).
+
+* A start on an engine comes at least 168 cycles after the previous start
+  on that engine since the last reset.
+* A window's 16 words are written in cycle s-1 at the latest, and are not
+  written again before they are read, which is by cycle s+154.
+* The bank named by a start is not loaded by a ``lv_valid`` in the same
+  cycle. An RTL assertion checks this.
+* Each word ready from cycle R is sent by a ``rs_grant`` in cycles R-1 to
+  R+29. A ``rs_grant`` in at least one of every four cycles is enough, and
+  every word is then on the ports by cycle R+16. An RTL assertion checks
+  that no word is replaced before it is sent.
+* ``scan_en`` is 0.
+
+7.8 Requests that meet in the tile
+----------------------------------
+
+The table gives the outcome wherever two requests meet on one resource of
+the tile.
+
+================  ================================  =============================================
+Resource          Requests that can meet            Outcome
+================  ================================  =============================================
+buffer read port  reads of several engines in one   round robin from the engine after the one
+                  cycle                             served last (section 7.3), and a first read's
+                                                    wait moves that window's result words
+buffer word       a write and a read of one word    not allowed (section 7.7), and the top writes
+                                                    the other half of the engine's 32 words
+result selection  ready words of several engines    round robin from the engine after the one
+                                                    whose word was sent last (section 7.5)
+level bank        a load and a copy in one cycle    not allowed (section 7.7)
+level bank        a load in the cycle after a copy  the copy holds the bank's earlier levels
+level bank        a reset and a load                both banks take the level input register at
+                                                    every reset edge (section 7.4)
+================  ================================  =============================================

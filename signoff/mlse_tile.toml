@@ -56,6 +56,16 @@ name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# Bench at the tile's own ports, beside the top's bench of the design file
+[[extra_bench]]
+top      = "mlse_tile_tb"
+files    = ["tb/mlse_tile_tb.sv"]
+plusargs = ["+test=tile_reads", "+test=tile_results", "+test=tile_levels", "+test=tile_resets"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
