@@ -7,12 +7,20 @@ PYTHON     ?= python3
 PYTHON_EXE ?= python3
 KLAYOUT    ?= klayout
 SIGNOFF    ?= signoff
-THREADS    ?= 6
-
-OPENROAD   := openroad -threads $(THREADS) -exit -no_init
 STAMP      := $(PYTHON) flow/tools/stamp.py
 BUILD      := build
-TOOL_VALUES = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
+
+# Each level's thread count is fixed, since the placer and router repeat a
+# run exactly only at the same count, and every stage's stamp holds it.
+# Together with the tile's sign-off (3 jobs) beside the top's build, the
+# two fill the machine's 15 cores.
+TILE_THREADS := 8
+TOP_THREADS  := 12
+
+TILE_OPENROAD := openroad -threads $(TILE_THREADS) -exit -no_init
+TOP_OPENROAD  := openroad -threads $(TOP_THREADS) -exit -no_init
+TILE_VALUES    = FLOW_HOME=$(FLOW_HOME) THREADS=$(TILE_THREADS)
+TOP_TOOL_VALUES = FLOW_HOME=$(FLOW_HOME) THREADS=$(TOP_THREADS)
 
 export FLOW_SCRIPTS := flow/scripts
 
@@ -44,11 +52,11 @@ ECO_SCRIPTS   := flow/scripts/extract.tcl flow/scripts/net_names.tcl
 define tile_stage
 	@$(STAMP) --stage $(TILE)/$(1) \
 	  --inputs flow/scripts/load.tcl flow/scripts/$(2) $(TILE_SETTINGS) $(3) $(5) \
-	  --values $(TOOL_VALUES) \
+	  --values $(TILE_VALUES) \
 	  --outputs $(TILE)/$(1)/$(4) -- \
 	  env FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_SDC=$(TILE_SDC) STAGE_DIR=$(TILE)/$(1) \
 	      STAGE_INPUT_DB=$(3) SYNTH_NETLIST=$(TILE_NETLIST) SLICE_SITES=$(TILE)/slices/slice_sites.txt \
-	  $(OPENROAD) -log $(TILE)/$(1)/$(1).log flow/scripts/$(2)
+	  $(TILE_OPENROAD) -log $(TILE)/$(1)/$(1).log flow/scripts/$(2)
 endef
 
 tile: tile-gds
@@ -58,7 +66,7 @@ tile: tile-gds
 define stream_gds
 	@$(STAMP) --stage $(1)/gds \
 	  --inputs flow/tools/stream_gds.py $(1)/final/$(2).def $(1)/final/gds_inputs.txt $(3) \
-	  --values $(TOOL_VALUES) \
+	  --values $(TILE_VALUES) \
 	  --outputs $(1)/final/$(2).gds -- \
 	  $(PYTHON_EXE) flow/tools/stream_gds.py $(1)/final/gds_inputs.txt $(1)/final/$(2).def $(2) \
 	    $(1)/final/$(2).gds
@@ -67,10 +75,10 @@ endef
 tile-synth:
 	@$(STAMP) --stage $(TILE)/synth \
 	  --inputs $(TILE_RTL) flow/scripts/synth.tcl flow/tools/cell_count.py $(TILE_SETTINGS) \
-	  --values $(TOOL_VALUES) \
+	  --values $(TILE_VALUES) \
 	  --outputs $(TILE_NETLIST) -- \
 	  env RTL_FILES="$(TILE_RTL)" FLOW_SETTINGS=$(TILE_SETTINGS) STAGE_DIR=$(TILE)/synth \
-	      YOSYS_MAX_THREADS=$(THREADS) \
+	      YOSYS_MAX_THREADS=$(TILE_THREADS) \
 	  bash -c "yosys -q -l $(TILE)/synth/synth.log -c flow/scripts/synth.tcl && \
 	    $(PYTHON) flow/tools/cell_count.py $(TILE)/synth/reports/stat.json $(TILE)/synth/reports/cells.txt"
 
@@ -87,13 +95,13 @@ tile-slices: tile-scan
 	$(call tile_stage,slices,slices.tcl,$(TILE)/scan/scan.odb,slices.odb)
 
 tile-place: tile-slices
-	$(call tile_stage,place,global_place.tcl,$(TILE)/slices/slices.odb,placed.odb,flow/scripts/scan_stitch.tcl $(TILE_SDC))
+	$(call tile_stage,place,global_place.tcl,$(TILE)/slices/slices.odb,placed.odb,flow/scripts/scan_stitch.tcl flow/scripts/region_place.tcl $(TILE_SDC))
 
 tile-cts: tile-place
-	$(call tile_stage,cts,clock_tree.tcl,$(TILE)/place/placed.odb,clock_tree.odb,$(TILE_SDC) flow/scripts/clock_repair.tcl)
+	$(call tile_stage,cts,clock_tree.tcl,$(TILE)/place/placed.odb,clock_tree.odb,$(TILE_SDC) flow/scripts/clock_repair.tcl flow/scripts/clock_groups.tcl)
 
 tile-grt: tile-cts
-	$(call tile_stage,grt,global_route.tcl,$(TILE)/cts/clock_tree.odb,global_route.odb,$(TILE_SDC))
+	$(call tile_stage,grt,global_route.tcl,$(TILE)/cts/clock_tree.odb,global_route.odb,$(TILE_SDC) flow/scripts/clock_groups.tcl)
 
 tile-route: tile-grt
 	$(call tile_stage,route,detail_route.tcl,$(TILE)/grt/global_route.odb,routed.odb,$(TILE_SDC))
@@ -158,25 +166,46 @@ ci-flow: tile-report tile-check tile-check-bad tile-early
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CHECK_CORES     ?= 4
 
-.PHONY: test test-model test-function-top test-function-tile test-top-netlist
+# Each test target leaves a mark when its last step has passed, so that CI
+# counts the targets that ran and passed
+TEST_TARGETS := test-model test-function-top test-function-tile test-flow test-top-netlist
+TEST_MARKS   := $(BUILD)/tests
+PASSED        = @mkdir -p $(TEST_MARKS) && touch $(TEST_MARKS)/$@.passed
+UNMARK        = @rm -f $(TEST_MARKS)/$@.passed
 
-test: test-model test-function-top test-function-tile ci-flow test-top-netlist
+.PHONY: test test-targets $(TEST_TARGETS)
+
+test: $(TEST_TARGETS)
+
+test-targets:
+	@echo $(TEST_TARGETS)
 
 # CI judges the top's netlist against views of the placed tile, so that it
 # needs no routing
 test-top-netlist: tile-place
+	$(UNMARK)
 	$(MAKE) top-early-netlist TILE_DB=$(TILE)/place/placed.odb TILE_DB_TARGET= TOP=$(BUILD)/portree_mlse_ci
+	$(PASSED)
 
 test-model:
+	$(UNMARK)
 	$(PYTHON) -m pytest -q tests
+	$(PASSED)
 
 test-function-top:
+	$(UNMARK)
 	$(SIGNOFF) run signoff/portree_mlse.toml --only $(FUNCTION_CHECKS) -j $(CHECK_CORES) \
 	  --out $(BUILD)/signoff/function_top
+	$(PASSED)
 
 test-function-tile:
+	$(UNMARK)
 	$(SIGNOFF) run signoff/mlse_tile.toml --only $(FUNCTION_CHECKS) -j $(CHECK_CORES) \
 	  --out $(BUILD)/signoff/function_tile
+	$(PASSED)
+
+test-flow: ci-flow
+	$(PASSED)
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -192,21 +221,36 @@ test-function-tile:
 -include flow/checks_layout.mk
 
 # Every level rebuilt to GDS, the sign-off command on each, then the
-# project's own checks. Each step runs even when an earlier one failed, and
-# the target fails at the end if any did.
-SIGNOFF_LEVELS := mlse_tile portree_mlse
+# project's own checks. The tile's sign-off runs beside the top's build
+# under make -j 2, on its own share of the cores. Each step runs even when
+# an earlier one failed, and the target fails at the end if any did.
 OWN_CHECKS     := check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
                   check-flat-timing check-flat-timing-bad check-clock-flat check-clock-flat-bad \
                   check-layout check-layout-bad
+TILE_SIGNOFF_CORES := 3
+TOP_SIGNOFF_CORES  := 6
 
-.PHONY: signoff signoff-levels signoff-own
+.PHONY: signoff signoff-tile signoff-top
 
-signoff: handoff
-	@mkdir -p $(BUILD)/signoff; failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(CHECK_CORES) --record --out $(BUILD)/signoff/$$level \
-	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
-	  tail -1 $(BUILD)/signoff/$$level.log; \
+# $(call signoff_level,NAME,CORES): the run's verdict line, and a mark of
+# its status for the summary
+define signoff_level
+	@mkdir -p $(BUILD)/signoff; \
+	$(SIGNOFF) run signoff/$(1).toml -j $(2) --record --out $(BUILD)/signoff/$(1) \
+	  > $(BUILD)/signoff/$(1).log 2>&1; echo $$? > $(BUILD)/signoff/$(1).status; \
+	tail -1 $(BUILD)/signoff/$(1).log
+endef
+
+signoff-tile: tile-gds
+	$(call signoff_level,mlse_tile,$(TILE_SIGNOFF_CORES))
+
+signoff-top: handoff
+	$(call signoff_level,portree_mlse,$(TOP_SIGNOFF_CORES))
+
+signoff: signoff-tile signoff-top
+	@failed=""; \
+	for level in mlse_tile portree_mlse; do \
+	  [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] || failed="$$failed $$level"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 \

@@ -6,7 +6,7 @@
 .PHONY: check-layout check-layout-bad help-checks-layout
 
 LAYOUT_CHECKS    := $(BUILD)/checks_layout
-LAYOUT_THREADS   := $(shell echo $$(( $(THREADS) < 2 ? $(THREADS) : 2 )))
+LAYOUT_THREADS   := 2
 
 # Routed views of both levels
 CHECK_TILE_FINAL  ?= $(BUILD)/mlse_tile/final

@@ -5,7 +5,7 @@
 .PHONY: check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad help-checks-sim
 
 CHECKS_SIM   := $(BUILD)/checks_sim
-SIM_THREADS  := $(if $(filter 1 2,$(THREADS)),$(THREADS),3)
+SIM_THREADS  := 3
 SIM_MODELS   := rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x128.sv rtl/models/fakeregfile_64x64.sv
 
 # Kit cells of both Vt flavours, the same sets that synthesis and repair use

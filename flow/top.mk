@@ -4,7 +4,7 @@
 
 .PHONY: top top-abstract top-synth top-floorplan top-pdn top-scan top-place
 .PHONY: top-cts top-grt top-route top-eco top-final top-gds top-views handoff
-.PHONY: top-power-sources top-report top-early top-early-netlist top-runtimes clean-top help-top
+.PHONY: top-power-sources top-report top-image top-early top-early-netlist top-runtimes clean-top help-top
 
 TOP_NAME     := portree_mlse
 TOP          ?= $(BUILD)/$(TOP_NAME)
@@ -24,11 +24,11 @@ TILE_CORNERS   := SS TT FF
 TILE_LEF       := $(TILE_VIEWS)/mlse_tile.lef
 TILE_LIBS      := $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/mlse_tile_$(corner).lib)
 
-TOP_VALUES      = $(TOOL_VALUES) TILE_DB=$(TILE_DB)
+TOP_VALUES      = $(TOP_TOOL_VALUES) TILE_DB=$(TILE_DB)
 
 help: help-top
 help-top:
-	@echo "top stages:   top-abstract top-synth top-floorplan top-pdn top-scan top-place top-report"
+	@echo "top stages:   top-abstract top-synth top-floorplan top-pdn top-scan top-place top-report top-image"
 	@echo "              top-cts top-grt top-route top-eco top-final top-gds top-views handoff"
 	@echo "top checks:   top-early"
 	@echo "other:        top-runtimes clean-top (TILE_DB=... TILE_DB_TARGET= picks a tile database)"
@@ -43,11 +43,11 @@ top-abstract: $(TILE_DB_TARGET)
 	@for corner in $(TILE_CORNERS); do \
 	  $(STAMP) --stage $(TILE_VIEWS)/$$corner \
 	    --inputs $(TILE_DB) flow/scripts/abstract.tcl $(TILE_SETTINGS) \
-	    --values $(TOOL_VALUES) \
+	    --values $(TOP_TOOL_VALUES) \
 	    --outputs $(TILE_VIEWS)/mlse_tile_$$corner.lib $(TILE_LEF) -- \
 	    env FLOW_SETTINGS=$(TILE_SETTINGS) STAGE_DIR=$(TILE_VIEWS) ABSTRACT_CORNER=$$corner \
 	        ABSTRACT_DB=$(TILE_DB) \
-	    $(OPENROAD) -log $(TILE_VIEWS)/$$corner/abstract.log flow/scripts/abstract.tcl || exit 1; \
+	    $(TOP_OPENROAD) -log $(TILE_VIEWS)/$$corner/abstract.log flow/scripts/abstract.tcl || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -64,7 +64,7 @@ define top_stage
 	      STAGE_INPUT_DB=$(3) SYNTH_NETLIST=$(TOP_NETLIST) TILE_VIEWS=$(TILE_VIEWS) \
 	      TILE_GDS=$(TILE)/final/$(TILE_NAME).gds \
 	      QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -log $(TOP)/$(1)/$(1).log flow/scripts/$(2)
+	  $(TOP_OPENROAD) -log $(TOP)/$(1)/$(1).log flow/scripts/$(2)
 endef
 
 top: top-gds
@@ -75,7 +75,7 @@ top-synth: top-abstract
 	  --values $(TOP_VALUES) \
 	  --outputs $(TOP_NETLIST) -- \
 	  env RTL_FILES="$(TOP_RTL)" FLOW_SETTINGS=$(TOP_SETTINGS) STAGE_DIR=$(TOP)/synth \
-	      TILE_VIEWS=$(TILE_VIEWS) YOSYS_MAX_THREADS=$(THREADS) \
+	      TILE_VIEWS=$(TILE_VIEWS) YOSYS_MAX_THREADS=$(TOP_THREADS) \
 	  bash -c "yosys -q -l $(TOP)/synth/synth.log -c flow/scripts/synth.tcl && \
 	    $(PYTHON) flow/tools/cell_count.py $(TOP)/synth/reports/stat.json $(TOP)/synth/reports/cells.txt"
 
@@ -89,7 +89,7 @@ top-scan: top-pdn
 	$(call top_stage,scan,scan_insert.tcl,$(TOP)/pdn/pdn.odb,scan.odb)
 
 top-place: top-scan
-	$(call top_stage,place,global_place.tcl,$(TOP)/scan/scan.odb,placed.odb,flow/scripts/scan_stitch.tcl $(TOP_SDC))
+	$(call top_stage,place,global_place.tcl,$(TOP)/scan/scan.odb,placed.odb,flow/scripts/scan_stitch.tcl flow/scripts/region_place.tcl $(TOP_SDC))
 
 top-cts: top-place
 	$(call top_stage,cts,top_clock_tree.tcl,$(TOP)/place/placed.odb,clock_tree.odb,$(TOP_SDC) flow/scripts/clock_repair.tcl flow/scripts/clock_groups.tcl)
@@ -119,6 +119,14 @@ top-report: top-place
 	@$(PYTHON) flow/tools/log_check.py $(TOP)/report/report.log
 	@cat $(TOP)/report/reports/summary.txt
 
+# Placed top with each unit's cells in a colour of their own
+top-image: top-report
+	@$(STAMP) --stage $(TOP)/image \
+	  --inputs flow/tools/layout_image.py $(TOP)/report/instances.tsv \
+	  --outputs $(TOP)/image/$(TOP_NAME).png -- \
+	  $(KLAYOUT) -zz -rd instances=$(TOP)/report/instances.tsv -rd image=$(TOP)/image/$(TOP_NAME).png \
+	    -r flow/tools/layout_image.py
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -132,11 +140,11 @@ top-views: top-final
 	  $(STAMP) --stage $(TOP_VIEWS)/$$corner \
 	    --inputs $(TOP)/final/$(TOP_NAME).odb $(TOP)/final/$(TOP_NAME).spef flow/scripts/abstract.tcl \
 	      $(TOP_SETTINGS) $(TILE_LIBS) \
-	    --values $(TOOL_VALUES) \
+	    --values $(TOP_TOOL_VALUES) \
 	    --outputs $(TOP_VIEWS)/$(TOP_NAME)_$$corner.lib -- \
 	    env FLOW_SETTINGS=$(TOP_SETTINGS) STAGE_DIR=$(TOP_VIEWS) ABSTRACT_CORNER=$$corner \
 	        ABSTRACT_DB=$(TOP)/final/$(TOP_NAME).odb TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE)/final/$(TILE_NAME).gds \
-	    $(OPENROAD) -log $(TOP_VIEWS)/$$corner/abstract.log flow/scripts/abstract.tcl || exit 1; \
+	    $(TOP_OPENROAD) -log $(TOP_VIEWS)/$$corner/abstract.log flow/scripts/abstract.tcl || exit 1; \
 	done
 
 # Every file that chip integration takes, for both levels
