@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_groups.tcl: top clock groups, their arrivals and delay buffers
+# clock_groups.tcl: clock tree queries, groups and delay buffers
 # ============================================================================
 
 proc master_name {inst} {
@@ -54,6 +54,29 @@ proc tree_sinks {root} {
   return $sinks
 }
 
+# Sinks of a group's root buffer. The gates' group is balanced on the flops
+# behind its clock gates.
+proc group_tree_sinks {root_name} {
+  set root [[ord::get_db_block] findInst $root_name]
+  set sinks [tree_sinks [[$root getFirstOutput] getNet]]
+  if {$root_name eq "clock_gates_root"} {
+    set sinks [concat {*}[lmap gate $sinks {tree_sinks [[[$gate getInst] findITerm GCLK] getNet]}]]
+  }
+  return $sinks
+}
+
+# Root buffers of the top's own groups, by name
+proc top_group_roots {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clock_(.+)_root$} $name -> group] && $group ne "tile"} {
+      dict set roots $group $name
+    }
+  }
+  return $roots
+}
+
 # The tile's internal latency, the mean of its view's shortest and longest
 # clock paths at the slow corner
 proc tile_internal_latency {lib} {
@@ -98,9 +121,12 @@ proc show_clock_groups {title} {
   puts $title
   foreach group [dict keys $::group_roots] {
     set arrivals [group_arrivals $group]
-    puts [format "  %-12s %5d sinks, late arrival %6.1f to %6.1f ps, mean %6.1f ps" $group \
-      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-      [group_mean $group]]
+    set sinks [dict get $::group_sinks $group]
+    set earliest [lsearch -exact -real $arrivals [tcl::mathfunc::min {*}$arrivals]]
+    set latest [lsearch -exact -real $arrivals [tcl::mathfunc::max {*}$arrivals]]
+    puts [format "  %-22s %5d sinks, late arrival %6.1f to %6.1f ps, mean %6.1f ps, %s to %s" $group \
+      [llength $arrivals] [lindex $arrivals $earliest] [lindex $arrivals $latest] \
+      [group_mean $group] [[lindex $sinks $earliest] getName] [[lindex $sinks $latest] getName]]
   }
 }
 

@@ -4,6 +4,7 @@
 
 set stage_corners {SS FF}
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/clock_groups.tcl
 
 read_func_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
@@ -40,39 +41,6 @@ puts "clock pins detached for the tree: [expr {[llength $detached] / 2}]"
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
-
-# Tree buffers, and the delay buffers that balance the tree against the
-# tiles' internal latency
-proc is_clock_buffer {inst} {
-  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-  return [expr {$cell ne "NULL" && [$cell is_buffer]}]
-}
-
-# Each detached pin joins the nearest buffered net of the tree that grew from
-# its own net, never a net behind a clock gate
-proc tree_nets {root} {
-  set found {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![is_clock_buffer $inst]} {
-        continue
-      }
-      set output [[$inst getFirstOutput] getNet]
-      if {$output ne "NULL" && $output ni $found} {
-        lappend pending $output
-      }
-    }
-  }
-  return $found
-}
 
 # A leaf net drives registers, not only further buffers
 proc is_leaf_net {net} {

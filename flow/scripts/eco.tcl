@@ -2,7 +2,7 @@
 # eco.tcl: timing and design-rule repair on the routed database
 # ============================================================================
 
-set stage_corners {SS FF}
+set stage_corners {SS TT FF}
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 set block [ord::get_db_block]
@@ -168,14 +168,16 @@ proc route_eco {attempts} {
 # the sign-off routing check judges what is left. With nothing changed the
 # routed wires stand as they are.
 set route_end_iteration 10
+set violations "not routed"
 if {[dict size $touched]} {
   route_eco $eco_route_attempts
+  set violations [detailed_route_num_drvs]
 }
 
 set handle [open $stage_dir/reports/summary.txt w]
 puts $handle [format "%-24s %10d" "cells changed" $changed_cells]
 puts $handle [format "%-24s %10d" "nets rerouted" [dict size $touched]]
-puts $handle [format "%-24s %10d" "routing violations" [detailed_route_num_drvs]]
+puts $handle [format "%-24s %10s" "routing violations" $violations]
 close $handle
 
 write_db $stage_dir/eco.odb

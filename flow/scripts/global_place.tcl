@@ -25,11 +25,29 @@ if {$place_routability} {
   }
   set routability -routability_driven
 }
-global_placement -density $place_density {*}$routability \
-  -pad_left $place_pad_left -pad_right $place_pad_right
+set block [ord::get_db_block]
+if {[info exists place_regions_apart] && $place_regions_apart} {
+  # Fenced placement runs in a session of its own on a copy without the
+  # macros, and the cells take the places that it found
+  set places $stage_dir/region_places.txt
+  exec env STAGE_INPUT_DB=$::env(STAGE_INPUT_DB) REGION_PLACES=$places STAGE_DIR=$stage_dir/regions \
+    openroad -threads [thread_count] -exit -no_init -log $stage_dir/region_place.log \
+    $::env(FLOW_SCRIPTS)/region_place.tcl >@ stdout 2>@ stderr
+  set handle [open $places]
+  while {[gets $handle line] >= 0} {
+    lassign [split $line] name x y
+    set inst [$block findInst $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  close $handle
+} else {
+  global_placement -density $place_density {*}$routability \
+    -pad_left $place_pad_left -pad_right $place_pad_right
+}
 
 # Fences guide global placement only
-foreach region [[ord::get_db_block] getRegions] {
+foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
   }

@@ -2,12 +2,18 @@
 # global_route.tcl: global routing and repair on its parasitics
 # ============================================================================
 
-set stage_corners {SS FF}
+set stage_corners {SS TT FF}
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 set ::clock_tree_built 1
 read_func_constraints
 set_propagated_clock [all_clocks]
+
+# Layer values fitted to the extraction of an earlier routed run, where the
+# kit's values read some long wires 50 ps apart from the routed ones
+foreach {layer resistance capacitance} $route_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 foreach {layer adjustment} $route_layer_adjustments {
@@ -60,15 +66,10 @@ if {$route_clock_groups} {
     dict set group_sinks $name [tree_sinks [[$inst getFirstOutput] getNet]]
     dict set group_offsets $name $tile_internal_ps
   }
-  foreach region {gates west south east middle} {
-    set root [$block findInst clock_${region}_root]
-    set sinks [tree_sinks [[$root getFirstOutput] getNet]]
-    if {$region eq "gates"} {
-      set sinks [concat {*}[lmap gate $sinks {tree_sinks [[[$gate getInst] findITerm GCLK] getNet]}]]
-    }
-    dict set group_roots $region clock_${region}_root
-    dict set group_sinks $region $sinks
-    dict set group_offsets $region 0.0
+  dict for {group root} [top_group_roots] {
+    dict set group_roots $group $root
+    dict set group_sinks $group [group_tree_sinks $root]
+    dict set group_offsets $group 0.0
   }
   show_clock_groups "clock groups on global routes"
 
@@ -164,6 +165,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_after_repair.rpt
 
 check_placement -verbose
+estimate_parasitics -global_routing
+
+# Hold buffers and the larger clock drivers took 53 ps of the setup margin
+# at the top, so setup is repaired once more, with the routes following
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin_ps
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_final.rpt
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------

@@ -146,7 +146,9 @@ proc write_summary {path} {
 # ----------------------------------------------------------------------------
 
 # Stages up to placement time at SS alone. From the clock tree on, a stage
-# sets stage_corners to {SS FF}, so that hold is repaired at the fast corner.
+# sets stage_corners to {SS FF}, so that hold is repaired at the fast corner,
+# and the repairs on routes to {SS TT FF}, since hold at the top missed at
+# the typical corner too.
 # The SRAMs have a typical view only, which serves every corner.
 proc corner_libraries {corner} {
   set libs {}

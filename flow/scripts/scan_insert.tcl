@@ -41,13 +41,20 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
-  # The twin joins the original's placement fence
+  # The twin joins the original's placement fence and keeps its unit
   set group [$inst getGroup]
+  set unit [odb::dbStringProperty_find $inst unit]
+  if {$unit ne "NULL"} {
+    set unit [$unit getValue]
+  }
   odb::dbInst_destroy $inst
 
   set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_twins $name]] $inst_name]
   if {$group ne "NULL"} {
     $group addInst $twin
+  }
+  if {$unit ne "NULL"} {
+    odb::dbStringProperty_create $twin unit $unit
   }
   foreach {pin net} $connections {
     [$twin findITerm $pin] connect $net

@@ -66,43 +66,39 @@ proc trunk_buffer {name x_um y_um input_net} {
 }
 
 # ----------------------------------------------------------------------------
-# Region nets of the top's own sinks
+# Group nets of the top's own sinks
 # ----------------------------------------------------------------------------
 
-# The top's flops lie in a ring of strips round the tiles, where one tree
-# from the die centre reached them over 190 ps apart. Each strip gets a tree
-# of its own, the few flops in the channels another, and the clock gates a
-# net of their own, so that the gated flops can be balanced against the free
-# ones.
-set west_edge_um [expr {$core_margin_um + $west_strip_um}]
-set east_edge_um [expr {$die_width_um - $core_margin_um - $east_strip_um}]
-set south_edge_um [expr {$core_margin_um + $south_strip_um}]
-set clock_regions {gates west south east middle}
-set region_nets {}
-foreach region $clock_regions {
-  dict set region_nets $region [trunk_buffer clock_${region}_root $port_x_um $port_y_um $clock_net]
+# The top's flops lie in the units' regions round the tiles. Each unit gets
+# a tree of its own, found by the unit that the floorplan gave each cell,
+# and the clock gates a net of their own, so that the gated flops can be
+# balanced against the free ones. One tree over all strips reached its flops
+# 190 ps apart, and one over the tile reset copies in the channels broke
+# the clock slew limit.
+set clock_groups gates
+foreach unit [dict keys $unit_regions] {
+  lappend clock_groups [string range $unit 2 end]
+}
+set group_nets {}
+foreach group $clock_groups {
+  dict set group_nets $group [trunk_buffer clock_${group}_root $port_x_um $port_y_um $clock_net]
 }
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {![$iterm isInputSignal] || [string match clock_*_root [$inst getName]]} {
     continue
   }
-  lassign [$iterm getAvgXY] found x y
-  set x_um [expr {$x / double($dbu)}]
-  set y_um [expr {$y / double($dbu)}]
   if {[is_clock_gate $inst]} {
-    set region gates
-  } elseif {$x_um < $west_edge_um} {
-    set region west
-  } elseif {$x_um > $east_edge_um} {
-    set region east
-  } elseif {$y_um < $south_edge_um} {
-    set region south
+    set group gates
   } else {
-    set region middle
+    set unit [odb::dbStringProperty_find $inst unit]
+    if {$unit eq "NULL"} {
+      error "clock tree: [$inst getName] belongs to no unit"
+    }
+    set group [string range [$unit getValue] 2 end]
   }
   $iterm disconnect
-  $iterm connect [dict get $region_nets $region]
+  $iterm connect [dict get $group_nets $group]
 }
 
 # ----------------------------------------------------------------------------
@@ -147,9 +143,9 @@ foreach y $row_ys {
 # Trees
 # ----------------------------------------------------------------------------
 
-# Listed nets only: the region nets, every net behind a clock gate, and the
+# Listed nets only: the unit nets, every net behind a clock gate, and the
 # fabric clock. The tile trunk above stays as built.
-set tree_roots [dict values $region_nets]
+set tree_roots [dict values $group_nets]
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
     lappend tree_roots [[$inst findITerm GCLK] getNet]
@@ -171,12 +167,15 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 # ----------------------------------------------------------------------------
 
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the net
-# that feeds the nearest leaf buffer of the south and east trees, so that its
-# pins arrive with the flops there. On a shared leaf the SRAM pins broke the
+# that feeds the nearest leaf buffer of the units' trees, so that its pins
+# arrive with the flops there. On a shared leaf the SRAM pins broke the
 # clock slew limit. A leaf net is one that drives flops.
 set leaf_nets {}
-foreach region {south east} {
-  foreach net [tree_nets [dict get $region_nets $region]] {
+foreach group $clock_groups {
+  if {$group eq "gates"} {
+    continue
+  }
+  foreach net [tree_nets [dict get $group_nets $group]] {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && ![is_clock_buffer [$iterm getInst]]} {
         lappend leaf_nets $net
@@ -211,18 +210,10 @@ set tile_internal_ps [tile_internal_latency $tile_lib]
 set group_roots [dict create tiles clock_tile_root]
 set group_sinks [dict create tiles $tile_pins]
 set group_offsets [dict create tiles $tile_internal_ps]
-foreach region $clock_regions {
-  dict set group_roots $region clock_${region}_root
-  set sinks {}
-  if {$region eq "gates"} {
-    foreach gate [tree_sinks [dict get $region_nets gates]] {
-      lappend sinks {*}[tree_sinks [[[$gate getInst] findITerm GCLK] getNet]]
-    }
-  } else {
-    set sinks [tree_sinks [dict get $region_nets $region]]
-  }
-  dict set group_sinks $region $sinks
-  dict set group_offsets $region 0.0
+foreach group $clock_groups {
+  dict set group_roots $group clock_${group}_root
+  dict set group_sinks $group [group_tree_sinks clock_${group}_root]
+  dict set group_offsets $group 0.0
 }
 
 show_clock_groups "clock groups before balance"

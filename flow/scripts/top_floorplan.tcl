@@ -148,6 +148,185 @@ foreach channel $channels {
 }
 
 # ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+
+# Each unit's cells are fenced for global placement into the strip that its
+# data flow gives it, and the fences are lifted after it. A unit's cells are
+# found by their hierarchical names: every cell of a unit that synthesis
+# kept as a module, and the flops of the others. Each other cell joins the
+# unit that reaches it first, breadth-first over nets of few pins, and the
+# cells left then over nets of any size. Placement
+# gave up on a top-level region of a few unfenced cells, so none is left
+# out. Each cell keeps its unit as a property, which the clock tree and the
+# picture read.
+set units [dict keys $unit_regions]
+set unit_of {}
+set seeds {}
+foreach inst [$block getInsts] {
+  foreach unit $units {
+    if {[string first "$unit." [$inst getName]] == 0 || [string first "$unit/" [$inst getName]] == 0} {
+      dict set unit_of [$inst getName] $unit
+      lappend seeds $inst
+      break
+    }
+  }
+}
+
+proc spread_units {frontier max_pins} {
+  upvar unit_of unit_of
+  set seen {}
+  while {[llength $frontier]} {
+    set reached {}
+    foreach inst $frontier {
+      set unit [dict get $unit_of [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $seen $net] || [$net getSigType] ne "SIGNAL"
+            || [llength [$net getITerms]] > $max_pins} {
+          continue
+        }
+        dict set seen $net 1
+        foreach pin [$net getITerms] {
+          set other [$pin getInst]
+          if {[dict exists $unit_of [$other getName]] || [[$other getMaster] isBlock]} {
+            continue
+          }
+          dict set unit_of [$other getName] $unit
+          lappend reached $other
+        }
+      }
+    }
+    set frontier $reached
+  }
+}
+
+spread_units $seeds $region_net_pins
+spread_units [lmap name [dict keys $unit_of] {$block findInst $name}] 1000000
+
+# Cells that meet no unit's cell, such as tie cells at tile pins and the
+# top chains' scan outputs before stitching, join the glue unit
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![dict exists $unit_of [$inst getName]]} {
+    dict set unit_of [$inst getName] $region_glue_unit
+  }
+}
+
+set unit_area {}
+set members {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $unit_of $name] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set unit [dict get $unit_of $name]
+  set master [$inst getMaster]
+  if {![dict exists $unit_area $unit]} {
+    dict set unit_area $unit 0.0
+  }
+  dict lappend members $unit $inst
+  odb::dbStringProperty_create $inst unit $unit
+  dict set unit_area $unit [expr {[dict get $unit_area $unit] + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Strips as {left bottom right top axis}, the west and east ones running up
+# the die and the south one along it
+set strips [dict create \
+  west  [list $core_margin_um $core_margin_um [expr {$array_x - $tile_halo_um}] $core_ury y] \
+  south [list [expr {$array_x - $tile_halo_um}] $core_margin_um [expr {$array_urx + $tile_halo_um}] \
+           [expr {$array_y - $tile_halo_um}] x] \
+  east  [list [expr {$array_urx + $tile_halo_um}] $core_margin_um $core_urx $core_ury y]]
+
+# Macro boxes with their halos
+set keepouts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set halo [expr {[$master getName] eq $tile_name ? $tile_halo_um : $sram_halo_um}]
+    set macro [$inst getBBox]
+    lappend keepouts [list [expr {[um [$macro xMin]] - $halo}] [expr {[um [$macro yMin]] - $halo}] \
+      [expr {[um [$macro xMax]] + $halo}] [expr {[um [$macro yMax]] + $halo}]]
+  }
+}
+
+# A region stays clear of the macros: across its strip it keeps the wider
+# side of any macro that it meets, since the fenced placement runs without
+# the macros
+proc clear_of_macros {box axis} {
+  lassign $box left bottom right top
+  foreach keepout $::keepouts {
+    lassign $keepout macro_left macro_bottom macro_right macro_top
+    if {$macro_left >= $right || $macro_right <= $left || $macro_bottom >= $top || $macro_top <= $bottom} {
+      continue
+    }
+    if {$axis eq "y"} {
+      if {$macro_left - $left >= $right - $macro_right} {
+        set right $macro_left
+      } else {
+        set left $macro_right
+      }
+    } else {
+      if {$macro_bottom - $bottom >= $top - $macro_top} {
+        set top $macro_bottom
+      } else {
+        set bottom $macro_top
+      }
+    }
+  }
+  return [list $left $bottom $right $top]
+}
+
+# A region grows along its strip from its anchor, a step at a time, until
+# its area holds the unit's cells at the region density. The shortest
+# region still takes a few of the widest flops side by side.
+set region_boxes {}
+dict for {unit place} $unit_regions {
+  lassign $place strip anchor
+  lassign [dict get $strips $strip] left bottom right top axis
+  set low [expr {$axis eq "x" ? $left : $bottom}]
+  set high [expr {$axis eq "x" ? $right : $top}]
+  set needed [expr {[dict get $unit_area $unit] / $region_density}]
+  for {set length $region_min_um} {1} {set length [expr {$length + $region_step_um}]} {
+    switch $anchor {
+      start {set from $low}
+      end {set from [expr {$high - $length}]}
+      default {
+        set centre [expr {$low + $anchor * ($high - $low)}]
+        set from [expr {min(max($centre - $length / 2, $low), $high - $length)}]
+      }
+    }
+    set to [expr {$from + $length}]
+    set box [expr {$axis eq "x" ? [list $from $bottom $to $top] : [list $left $from $right $to]}]
+    set box [clear_of_macros $box $axis]
+    lassign $box box_left box_bottom box_right box_top
+    if {($box_right - $box_left) * ($box_top - $box_bottom) >= $needed} {
+      break
+    }
+    if {$length > $high - $low} {
+      error "floorplan: $unit needs [format %.0f $needed] um2, more than its strip holds"
+    }
+  }
+  foreach {other other_box} $region_boxes {
+    lassign $other_box other_left other_bottom other_right other_top
+    lassign $box box_left box_bottom box_right box_top
+    if {$box_left < $other_right && $other_left < $box_right && $box_bottom < $other_top && $other_bottom < $box_top} {
+      error "floorplan: the regions of $unit and $other overlap"
+    }
+  }
+  lappend region_boxes $unit $box
+
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  set group [odb::dbGroup_create $region $unit]
+  foreach inst [dict get $members $unit] {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %-22s %6d cells, %7.1f um2 in %s" $unit [llength [dict get $members $unit]] \
+    [dict get $unit_area $unit] [lmap value $box {format %.1f $value}]]
+}
+
+# ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 
@@ -185,6 +364,9 @@ foreach inst [$block getInsts] {
     puts $handle [format "%-40s %-20s %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] \
       [um [$box xMin]] [um [$box yMin]] [$inst getOrient]]
   }
+}
+foreach {unit box} $region_boxes {
+  puts $handle [format "%-40s %-20s %9.3f %9.3f %9.3f %9.3f" $unit region {*}$box]
 }
 close $handle
 

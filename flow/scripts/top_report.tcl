@@ -124,6 +124,25 @@ foreach failure $failures {
 close $handle
 
 # ----------------------------------------------------------------------------
+# Instance boxes and units for the unit picture
+# ----------------------------------------------------------------------------
+
+proc microns {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+set handle [open $stage_dir/instances.tsv w]
+set die [$block getDieArea]
+puts $handle "die\t-\t[microns [$die xMin]]\t[microns [$die yMin]]\t[microns [$die xMax]]\t[microns [$die yMax]]\t"
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set unit [odb::dbStringProperty_find $inst unit]
+  set unit [expr {$unit eq "NULL" ? "" : [$unit getValue]}]
+  puts $handle "[$inst getName]\t[[$inst getMaster] getName]\t[microns [$box xMin]]\t[microns [$box yMin]]\t[microns [$box xMax]]\t[microns [$box yMax]]\t$unit"
+}
+close $handle
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 

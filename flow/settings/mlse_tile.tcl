@@ -195,6 +195,8 @@ set cts_hold_margin_ps    15
 # ----------------------------------------------------------------------------
 
 set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
+# The kit's layer values serve the tile, whose routed slack followed them
+set route_layer_rc        {}
 set route_setup_margin_ps 5
 set route_hold_margin_ps  10
 set route_electrical_margin 0

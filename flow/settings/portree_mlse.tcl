@@ -44,7 +44,11 @@ foreach name $sram_names {
 
 set clock_port            core_clk
 set clock_period_ps       903
-set synth_keep_modules    {}
+# The three large units stay modules, so that each keeps its own logic and
+# can be fenced into its strip. Flattened, the mapper shared gates between
+# the aligner and the reorder, and fenced placement then sent reorder paths
+# across the die and back (-620 ps at placement).
+set synth_keep_modules    {input_aligner preamble_estimator output_reorder}
 # The reset copies stay separate flops. core_running, the crossing's
 # out-of-reset flag, has the same input as a tile reset flop and would merge
 # into it, losing the name that the constraints and crossing list use.
@@ -85,11 +89,33 @@ set core_margin_um        1.08
 # Channel memory at the south end of the east strip, reorder buffers above it
 # beside their tile rows. All three stand upright with their pins facing west.
 set channel_memory        u_channel_memory.u_sram
-set reorder_buffers       {u_output_reorder.u_reorder_0.u_regfile u_output_reorder.u_reorder_1.u_regfile}
+set reorder_buffers       {u_output_reorder/u_reorder_0.u_regfile u_output_reorder/u_reorder_1.u_regfile}
 set sram_orientation      R0
 set sram_east_gap_um      1.08
 set sram_halo_um          1.08
 set tile_halo_um          0.54
+
+# Placement regions of the top's units, on the strips that the data flow
+# gives them: the aligner beside the sample pins, the estimator's front end
+# at the south-west corner next to the aligner's sample register, the
+# configuration decoder at its pins, the channel memory's control beside
+# the memory and the reorder between its buffers at the decoded symbol pins.
+# Anchors are the strip's low end (start), its high end (end) or a fraction
+# of its length for the centre. Each region holds its unit's cells at the
+# region density.
+set unit_regions {
+  u_input_aligner       {west  start}
+  u_preamble_estimator  {south start}
+  u_reset_control       {south 0.51}
+  u_config_unit         {south 0.66}
+  u_channel_memory      {east  start}
+  u_output_reorder      {east  0.63}
+}
+set region_density        0.5
+set region_step_um        0.54
+set region_min_um         5.4
+set region_net_pins       16
+set region_glue_unit      u_reset_control
 
 set pin_layer_horizontal  M4
 set pin_layer_vertical    M5
@@ -97,7 +123,7 @@ set pin_corner_gap_um     2.0
 # Groups by edge, as fractions of the edge from its low end. The decoded
 # symbols leave between the two reorder buffers, clear of the SRAMs.
 set pin_groups {
-  west   0.18  0.92  {smp_valid smp_data*}
+  west   0.06  0.70  {smp_valid smp_data*}
   east   0.58  0.68  {dec_valid dec_first dec_last dec_source* dec_data*}
   south  0.04  0.24  {sch_slot sch_lane* sch_source*}
   south  0.26  0.46  {scan_en scan_mode scan_in* scan_out*}
@@ -189,6 +215,8 @@ set scan_output_gate      {AND2x2_ASAP7_75t_L A B Y}
 # ----------------------------------------------------------------------------
 
 set place_density         0.70
+# The units' fences are placed apart from the macros (region_place.tcl)
+set place_regions_apart   1
 set place_routability     0
 set place_pad_left        1
 set place_pad_right       1
@@ -229,11 +257,24 @@ set cts_hold_margin_ps    10
 # ----------------------------------------------------------------------------
 
 set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-# The routed top read 31 ps worse setup and 15 ps worse hold than its global
-# route, and its long nets broke the slew limit, so the repair there keeps
-# margins on all three.
-set route_setup_margin_ps 30
-set route_hold_margin_ps  15
+
+# Resistance and capacitance per um by layer, fitted to the extracted wires
+# of run r16 (capacitance to net totals, resistance to wire delay). The
+# kit's M2 resistance read 55% high there and its M7 capacitance 28% low.
+set route_layer_rc {
+  M2  3.79e-02  1.53e-01
+  M3  4.47e-02  1.62e-01
+  M4  2.29e-02  2.05e-01
+  M5  2.45e-02  1.82e-01
+  M6  1.27e-02  1.53e-01
+  M7  1.33e-02  1.88e-01
+}
+
+# With those values the routed slack of run r16's worst paths still fell up
+# to 49.5 ps below the estimate for setup and 33 ps for hold, and its long
+# nets broke the slew limit, so the repair keeps margins on all three
+set route_setup_margin_ps 50
+set route_hold_margin_ps  30
 set route_electrical_margin 20
 set route_tie_separation_um 1.0
 set route_end_iteration   64
