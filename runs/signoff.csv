@@ -1,17 +1,17 @@
 name,figure,value
 mlse_tile,bench_decoded_symbols_per_kcycle,23953
-mlse_tile,cell_area_um2,3980.33
+mlse_tile,cell_area_um2,3980.38
 mlse_tile,core_area_um2,7418.3
 mlse_tile,die_area_um2,7605.51
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,2
-mlse_tile,hold_slack_ns,0.009598
+mlse_tile,hold_slack_ns,0.009945
 mlse_tile,period_ns,0.903
-mlse_tile,power_mw,20.6273
-mlse_tile,setup_slack_ns,0.025099
+mlse_tile,power_mw,20.6289
+mlse_tile,setup_slack_ns,0.018595
 mlse_tile,synth_cells,25927
 mlse_tile,timed_endpoints,15830
-mlse_tile,wire_length_um,140666
+mlse_tile,wire_length_um,140663
 portree_mlse,bench_decoded_symbols_per_kcycle,23953
 portree_mlse,cell_area_um2,5326.83
 portree_mlse,core_area_um2,95342.5
