@@ -10,20 +10,27 @@ portree-mlse integration notes
 =======
 
 ``portree_mlse`` is one lane's detector and is placed 16 times on the chip.
-Each copy is a hard block of 418.6 x 220.3 um that routes signals on M1 to M7
-and carries power on M8 and M9. It holds eight copies of the hardened tile
-``mlse_tile`` and three SRAM macros of its own. The ports, their budgets and
-their timing are given in the *portree-mlse interface* description.
+Each copy is a hard block of 430.704 x 224.640 um (96,753 um2) that routes
+signals on M1 to M7 and carries power on M8 and M9. That outline is the one
+of runs r16 and r18. It holds eight copies of the hardened tile
+``mlse_tile``, each 87.48 x 86.94 um (run r15), and three SRAM macros of its
+own. The ports, their budgets and their timing are given in the
+*portree-mlse interface* description.
 
 2 Views
 =======
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
-SDC of both levels) are built by ``make`` once the routed databases exist.
-At this stage only placed databases exist, and no view is released. The
-tile's abstract LEF and timing models under ``build/portree_mlse/abstract``
-are written from its placed database with an ideal clock and serve only the
-top's own flow.
+The hand-off views (GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF
+and SDC of both levels) are built by ``make handoff`` from the routed and
+finished databases. Both levels are routed to GDS and have been through
+sign-off. The tile of run r15 passes (SIGNOFF PASS). The top of run r16,
+built on that tile, routes with no violations and passes drc, lvs and IR
+drop, but its sign-off is open on slack, slew and clock slew, so no view of
+the top is released yet.
+
+The tile's layout view and timing models that the top's own flow reads are
+written from the tile's final database, one corner per session, with its
+propagated clock tree and the parasitics that its final stage extracted.
 
 3 Placement on the chip
 =======================

@@ -23,9 +23,9 @@ Data flows from west to east. Samples enter on the west edge, are packed into
 windows by the aligner and written into the sample buffer of the tile that
 owns each window. Each engine decodes its window from its own tile's buffer
 and hands 64-bit words of decided symbols east to the reorder buffers, which
-emit them in stream order on the east edge. The estimator sits on the south
-side next to the scheduler and configuration pins and broadcasts each burst's
-refined levels north into every tile.
+emit them in stream order on the east edge. The estimator sits at the west
+end of the south side, next to the aligner and the scheduler pins, and
+broadcasts each burst's refined levels north into every tile.
 
 The ports, their timing and every outcome that can be seen at them are given
 in the interface description (section 3 onwards of *portree-mlse interface*).
@@ -475,13 +475,15 @@ at least 23,800.
 12.1 Tile
 ---------
 
-The tile is sized from its first synthesis: 25,927 cells with 3,878 flops
-take 3,711 um2, or about 3,990 um2 once every flop is counted at its scan
-size, and the sample buffer adds 281 um2. At the planned 58% utilization
-that gives a core of 83.4 x 83.2 um inside a die of 84.5 x 84.2 um. The plan's
-77 um assumed 3,400 um2 of cells and about 3,200 flops. The extra flops are
-the level registers: the 128-bit input register, two banks and one 128-bit
-copy in each engine.
+The tile is sized from its synthesis. In run r15, 25,927 cells with 3,878
+flops take 3,718 um2 once every flop is counted at its scan size, and the
+sample buffer adds 281 um2. The floorplan places them at 54% utilization,
+which the clock tree, scan, hold buffers and repair raise by about four
+points by the end of routing. That gives a core of 86.40 x 85.86 um inside a
+die of 87.48 x 86.94 um (7,605.5 um2), which the routed tile of run r15 fills
+to 57.9%. The plan's 77 um assumed 3,400 um2 of cells and about 3,200 flops.
+The extra flops are the level registers: the 128-bit input register, two
+banks and one 128-bit copy in each engine.
 
 The sample buffer stands at the middle of the west edge in orientation MY,
 so that its pins, which lie on its left edge, face the engines. The four
@@ -502,15 +504,125 @@ ports on the east edge. The tile routes on M1 to M5 only.
 12.2 Top
 --------
 
-The top places the eight tiles in two rows of four, all in orientation R0,
-with 10 um channels. A west strip holds the aligner, a south strip the
-estimator and the configuration decoder, and an east strip the channel
-memory and the two reorder buffers. The channel memory stands upright (R0,
-pins facing west) at the south end of the east strip, because a FinFET
-memory cannot be turned by 90 degrees, and the reorder buffers stand above
-it, one beside each tile row, also with their pins facing west. Macros take
-only the orientations R0, R180, MX and MY. Top-level signals cross the tiles
-on M6 and M7.
+The top places the eight tiles in two rows of four, all in orientation R0.
+Each tile pitch is the tile's size plus a channel of at least 10 um, rounded
+up to the tile grid of 0.432 um across and 2.16 um up, so that the tiles'
+pins meet the top's tracks, and the strips round the tile array are rounded
+up in the same way. The table gives the outline of run r18, which run r16
+had too.
+
+====================================  ==================================
+Item                                  Size
+====================================  ==================================
+Die                                   430.704 x 224.640 um (96,753 um2)
+Tile                                  87.480 x 86.940 um
+Channel between tile columns          10.152 um
+Channel between tile rows             10.260 um
+West strip                            25.056 um
+South strip                           30.240 um
+East strip                            25.272 um
+North strip                           10.260 um
+====================================  ==================================
+
+The west strip holds the aligner, the south strip the estimator, the reset
+control and the configuration decoder, and the east strip the channel memory
+and the two reorder buffers with their control. The channel memory stands
+upright (R0, pins facing west) at the south end of the east strip, because a
+FinFET memory cannot be turned by 90 degrees, and the reorder buffers stand
+above it, one beside each tile row, also with their pins facing west. Macros
+take only the orientations R0, R180, MX and MY. Top-level signals cross the
+tiles on M6 and M7.
+
+The ports sit in groups on the edges that face their neighbours, as the table
+gives them in fractions of each edge from its west or south end.
+``core_clk`` enters at the centre of the south edge, in the channel between
+the second and third tile columns.
+
+=====  ============  =====================================================
+Edge   Span          Ports
+=====  ============  =====================================================
+west   0.06 to 0.70  ``smp_valid``, ``smp_data``
+east   0.58 to 0.68  ``dec_valid``, ``dec_first``, ``dec_last``,
+                     ``dec_source``, ``dec_data``
+south  0.04 to 0.24  ``sch_slot``, ``sch_lane``, ``sch_source``
+south  0.26 to 0.46  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+south  0.48 to 0.54  ``core_rst_n``, ``fab_rst_n``, ``fab_clk``
+south  0.56 to 0.76  ``cfg_valid``, ``cfg_data``, ``cfg_ready``
+=====  ============  =====================================================
+
+The sample pins thus face the aligner's region from its south end upwards,
+and the decoded symbols leave between the two reorder buffers.
+
+12.3 Unit regions
+-----------------
+
+Each top unit is fenced for global placement into the strip that its data
+flow gives it. The fences guide global placement only and are lifted after
+it. Synthesis keeps the aligner, the estimator and the reorder as modules,
+so that every one of their cells carries the unit's name and the mapper
+shares no gate between units. With the design flattened, the mapper shared
+gates between the aligner and the reorder, and the fenced placement then
+sent reorder paths across the die and back. The configuration unit, the
+channel memory's control and the reset control are flattened. Their flops
+keep the unit's name, and each of their other cells joins the unit that
+reaches it first in a breadth-first walk over nets of at most 16 pins, and
+then over nets of any size. Cells that reach no unit, such as tie cells at
+tile pins, join the reset control.
+
+A region starts at its anchor and grows along its strip in steps of
+0.54 um, from 5.4 um, until it holds its unit's cell area at 50% density.
+Across the strip it spans the strip's width, less the keep-out of any macro
+that it meets. The fenced placement runs on a copy of the design without the
+macros, their keep-outs and the tap cells, because the placer counted every
+fixed object against each fence's free area and left no fence any room.
+
+The table gives the regions of run r18 in um, with their corners measured
+from the die's south-west corner.
+
+========================  =====  ================================  ===============  ================  ================
+Unit                      Strip  Anchor                            Lower left       Upper right       Size (um)
+========================  =====  ================================  ===============  ================  ================
+``u_input_aligner``       west   south-west corner                 1.080, 1.080     24.516, 166.320   23.436 x 165.240
+``u_preamble_estimator``  south  west end, beside the aligner      24.516, 1.080    83.376, 29.700    58.860 x 28.620
+``u_reset_control``       south  centred at 0.51, at reset pins    216.359, 1.080   221.759, 29.700   5.400 x 28.620
+``u_config_unit``         south  centred at 0.66, at its pins      269.797, 1.080   282.757, 29.700   12.960 x 28.620
+``u_channel_memory``      east   south end, beside the memory      405.972, 1.080   410.616, 46.440   4.644 x 45.360
+``u_output_reorder``      east   centred at 0.63, between buffers  405.972, 99.392  419.256, 183.092  13.284 x 83.700
+========================  =====  ================================  ===============  ================  ================
+
+The anchors at 0.51, 0.66 and 0.63 are fractions of the strip's length from
+its west or south end. The region of ``u_channel_memory`` holds the memory's
+control, and that of ``u_reset_control`` the reset synchronizers and the
+cells that reach no other unit. Each copy of the core reset joins the unit
+that holds most of the cells that it drives, so that it stands beside the
+logic that it resets (section 2.1). The tile reset flops drive only tile
+pins and join a unit by the walk.
+
+12.4 Cells of the top
+---------------------
+
+The plan gave the top about 16,000 cells, and synthesis gives it about
+26,000. The table gives the count per unit in the hierarchical statistics of
+run r18's synthesis. The aligner, the estimator and the reorder are counted
+as their modules. The top module's own cells hold the configuration unit,
+the channel memory's control, the reset control and the glue between the
+units. Macros are not counted.
+
+=====================  ==============  =====
+Unit                   Standard cells  Flops
+=====================  ==============  =====
+Input aligner          11,866          3,887
+Preamble estimator     7,226           667
+Output reorder         4,696           714
+Top module's own       2,257           591
+Total                  26,045          5,859
+=====================  ==============  =====
+
+The aligner is larger than planned because of its staging, and holds 3,887
+of the top's 5,859 flops. Its four staging slots keep 120 six-bit samples
+each (2,880 flops) and a 60-bit word register each, and with the input
+register and the previous input word of 144 bits each they make 3,408 of
+those flops and feed the multiplexers that pack the samples into words.
 
 13 Clock, power and cells
 =========================
@@ -531,31 +643,34 @@ would otherwise give the SRAMs a shorter tree of their own. In the tile the
 sample buffer gets a buffer of its own beside its pins, fed from the net
 that feeds the nearest leaf buffer, because its two clock pins load a leaf
 about ten times more than a flop. The top's three SRAMs get the same, fed
-beside the nearest leaf buffer of the south and east trees.
+beside the nearest leaf buffer of the units' trees.
 
-The top's clock is built in groups, because its own flops lie in a ring of
-strips round the tiles and one tree from the die centre reached them up to
+The top's clock is built in groups, because its own flops lie in the units'
+regions round the tiles, and one tree over all the strips reached them up to
 190 ps apart. The clock port drives one root buffer for each group:
 
-* the eight tile clock pins, through an H-tree of placed buffers (a root
-  between the tile rows, one buffer for each row and one for each pair of
-  tiles, in the channels beside the pins),
-* the west, south and east strips and the flops in the channels, each with
-  a tree of its own from the builder,
-* the clock gates, whose gated trees the builder grows below them.
+* the eight tile clock pins, through a hand-built trunk (a root between the
+  tile rows, one buffer for each row and one for each pair of tiles, in the
+  channels beside the pins),
+* each top unit of section 12.3, with a tree of its own from the builder
+  over the flops that the floorplan gave that unit,
+* the clock gates, on a net of their own, with the gated trees that the
+  builder grows below them.
 
-A tile's pin counts with the middle of its internal latency, the mean of the
-shortest and longest clock-tree paths in its slow view. Delay buffers are
-then placed ahead of each group's root until the mean late arrival of its
-sinks is within half a buffer delay of the latest group's.
+The units' root buffers stand at the clock pin. A tile's pin counts with the
+middle of its internal latency, the mean of the shortest and longest
+clock-tree paths in its slow view, and the clock gates' group counts with
+the flops behind its gates. Delay buffers are then placed ahead of each
+group's root until the mean late arrival of its sinks is within half a
+buffer delay of the latest group's.
 
 The tile pins are balanced once more on the global routes, each pair of
 tiles as a group of its own, because the router takes the south row's trunk
 round the crowded south strip, which the placement estimate does not see.
 Delay buffers go ahead of each early pair's buffer until its mean is within
-half a buffer delay of the latest pair's. Clock buffers whose sinks see more than 65 ps of slew at SS on the
-global routes are then sized up one step, which keeps the 60 ps clock slew
-limit at TT.
+half a buffer delay of the latest pair's. Clock buffers whose sinks see more
+than 65 ps of slew at SS on the global routes are then sized up one step,
+which keeps the 60 ps clock slew limit at TT.
 
 Clock gates sit behind the ``clock_gate`` wrapper: two per engine (its
 pipeline and its level register), one per level bank, and in the aligner

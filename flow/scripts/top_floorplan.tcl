@@ -212,6 +212,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A reset copy joins the unit that holds most of the cells that it drives,
+# so that it stands beside the logic that it resets
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set follows 0
+  foreach pattern $region_follow_loads {
+    if {[string match $pattern $name]} {
+      set follows 1
+    }
+  }
+  if {!$follows} {
+    continue
+  }
+  set votes {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set load_name [[$load getInst] getName]
+      if {[$load isInputSignal] && [dict exists $unit_of $load_name]} {
+        dict incr votes [dict get $unit_of $load_name]
+      }
+    }
+  }
+  if {[dict size $votes]} {
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+    dict set unit_of $name [lindex $ranked 0]
+  }
+}
+
 set unit_area {}
 set members {}
 foreach inst [$block getInsts] {

@@ -116,6 +116,7 @@ set region_step_um        0.54
 set region_min_um         5.4
 set region_net_pins       16
 set region_glue_unit      u_reset_control
+set region_follow_loads   {u_reset_control.g_copy* g_tile_reset*}
 
 set pin_layer_horizontal  M4
 set pin_layer_vertical    M5
