@@ -226,7 +226,7 @@ test-flow: ci-flow
 # an earlier one failed, and the target fails at the end if any did.
 OWN_CHECKS     := check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
                   check-flat-timing check-flat-timing-bad check-clock-flat check-clock-flat-bad \
-                  check-layout check-layout-bad
+                  check-layout check-layout-bad check-views check-views-bad
 TILE_SIGNOFF_CORES := 3
 TOP_SIGNOFF_CORES  := 6
 

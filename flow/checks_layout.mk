@@ -4,6 +4,7 @@
 
 .PHONY: check-flat-timing check-flat-timing-bad check-clock-flat check-clock-flat-bad
 .PHONY: check-layout check-layout-bad help-checks-layout
+.PHONY: check-views check-views-bad
 
 LAYOUT_CHECKS    := $(BUILD)/checks_layout
 LAYOUT_THREADS   := 2
@@ -25,7 +26,8 @@ FLAT_SETTINGS := flow/settings/mlse_tile.tcl flow/settings/portree_mlse.tcl
 
 help: help-checks-layout
 help-checks-layout:
-	@echo "own checks:   check-flat-timing check-clock-flat check-layout, each with -bad"
+	@echo "own checks:   check-flat-timing check-clock-flat check-layout check-views, each with -bad"
+	@echo "              (VIEWS_LEVELS=tile or top picks the levels of check-views)"
 	@echo "              (CHECK_TILE_FINAL=... CHECK_TOP_FINAL=... pick the routed views)"
 
 # ----------------------------------------------------------------------------
@@ -153,4 +155,87 @@ check-layout-bad:
 	  echo "layout check failed on the bad slice sites and power sources, as it must"; \
 	else \
 	  echo "layout check did not fail on the bad slice sites and power sources"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# Each level and corner is compared twice, with the constraints' drivers and
+# loads and with ideal ports
+VIEWS_LEVELS  ?= tile top
+VIEWS_CORNERS := SS FF
+VIEWS_DRIVES  := sdc ideal
+VIEWS_REPORTS ?= $(LAYOUT_CHECKS)/views
+
+# With the constraints' drivers and loads, the model's scalar checks and
+# clock latency, taken at zero slew, differ from the layout by up to 5 ps on
+# inputs and 9 ps on outputs (tile, SS). The limit stays just above that.
+VIEWS_LIMIT   ?= 10
+
+views_liberty = $(if $(filter top,$(1)),$(TOP_VIEWS)/$(TOP_NAME)_$(2).lib,$(TILE_VIEWS)/$(TILE_NAME)_$(2).lib)
+
+# A session writes views.txt and exits 1 when a check in it failed. The
+# wrapper fails only when the result is missing, as for the flat sessions.
+#
+# $(call views_session,FOLDER,LEVEL,CORNER,DRIVE,LIBERTY)
+define views_session
+	@mkdir -p $(1) && rm -f $(1)/views.txt
+	@for file in $(5) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) \
+	    $(if $(filter top,$(2)),$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)); do \
+	  test -f $$file || { echo "views $(2) $(3): $$file is missing, so the check cannot run"; exit 1; }; \
+	done
+	@env VIEWS_LEVEL=$(2) VIEWS_CORNER=$(3) VIEWS_DRIVE=$(4) VIEWS_LIBERTY=$(5) \
+	    VIEWS_LIMIT=$(VIEWS_LIMIT) VIEWS_THREADS=$(LAYOUT_THREADS) REPORT_DIR=$(1) \
+	    VIEWS_SDC=$(if $(filter top,$(2)),$(FLAT_TOP_SDC),$(FLAT_TILE_SDC)) \
+	    TILE_SETTINGS=flow/settings/mlse_tile.tcl TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) \
+	    $(if $(filter top,$(2)),TOP_SETTINGS=flow/settings/portree_mlse.tcl \
+	      TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF)) \
+	  sta -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/checks/views_check.tcl \
+	    > $(1)/session.log 2>&1; \
+	grep -q "^views " $(1)/views.txt 2>/dev/null || { tail -5 $(1)/session.log; exit 1; }
+endef
+
+views_names   := $(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),\
+                   $(foreach drive,$(VIEWS_DRIVES),$(level)_$(corner)_$(drive))))
+VIEWS_TARGETS := $(addprefix views-session-,$(views_names))
+VIEWS_RESULTS := $(foreach name,$(views_names),$(VIEWS_REPORTS)/$(name)/views.txt)
+
+.PHONY: $(VIEWS_TARGETS)
+
+$(VIEWS_TARGETS): views-session-%:
+	$(call views_session,$(VIEWS_REPORTS)/$*,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(strip \
+	  $(word 3,$(subst _, ,$*))),$(call views_liberty,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))))
+
+check-views: $(VIEWS_TARGETS)
+	@cat $(VIEWS_RESULTS)
+	@if grep -q "^FAIL" $(VIEWS_RESULTS); then \
+	  echo "views check failed"; exit 1; \
+	fi; \
+	echo "views check passed for $(VIEWS_LEVELS) at SS and FF"
+
+# The tile's slow model with the rise of rs_valid 10% slower. The check must
+# run to its end and fail on that port alone.
+VIEWS_BAD := $(VIEWS_REPORTS)/bad
+
+check-views-bad:
+	@mkdir -p $(VIEWS_BAD)
+	@test -f $(call views_liberty,tile,SS) || { echo "$(call views_liberty,tile,SS) is missing"; exit 1; }
+	@awk '/pin\("rs_valid"\)/ { port = 1 } \
+	  port && /cell_rise/ { table = 1 } \
+	  table && /values\(/ { \
+	    match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); \
+	    scaled = ""; \
+	    for (i = 1; i <= count; i++) scaled = scaled (i > 1 ? "," : "") sprintf("%.5f", values[i] * 1.1); \
+	    $$0 = substr($$0, 1, RSTART) scaled substr($$0, RSTART + RLENGTH - 1); \
+	    port = 0; table = 0; changed++ } \
+	  { print } \
+	  END { exit changed == 1 ? 0 : 1 }' $(call views_liberty,tile,SS) > $(VIEWS_BAD)/$(TILE_NAME)_SS.lib
+	$(call views_session,$(VIEWS_BAD)/tile_SS_sdc,tile,SS,sdc,$(VIEWS_BAD)/$(TILE_NAME)_SS.lib)
+	@grep -E "^FAIL" $(VIEWS_BAD)/tile_SS_sdc/views.txt || true
+	@if grep -q "^FAIL  rs_valid  *output max" $(VIEWS_BAD)/tile_SS_sdc/views.txt && \
+	    ! grep "^FAIL" $(VIEWS_BAD)/tile_SS_sdc/views.txt | grep -vq "^FAIL  rs_valid "; then \
+	  echo "views check failed on the slower rs_valid model, and on that port alone, as it must"; \
+	else \
+	  echo "views check did not fail on the slower rs_valid model, or failed elsewhere"; exit 1; \
 	fi
