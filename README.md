@@ -36,16 +36,16 @@ are estimates. The top's figures are those of run r16 before its ECO stage.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, tile | 1.107 GHz (0.903 ns) | setup +25.1 ps, hold +9.6 ps (signoff, every corner and mode) | r15 |
+| Core clock, tile | 1.107 GHz (0.903 ns) | setup +18.6 ps, hold +9.9 ps (signoff, every corner and mode) | r17 |
 | Core clock, top | 1.107 GHz (0.903 ns) | setup -35.3 ps (19 endpoints), hold -24.9 ps at SS, -4.4 ps at FF (input-port endpoints) | r16 |
 | Add-compare-select loop in one cycle | setup met | +49.5 ps routed and flat (tile of r15), LVT only | r15, r16 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
-| Cells, tile | about 25,000 | 25,927 synthesized, 28,610 routed | r15 |
+| Cells, tile | about 25,000 | 25,927 synthesized, 28,610 routed | r17 |
 | Cells, top | about 16,000 | 25,637 synthesized, 37,155 placed cells | r16 |
-| Tile utilization | 58%, near square | 57.9% routed, 87.48 x 86.94 um | r15 |
+| Tile utilization | 58%, near square | 57.9% routed, 87.48 x 86.94 um (7,605.5 um2, goal 7,450 to 7,750) | r17 |
 | Channels between tiles | at most 12 um | 10.152 um and 10.260 um | r16 |
 | SLVT share | at most 25% of cells | 0% on both levels | r15, r16 |
-| Tile clock | at most 240 ps, skew at most 25 ps | latest sink 226.1 ps, spread 17.9 ps | r15 |
+| Tile clock | at most 240 ps, skew at most 25 ps | latency 199.8 ps, skew 16.9 ps (signoff) | r17 |
 | Clock to a tile pin | at most 300 ps | 252.8 to 279.8 ps | r16 |
 | Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 520.5 ps, skew 154.1 ps | r16 |
 | Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 166.9 ps on 42 pins | r15, r16 |
@@ -115,20 +115,25 @@ make -j 3 test
 ```
 
 This is what CI runs: the model's unit tests; `signoff run --only
-lock,design,bench,coverage,mutants` on both levels; the tile flow through
+lock,design,bench,coverage,mutants` on both levels, the tile's with a second
+bench at its own ports; the tile flow through
 global placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply; the floorplan and
 scan check on the placed tile and its failure on a bad settings file; and
-`signoff run --early` on the placed tile and on the top's netlist.
+`signoff run --early` on the placed tile and on the top's netlist. Each
+target leaves a mark when it passes, and CI's closing line counts the
+targets of its run that passed and that failed or did not run.
 
-`make signoff` rebuilds both levels to GDS and the hand-off views
+`make -j 2 signoff` rebuilds both levels to GDS and the hand-off views
 (`make handoff`, into `build/handoff/`), runs the sign-off command on each
-level with `--record`, and then the project's own checks and their failing
+level with `--record` (the tile's beside the top's build), and then the project's own checks and their failing
 cases (`check-scan-shift`, `check-reset-x`, `check-flat-timing`,
 `check-clock-flat`, `check-layout`, each with a `-bad` twin). It takes hours.
 `make tile-gds` and `make top-gds` build one level; `make help` lists the
 stages. Each stage saves a database under `build/` and reruns only when the
-content of its inputs changes.
+content of its inputs changes. The thread counts are fixed in the Makefile
+(tile 8, top 12), since the placer and router repeat a run exactly only at
+the same count.
 
 ## Contents
 
