@@ -41,7 +41,7 @@ help-checks-layout:
 # $(call flat_session,FOLDER,LEVEL,CORNER,MODE,RESULTS,TOP_SDC,TILE_SPEF)
 define flat_session
 	@$(STAMP) --stage $(1) \
-	  --inputs $(sort flow/checks/flat_timing.tcl $(FLAT_SETTINGS) $(FLAT_TILE_NETLIST) $(7) $(FLAT_TILE_SDC) \
+	  --inputs $(sort flow/checks/flat_timing.tcl flow/checks/level_libraries.tcl $(FLAT_SETTINGS) $(FLAT_TILE_NETLIST) $(7) $(FLAT_TILE_SDC) \
 	    $(if $(filter flat,$(2)),$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(6) $(FLAT_TOP_SDC))) \
 	  --values FLOW_HOME=$(FLOW_HOME) THREADS=$(LAYOUT_THREADS) \
 	  --outputs $(addprefix $(1)/,$(5)) -- \

@@ -73,47 +73,11 @@ proc captured {script} {
 # Libraries
 # ----------------------------------------------------------------------------
 
-# As in the flat timing check, each level's settings list its libraries and
-# are read with a placeholder for every environment variable they name. The
-# kit's SRAM views are typical only and serve every corner.
-proc level_libraries {settings corner} {
-  set handle [open $settings r]
-  set text [string map {$::env( $::settings_env( $env( $::settings_env(} [read $handle]]
-  close $handle
+source [file join [file dirname $script] level_libraries.tcl]
 
-  set reader [interp create]
-  $reader eval [list array set ::settings_env [array get ::env]]
-  $reader eval {
-    proc placeholder {name element operation} {
-      if {![info exists ::settings_env($element)]} {
-        set ::settings_env($element) unused
-      }
-    }
-    trace add variable ::settings_env read placeholder
-  }
-  $reader eval $text
-  set lib_dir [$reader eval {set lib_dir}]
-  set dates [$reader eval {set lib_dates}]
-  set libs {}
-  foreach group [$reader eval {concat $lib_groups $lib_groups_fast_vt}] {
-    set family [lindex [split $group _] 0]
-    lappend libs $lib_dir/asap7sc7p5t_${group}_${corner}_nldm_[dict get $dates $family].lib.gz
-  }
-  foreach lib [$reader eval {list $seq_lib $seq_lib_fast_vt}] {
-    lappend libs [string map [list _SS_ _${corner}_] $lib]
-  }
-  foreach lib [$reader eval {set macro_lib}] {
-    if {[string match $lib_dir/* $lib]} {
-      lappend libs $lib
-    }
-  }
-  interp delete $reader
-  return $libs
-}
-
-set libraries [level_libraries $tile_settings $corner]
+set libraries [lindex [level_libraries $tile_settings $corner] 0]
 if {$level eq "top"} {
-  foreach lib [level_libraries $top_settings $corner] {
+  foreach lib [lindex [level_libraries $top_settings $corner] 0] {
     if {$lib ni $libraries} {
       lappend libraries $lib
     }
