@@ -110,6 +110,83 @@ hold repair at 30 ps on three corners that followed had not ended after two
 hours (r16's whole repair at 15 ps on two corners took 40 minutes), so the
 stage was stopped. Its hold margin is back to 15 ps, on all three corners.
 
+The stage then ran again from the clock-tree database at commit 788a422 and
+ended after 3,972 s. Its hold repair found 2,142 endpoints and inserted
+2,163 buffers, and 12 clock drivers were sized up. The closing setup repair
+could not recover what the hold buffers and the final legalization cost:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 2142 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2163 hold buffers.
+   [INFO RSZ-0094] Found 215 endpoints with setup violations.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   setup WNS (SS)                -66.3 ps
+   setup TNS (SS)               -586.3 ps
+   hold WNS (FF)                 -13.7 ps
+   hold WNS (SS)                   7.4 ps
+
+The worst paths now lie inside the aligner's region. The worst runs from
+``u_input_aligner/fine_shift[1]_reg`` to a staging block register: an
+``AOI21x1`` drives 52.9 fF of wire to its repeater at 669 ps of slew (203
+ps of cell delay and 234 ps at the repeater), and the capture flop behind a
+clock gate sees its clock 72 ps earlier than the launch (467.6 against
+395.3 ps at SS with derate). 58 pins break the slew limit, the worst at
+789 ps. The aligner's 11,875 cells fill its 23.4 um wide strip to 71% with
+the placer's padding, and the hold buffers and the final legalization then
+had to find room in it, so a net inside the unit can run the length of the
+strip. The gated group (3,024 flops behind the aligner's clock gates)
+arrives 431 to 474 ps on the global routes, against 449 to 465 ps for the
+aligner's free flops.
+
+Results
+=======
+
+The table compares the global-route figures with run r16, on each run's
+own estimates (r16 on the kit's layer values, r18 on the fitted ones).
+
+=============================  ===============  ===============
+Figure                         r16              r18
+=============================  ===============  ===============
+placed setup, ideal clocks     not read         +13.3 ps
+setup WNS, SS                  -45.1 ps         -66.3 ps
+setup TNS, SS                  -293.4 ps        -586.3 ps
+hold WNS, FF                   +6.4 ps          -13.7 ps
+hold buffers                   2,538            2,163
+top flops' clock, CTS          431 to 553 ps    450 to 498 ps
+top flops' clock, global       445 to 561 ps    431 to 515 ps
+global-route stage             44 min           66 min (and 2 h stopped)
+=============================  ===============  ===============
+
+The run was not routed. The unit regions took the estimator's paths out
+of the worst list, and the clock stage now balances the top's flops to
+within 48 ps, but the aligner's strip is too narrow for the aligner with
+its repair and hold buffers, and the gated and free aligner flops part on
+the global routes.
+
+Cells added by placement and repair
+===================================
+
+Synthesis gives 26,045 cells. Placement added 4,034 (port buffers,
+repeaters on long wires and setup repair, 10,045 buffers and inverters
+against 6,015), for 30,079 top cells besides 9,101 taps and endcaps and the
+11 macros and 8 tiles. The clock stage brought the database to 45,547
+instances (clock tree, 56 delay buffers, and its own hold repair), and the
+global-route stage to 48,367 (138 tie cells, 405 repeaters for slew, 2,163
+hold buffers and the setup repair).
+
+Next
+====
+
+* Give the aligner a wider region: the west strip and the south-west part
+  of the south strip, or a lower region density, so that its repair and
+  hold buffers find room beside their nets; judge it at global routing.
+* Balance the gated and free groups again on the global routes, as the
+  tile pairs are.
+* The hold repair at three corners takes 35 minutes at 15 ps; a make
+  signoff within five hours needs the global-route stage under an hour.
+
+
 ECO routing
 ===========
 

@@ -49,6 +49,8 @@ r16    dfba0a5  top            GDS, sign-off     -35.3     -278     -4.4 FF     
                                 open)
 r17    b6785a9  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF      0         0      28,610 cells, 87.48 x 86.94 um
                                                                                                    die, 57.9%
+r18    788a422  top            global routing    -66.3     -586     -13.7 FF     n/r       not    48,367 instances, r17 tile,
+                                                                                            run    430.7 x 224.6 um die
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
@@ -58,7 +60,9 @@ Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r11_top_route_stopped.rst``, ``r12_top_third_pass.rst``,
 ``r13_tile_leaf_balance.rst``, ``r14_eco_probe.rst``,
 ``r15_tile_third_pass.rst``, ``r16_top_fourth_pass.rst`` and
-``r17_tile_clean_rebuild.rst``. Run r14's figures are those of the top
+``r17_tile_clean_rebuild.rst`` and ``r18_top_unit_regions.rst``. Run r18
+ran to its clock tree at commit b6785a9 and its global route at 788a422;
+its overflow was not read (n/r). Run r14's figures are those of the top
 probe before its repair, and its DRC column the router's count after
 the first iteration, when it was stopped. Run r15 routed up to detailed
 routing at commit 3753dbd and ran its ECO and final stages at commit

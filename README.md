@@ -15,16 +15,17 @@ macros in all.
 aligner fills the west strip, the estimator and the configuration decoder
 the south strip, and the channel memory and reorder buffers the east strip.*
 
-**Status: not signed off. RTL frozen at commit 089ed2b.** Both levels are
-routed to GDS and have full `signoff` records. The tile of run r15 passes
-(SIGNOFF PASS, 27 checks) and meets its clock budget (latest sink 226.1 ps,
-spread 17.9 ps). The top of run r16, built on that tile, passes 25 checks
-(drc, lvs, routing, IR drop, port skew, the bench and gate-level runs among
-them) and misses setup (-35.3 ps on 19 endpoints), hold on sample inputs
-(-24.9 ps at SS, -4.4 ps at FF), slew on 20 pins and clock slew (166.9 ps
-on 42 pins). Those figures are of its routed database before the ECO
-stage, whose repair reached setup -3.9 ps and hold +10.0 ps on the same
-database but whose routing had not ended at the time of writing.
+**Status: not signed off. RTL frozen at commit 089ed2b.** The tile of run
+r17, rebuilt from an empty folder at the pinned thread count, passes
+(SIGNOFF PASS, 28 checks, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps). The
+top's latest routed and signed-off database is still that of run r16
+(before its ECO stage): 25 checks pass (drc, lvs, routing, IR drop, port
+skew, the bench and gate-level runs among them), and setup (-35.3 ps), hold
+on sample inputs (-24.9 ps at SS), slew on 20 pins and clock slew (166.9
+ps) miss. Run r18 fenced the top's units into their strips and gave each
+unit a clock tree of its own (top flops within 48 ps after the clock stage),
+but reached only global routing, at -66.3 ps setup inside the aligner's
+narrow strip (`runs/r18_top_unit_regions.rst`, with its placed picture).
 
 ## Targets and measured results
 
@@ -41,7 +42,7 @@ are estimates. The top's figures are those of run r16 before its ECO stage.
 | Add-compare-select loop in one cycle | setup met | +49.5 ps routed and flat (tile of r15), LVT only | r15, r16 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
 | Cells, tile | about 25,000 | 25,927 synthesized, 28,610 routed | r17 |
-| Cells, top | about 16,000 | 25,637 synthesized, 37,155 placed cells | r16 |
+| Cells, top | about 16,000 | 26,045 synthesized (r18), 37,155 placed cells (r16) | r16, r18 |
 | Tile utilization | 58%, near square | 57.9% routed, 87.48 x 86.94 um (7,605.5 um2, goal 7,450 to 7,750) | r17 |
 | Channels between tiles | at most 12 um | 10.152 um and 10.260 um | r16 |
 | SLVT share | at most 25% of cells | 0% on both levels | r15, r16 |
@@ -68,7 +69,7 @@ Closed:
   reference model and the self-checking testbench (twelve runs, all
   passing), 100% line and branch coverage, mutants passing signoff's bars,
   and gate-level runs of both levels passing.
-- The tile from RTL to GDS with SIGNOFF PASS (run r15): clock tree with its
+- The tile from RTL to GDS with SIGNOFF PASS (run r17, from an empty folder): clock tree with its
   own buffer for the sample buffer and delay buffers that balance its
   leaves (spread 17.9 ps), repair at SS and FF, routing with no violations,
   an ECO stage on the routed database, fill, extraction, hand-off views
@@ -93,9 +94,13 @@ Open, each listed in `signoff/pending` with its figure:
 
 - Top timing on extracted wires in run r16 before the ECO: setup -35.3 ps
   (19 endpoints), hold -24.9 ps at SS from the sample inputs, and 20 slew
-  misses. The ECO stage's repair closes them on estimates, but its routing
-  at the top costs a full detailed-routing pass per iteration and had not
-  ended; its result is not yet signed off.
+  misses. Run r18's global route misses setup by 66.3 ps inside the
+  aligner's strip. The router has no incremental mode, so an ECO at the top
+  costs full detailed-routing passes (run r18 record); the flow aims at a
+  routed top that needs no ECO, as the tile of run r17 needed none.
+- The tile's timing models keep one table per output arc, so each output's
+  minimum clock-to-output is the maximum (up to 15.1 ps late at SS),
+  found by the new `make check-views`.
 - The top's clock slew (166.9 ps on 42 pins, the tile reset copies' tree
   across the channels) and the flat clock and flat timing checks (see
   `signoff/pending`).
