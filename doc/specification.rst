@@ -508,17 +508,18 @@ The top places the eight tiles in two rows of four, all in orientation R0.
 Each tile pitch is the tile's size plus a channel of at least 10 um, rounded
 up to the tile grid of 0.432 um across and 2.16 um up, so that the tiles'
 pins meet the top's tracks, and the strips round the tile array are rounded
-up in the same way. The table gives the outline of run r18, which run r16
-had too.
+up in the same way. The table gives the outline of run r19. Runs r16 to r18
+had a west strip of 25.056 um (die 430.704 um wide), in which the aligner's
+buses overflowed the vertical tracks on global routes (section 12.3).
 
 ====================================  ==================================
 Item                                  Size
 ====================================  ==================================
-Die                                   430.704 x 224.640 um (96,753 um2)
+Die                                   439.776 x 224.640 um (98,791 um2)
 Tile                                  87.480 x 86.940 um
 Channel between tile columns          10.152 um
 Channel between tile rows             10.260 um
-West strip                            25.056 um
+West strip                            34.128 um
 South strip                           30.240 um
 East strip                            25.272 um
 North strip                           10.260 um
@@ -541,7 +542,7 @@ the second and third tile columns.
 =====  ============  =====================================================
 Edge   Span          Ports
 =====  ============  =====================================================
-west   0.06 to 0.70  ``smp_valid``, ``smp_data``
+west   0.06 to 0.54  ``smp_valid``, ``smp_data``
 east   0.58 to 0.68  ``dec_valid``, ``dec_first``, ``dec_last``,
                      ``dec_source``, ``dec_data``
 south  0.04 to 0.24  ``sch_slot``, ``sch_lane``, ``sch_source``
@@ -576,18 +577,23 @@ that it meets. The fenced placement runs on a copy of the design without the
 macros, their keep-outs and the tap cells, because the placer counted every
 fixed object against each fence's free area and left no fence any room.
 
-The table gives the regions of run r18 in um, with their corners measured
+The west strip is wider than the east one because the aligner's shifters and
+staging slots carry buses of 144 to 288 bits along it. At 25 um its vertical
+tracks overflowed on global routes in run r18, and the router's detours gave
+nets inside the aligner up to seven times their placement capacitance.
+
+The table gives the regions of run r19 in um, with their corners measured
 from the die's south-west corner.
 
 ========================  =====  ================================  ===============  ================  ================
 Unit                      Strip  Anchor                            Lower left       Upper right       Size (um)
 ========================  =====  ================================  ===============  ================  ================
-``u_input_aligner``       west   south-west corner                 1.080, 1.080     24.516, 166.320   23.436 x 165.240
-``u_preamble_estimator``  south  west end, beside the aligner      24.516, 1.080    83.376, 29.700    58.860 x 28.620
-``u_reset_control``       south  centred at 0.51, at reset pins    216.359, 1.080   221.759, 29.700   5.400 x 28.620
-``u_config_unit``         south  centred at 0.66, at its pins      269.797, 1.080   282.757, 29.700   12.960 x 28.620
-``u_channel_memory``      east   south end, beside the memory      405.972, 1.080   410.616, 46.440   4.644 x 45.360
-``u_output_reorder``      east   centred at 0.63, between buffers  405.972, 99.392  419.256, 183.092  13.284 x 83.700
+``u_input_aligner``       west   south-west corner                 1.080, 1.080     33.588, 120.420   32.508 x 119.340
+``u_preamble_estimator``  south  west end, beside the aligner      33.588, 1.080    92.448, 29.700    58.860 x 28.620
+``u_reset_control``       south  centred at 0.51, at reset pins    225.431, 1.080   230.831, 29.700   5.400 x 28.620
+``u_config_unit``         south  centred at 0.66, at its pins      278.869, 1.080   291.829, 29.700   12.960 x 28.620
+``u_channel_memory``      east   south end, beside the memory      415.044, 1.080   419.688, 46.440   4.644 x 45.360
+``u_output_reorder``      east   centred at 0.63, between buffers  415.044, 99.392  428.328, 183.092  13.284 x 83.700
 ========================  =====  ================================  ===============  ================  ================
 
 The anchors at 0.51, 0.66 and 0.63 are fractions of the strip's length from

@@ -168,9 +168,13 @@ check_placement -verbose
 estimate_parasitics -global_routing
 
 # Hold buffers and the larger clock drivers took 53 ps of the setup margin
-# at the top, so setup is repaired once more, with the routes following
+# at the top, so setup is repaired once more, with the routes following.
+# The legalization after it moved cells along the top's crowded west strip
+# and left 58 pins over the slew limit, so the design rules come last.
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin_ps
+detailed_placement
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_final.rpt
 estimate_parasitics -global_routing

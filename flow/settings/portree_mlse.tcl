@@ -80,7 +80,10 @@ set tile_grid_y_um        2.16
 set channel_um            10.0
 set channel_max_um        12.0
 
-set west_strip_um         25.0
+# The aligner's shifters and staging slots carry buses of 864 bits along
+# the west strip. At 25 um its vertical tracks overflowed on global routes
+# (run r18), and the router took detours of up to 300 um inside the unit.
+set west_strip_um         34.0
 set south_strip_um        30.0
 set east_strip_um         25.0
 set north_strip_um        10.0
@@ -124,7 +127,7 @@ set pin_corner_gap_um     2.0
 # Groups by edge, as fractions of the edge from its low end. The decoded
 # symbols leave between the two reorder buffers, clear of the SRAMs.
 set pin_groups {
-  west   0.06  0.70  {smp_valid smp_data*}
+  west   0.06  0.54  {smp_valid smp_data*}
   east   0.58  0.68  {dec_valid dec_first dec_last dec_source* dec_data*}
   south  0.04  0.24  {sch_slot sch_lane* sch_source*}
   south  0.26  0.46  {scan_en scan_mode scan_in* scan_out*}
