@@ -10,9 +10,10 @@ portree-mlse integration notes
 =======
 
 ``portree_mlse`` is one lane's detector and is placed 16 times on the chip.
-Each copy is a hard block of 430.704 x 224.640 um (96,753 um2) that routes
+Each copy is a hard block of 439.776 x 224.640 um (98,791 um2) that routes
 signals on M1 to M7 and carries power on M8 and M9. That outline is the one
-of runs r16 and r18. It holds eight copies of the hardened tile
+of run r19. Runs r16 and r18 were 9.072 um narrower, with a narrower west
+strip. It holds eight copies of the hardened tile
 ``mlse_tile``, each 87.48 x 86.94 um (run r15), and three SRAM macros of its
 own. The ports, their budgets and their timing are given in the
 *portree-mlse interface* description.

@@ -130,14 +130,67 @@ proc show_clock_groups {title} {
   }
 }
 
-# One delay buffer in front of a group's root, beside it
+# One delay buffer in front of a group's root, beside it. The root is a
+# buffer or a clock gate.
 proc delay_group_root {group buffer_cell name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set root [$block findInst [dict get $::group_roots $group]]
-  set root_input [$root findITerm A]
+  set root_input [$root findITerm [expr {[is_clock_gate $root] ? "CLK" : "A"}]]
   lassign [$root getLocation] x y
   insert_buffer -buffer_cell $buffer_cell -net [[$root_input getNet] getName] \
     -load_pins [list [$root_input getName]] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name $name -net_name $name
+}
+
+# Each clock gate on the gates' tree as a group of its own, with the flops
+# behind it as its sinks
+proc add_gate_groups {} {
+  set names {}
+  set root [[ord::get_db_block] findInst clock_gates_root]
+  if {$root eq "NULL"} {
+    return $names
+  }
+  foreach iterm [tree_sinks [[$root getFirstOutput] getNet]] {
+    set gate [$iterm getInst]
+    if {![is_clock_gate $gate]} {
+      continue
+    }
+    set name [$gate getName]
+    lappend names $name
+    dict set ::group_roots $name $name
+    dict set ::group_sinks $name [tree_sinks [[$gate findITerm GCLK] getNet]]
+    dict set ::group_offsets $name 0.0
+  }
+  return $names
+}
+
+# Delay buffers in front of the early gates until each gate's flops are
+# within half a buffer's delay (at least 4 ps) of the latest gate's mean. The
+# scripts before and after each buffer keep the parasitics current. Returns
+# the buffers placed.
+proc balance_gate_groups {names buffer_cell prefix limit before after} {
+  if {![llength $names]} {
+    return 0
+  }
+  set target [tcl::mathfunc::max {*}[lmap name $names {group_mean $name}]]
+  set count 0
+  foreach name $names {
+    set step 0.0
+    while {$target - [group_mean $name] >= max($step / 2.0, 4.0) && $count < $limit} {
+      set mean [group_mean $name]
+      uplevel #0 $before
+      delay_group_root $name $buffer_cell $prefix$count
+      uplevel #0 $after
+      set step [expr {[group_mean $name] - $mean}]
+      incr count
+    }
+  }
+  show_clock_groups "clock gates after balance"
+  foreach name $names {
+    dict unset ::group_roots $name
+    dict unset ::group_sinks $name
+    dict unset ::group_offsets $name
+  }
+  return $count
 }

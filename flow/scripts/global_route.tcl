@@ -89,6 +89,14 @@ if {$route_clock_groups} {
       incr delay_count
     }
   }
+
+  # The flops behind the top's clock gates parted again on the routes, from
+  # 75 to 96 ps in run r19, so each gate is balanced once more
+  set gate_names [add_gate_groups]
+  set gate_delay_count [balance_gate_groups $gate_names $cts_delay_buffer route_gate_delay_ $cts_delay_limit \
+    {global_route -start_incremental} {global_route -end_incremental; estimate_parasitics -global_routing}]
+  puts "clock gate delay buffers after global routing: $gate_delay_count"
+
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
