@@ -80,9 +80,10 @@ set tile_grid_y_um        2.16
 set channel_um            10.0
 set channel_max_um        12.0
 
-# The aligner's shifters and staging slots carry buses of 864 bits along
-# the west strip. At 25 um its vertical tracks overflowed on global routes
-# (run r18), and the router took detours of up to 300 um inside the unit.
+# The aligner's shifters and staging slots carry buses of 144 to 288 bits
+# along the west strip. At 25 um its vertical tracks overflowed on global
+# routes (run r18), and the router's detours gave nets inside the unit up to
+# seven times their placement capacitance.
 set west_strip_um         34.0
 set south_strip_um        30.0
 set east_strip_um         25.0
@@ -248,7 +249,10 @@ set cts_sram_buffer       BUFx8_ASAP7_75t_L
 set tree_other_clock_ports {fab_clk}
 set tile_trunk_offset_um  5.0
 set cts_delay_buffer      BUFx2_ASAP7_75t_L
-set cts_delay_limit       60
+# The groups far from the clock port need up to 18 delay buffers each, and
+# the clock gates' balance lifts the target, so 60 buffers left the last
+# groups 100 ps early (runs r19 and x4)
+set cts_delay_limit       120
 set cts_root_buffer       BUFx12_ASAP7_75t_L
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size      24
