@@ -33,6 +33,23 @@ The tile's layout view and timing models that the top's own flow reads are
 written from the tile's final database, one corner per session, with its
 propagated clock tree and the parasitics that its final stage extracted.
 
+Each corner has two models. ``NAME_CORNER.lib`` holds the late timing and
+``NAME_CORNER_min.lib`` the early timing, which is to be read with
+``read_liberty -min``. The writer gives each clock-to-output arc one table,
+the late one, but the early analysis of the same path is faster, since it
+takes the low end of the capacitance range that the kit gives every input
+pin, in the clock tree as on the data path. On the tile of run r17 the late
+table overstates the minimum clock-to-output by up to 15.1 ps at SS and
+7.5 ps at FF (``scan_out[1]``). The early model holds the same file with
+each clock-to-output table moved by the early less the late arrival and
+slew, measured at each load of the table. Input constraints and the clock
+pin's minimum and maximum clock-tree paths are the same in both models.
+
+The sign-off command reads one model per corner for a macro, the late one,
+so its hold figures at the top on tile outputs are optimistic by up to those
+amounts. The project's flat timing check, which times both levels from
+their netlists and parasitics, covers those paths.
+
 3 Placement on the chip
 =======================
 

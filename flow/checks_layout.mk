@@ -174,18 +174,20 @@ VIEWS_REPORTS ?= $(LAYOUT_CHECKS)/views
 VIEWS_LIMIT   ?= 10
 
 views_liberty = $(if $(filter top,$(1)),$(TOP_VIEWS)/$(TOP_NAME)_$(2).lib,$(TILE_VIEWS)/$(TILE_NAME)_$(2).lib)
+views_liberty_min = $(basename $(call views_liberty,$(1),$(2)))_min.lib
 
 # A session writes views.txt and exits 1 when a check in it failed. The
 # wrapper fails only when the result is missing, as for the flat sessions.
+# The model session reads the late model for max and the early one for min.
 #
-# $(call views_session,FOLDER,LEVEL,CORNER,DRIVE,LIBERTY)
+# $(call views_session,FOLDER,LEVEL,CORNER,DRIVE,LIBERTY,LIBERTY_MIN)
 define views_session
 	@mkdir -p $(1) && rm -f $(1)/views.txt
-	@for file in $(5) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) \
+	@for file in $(5) $(6) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) \
 	    $(if $(filter top,$(2)),$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)); do \
 	  test -f $$file || { echo "views $(2) $(3): $$file is missing, so the check cannot run"; exit 1; }; \
 	done
-	@env VIEWS_LEVEL=$(2) VIEWS_CORNER=$(3) VIEWS_DRIVE=$(4) VIEWS_LIBERTY=$(5) \
+	@env VIEWS_LEVEL=$(2) VIEWS_CORNER=$(3) VIEWS_DRIVE=$(4) VIEWS_LIBERTY=$(5) VIEWS_LIBERTY_MIN=$(6) \
 	    VIEWS_LIMIT=$(VIEWS_LIMIT) VIEWS_THREADS=$(LAYOUT_THREADS) REPORT_DIR=$(1) \
 	    VIEWS_SDC=$(if $(filter top,$(2)),$(FLAT_TOP_SDC),$(FLAT_TILE_SDC)) \
 	    TILE_SETTINGS=flow/settings/mlse_tile.tcl TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) \
@@ -205,7 +207,8 @@ VIEWS_RESULTS := $(foreach name,$(views_names),$(VIEWS_REPORTS)/$(name)/views.tx
 
 $(VIEWS_TARGETS): views-session-%:
 	$(call views_session,$(VIEWS_REPORTS)/$*,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(strip \
-	  $(word 3,$(subst _, ,$*))),$(call views_liberty,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))))
+	  $(word 3,$(subst _, ,$*))),$(call views_liberty,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))),$(strip \
+	  $(call views_liberty_min,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))))
 
 check-views: $(VIEWS_TARGETS)
 	@cat $(VIEWS_RESULTS)
@@ -214,14 +217,12 @@ check-views: $(VIEWS_TARGETS)
 	fi; \
 	echo "views check passed for $(VIEWS_LEVELS) at SS and FF"
 
-# The tile's slow model with the rise of rs_valid 10% slower. The check must
-# run to its end and fail on that port alone.
+# The tile's slow models with the rise of rs_valid 10% slower, in the late
+# model for the first session and in the early one for the second. Each
+# check must run to its end and fail on that port and arc alone.
 VIEWS_BAD := $(VIEWS_REPORTS)/bad
 
-check-views-bad:
-	@mkdir -p $(VIEWS_BAD)
-	@test -f $(call views_liberty,tile,SS) || { echo "$(call views_liberty,tile,SS) is missing"; exit 1; }
-	@awk '/pin\("rs_valid"\)/ { port = 1 } \
+views_slower_rs_valid = awk '/pin\("rs_valid"\)/ { port = 1 } \
 	  port && /cell_rise/ { table = 1 } \
 	  table && /values\(/ { \
 	    match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); \
@@ -230,12 +231,23 @@ check-views-bad:
 	    $$0 = substr($$0, 1, RSTART) scaled substr($$0, RSTART + RLENGTH - 1); \
 	    port = 0; table = 0; changed++ } \
 	  { print } \
-	  END { exit changed == 1 ? 0 : 1 }' $(call views_liberty,tile,SS) > $(VIEWS_BAD)/$(TILE_NAME)_SS.lib
-	$(call views_session,$(VIEWS_BAD)/tile_SS_sdc,tile,SS,sdc,$(VIEWS_BAD)/$(TILE_NAME)_SS.lib)
-	@grep -E "^FAIL" $(VIEWS_BAD)/tile_SS_sdc/views.txt || true
-	@if grep -q "^FAIL  rs_valid  *output max" $(VIEWS_BAD)/tile_SS_sdc/views.txt && \
-	    ! grep "^FAIL" $(VIEWS_BAD)/tile_SS_sdc/views.txt | grep -vq "^FAIL  rs_valid "; then \
-	  echo "views check failed on the slower rs_valid model, and on that port alone, as it must"; \
+	  END { exit changed == 1 ? 0 : 1 }' $(1) > $(2)
+
+check-views-bad:
+	@mkdir -p $(VIEWS_BAD)/late $(VIEWS_BAD)/early
+	@for file in $(call views_liberty,tile,SS) $(call views_liberty_min,tile,SS); do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	@$(call views_slower_rs_valid,$(call views_liberty,tile,SS),$(VIEWS_BAD)/late/$(TILE_NAME)_SS.lib)
+	@$(call views_slower_rs_valid,$(call views_liberty_min,tile,SS),$(VIEWS_BAD)/early/$(TILE_NAME)_SS_min.lib)
+	$(call views_session,$(VIEWS_BAD)/late/tile_SS_sdc,tile,SS,sdc,$(VIEWS_BAD)/late/$(TILE_NAME)_SS.lib,$(call views_liberty_min,tile,SS))
+	$(call views_session,$(VIEWS_BAD)/early/tile_SS_sdc,tile,SS,sdc,$(call views_liberty,tile,SS),$(VIEWS_BAD)/early/$(TILE_NAME)_SS_min.lib)
+	@grep -E "^FAIL" $(VIEWS_BAD)/late/tile_SS_sdc/views.txt $(VIEWS_BAD)/early/tile_SS_sdc/views.txt || true
+	@if grep -q "^FAIL  rs_valid  *output max" $(VIEWS_BAD)/late/tile_SS_sdc/views.txt && \
+	    ! grep "^FAIL" $(VIEWS_BAD)/late/tile_SS_sdc/views.txt | grep -vq "^FAIL  rs_valid  *output max" && \
+	    grep -q "^FAIL  rs_valid  *output min" $(VIEWS_BAD)/early/tile_SS_sdc/views.txt && \
+	    ! grep "^FAIL" $(VIEWS_BAD)/early/tile_SS_sdc/views.txt | grep -vq "^FAIL  rs_valid  *output min"; then \
+	  echo "views check failed on the slower rs_valid of each model, and on that arc alone, as it must"; \
 	else \
-	  echo "views check did not fail on the slower rs_valid model, or failed elsewhere"; exit 1; \
+	  echo "views check did not fail on the slower rs_valid of each model, or failed elsewhere"; exit 1; \
 	fi

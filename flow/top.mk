@@ -22,7 +22,8 @@ TILE_DB_TARGET ?= tile-final
 TILE_VIEWS     := $(TOP)/abstract
 TILE_CORNERS   := SS TT FF
 TILE_LEF       := $(TILE_VIEWS)/mlse_tile.lef
-TILE_LIBS      := $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/mlse_tile_$(corner).lib)
+TILE_LIBS      := $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/mlse_tile_$(corner).lib \
+                    $(TILE_VIEWS)/mlse_tile_$(corner)_min.lib)
 
 TOP_VALUES      = $(TOP_TOOL_VALUES) TILE_DB=$(TILE_DB)
 
@@ -38,13 +39,14 @@ help-top:
 # ----------------------------------------------------------------------------
 
 # One session per corner, since a session with several corners gives every
-# view the slow clock-to-output. The slow session also writes the LEF.
+# view the slow clock-to-output. Each writes the late and the early model of
+# its corner, and the slow session also writes the LEF.
 top-abstract: $(TILE_DB_TARGET)
 	@for corner in $(TILE_CORNERS); do \
 	  $(STAMP) --stage $(TILE_VIEWS)/$$corner \
 	    --inputs $(TILE_DB) flow/scripts/abstract.tcl $(TILE_SETTINGS) \
 	    --values $(TOP_TOOL_VALUES) \
-	    --outputs $(TILE_VIEWS)/mlse_tile_$$corner.lib $(TILE_LEF) -- \
+	    --outputs $(TILE_VIEWS)/mlse_tile_$$corner.lib $(TILE_VIEWS)/mlse_tile_$${corner}_min.lib $(TILE_LEF) -- \
 	    env FLOW_SETTINGS=$(TILE_SETTINGS) STAGE_DIR=$(TILE_VIEWS) ABSTRACT_CORNER=$$corner \
 	        ABSTRACT_DB=$(TILE_DB) \
 	    $(TOP_OPENROAD) -log $(TILE_VIEWS)/$$corner/abstract.log flow/scripts/abstract.tcl || exit 1; \
@@ -141,7 +143,7 @@ top-views: top-final
 	    --inputs $(TOP)/final/$(TOP_NAME).odb $(TOP)/final/$(TOP_NAME).spef flow/scripts/abstract.tcl \
 	      $(TOP_SETTINGS) $(TILE_LIBS) \
 	    --values $(TOP_TOOL_VALUES) \
-	    --outputs $(TOP_VIEWS)/$(TOP_NAME)_$$corner.lib -- \
+	    --outputs $(TOP_VIEWS)/$(TOP_NAME)_$$corner.lib $(TOP_VIEWS)/$(TOP_NAME)_$${corner}_min.lib -- \
 	    env FLOW_SETTINGS=$(TOP_SETTINGS) STAGE_DIR=$(TOP_VIEWS) ABSTRACT_CORNER=$$corner \
 	        ABSTRACT_DB=$(TOP)/final/$(TOP_NAME).odb TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE)/final/$(TILE_NAME).gds \
 	    $(TOP_OPENROAD) -log $(TOP_VIEWS)/$$corner/abstract.log flow/scripts/abstract.tcl || exit 1; \
@@ -154,7 +156,8 @@ handoff: top-gds top-views
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/$(TILE_NAME) $(HANDOFF)/$(TOP_NAME)
 	cp $(TILE)/final/$(TILE_NAME).{gds,v,spef,sdc,def} $(TILE_LEF) $(TILE_LIBS) $(TILE_SDC) $(HANDOFF)/$(TILE_NAME)/
 	cp $(TOP)/final/$(TOP_NAME).{gds,v,spef,sdc,def} $(TOP_VIEWS)/$(TOP_NAME).lef \
-	  $(foreach corner,$(TILE_CORNERS),$(TOP_VIEWS)/$(TOP_NAME)_$(corner).lib) $(TOP_SDC) $(HANDOFF)/$(TOP_NAME)/
+	  $(foreach corner,$(TILE_CORNERS),$(TOP_VIEWS)/$(TOP_NAME)_$(corner).lib $(TOP_VIEWS)/$(TOP_NAME)_$(corner)_min.lib) \
+	  $(TOP_SDC) $(HANDOFF)/$(TOP_NAME)/
 	@ls -l $(HANDOFF)/*
 
 # ----------------------------------------------------------------------------

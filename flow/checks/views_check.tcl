@@ -36,6 +36,7 @@ set script     [file normalize [info script]]
 file mkdir $report_dir
 
 set liberty       [input_file VIEWS_LIBERTY]
+set liberty_min   [input_file VIEWS_LIBERTY_MIN]
 set sdc_file      [input_file VIEWS_SDC]
 set tile_settings [input_file TILE_SETTINGS]
 set tile_netlist  [input_file TILE_NETLIST]
@@ -307,7 +308,8 @@ proc link_layout {} {
 # the same constraints apply to it. It runs in a session of its own, since a
 # session that has read the level's netlist links the cell's name to it.
 proc link_model {} {
-  read_liberty $::liberty
+  read_liberty -max $::liberty
+  read_liberty -min $::liberty_min
   set cell [sta::find_liberty_cell $::design]
   if {$cell eq "NULL"} {
     error "views_check: $::liberty has no cell $::design"
@@ -406,7 +408,7 @@ proc port_group {name} {
   return $base
 }
 
-note "$design at $corner with [expr {$drive eq "sdc" ? "the constraints' drivers and loads" : "ideal ports"}], $liberty against $tile_netlist[expr {$level eq "top" ? " and $top_netlist" : ""}]"
+note "$design at $corner with [expr {$drive eq "sdc" ? "the constraints' drivers and loads" : "ideal ports"}], $liberty and $liberty_min against $tile_netlist[expr {$level eq "top" ? " and $top_netlist" : ""}]"
 set skipped_list [lmap {command count} $layout_skipped { string cat "$command $count" }]
 note "skipped from $sdc_file: [expr {[llength $skipped_list] ? [join $skipped_list {, }] : "none"}]"
 

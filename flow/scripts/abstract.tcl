@@ -27,8 +27,16 @@ foreach lib $macro_lib {
 
 suppress_message STA 1212
 
+# A macro that comes with an early model, as the tile does for the top,
+# times its early paths with it
 foreach lib $timing_libs {
-  read_liberty $lib
+  set early [file rootname $lib]_min.lib
+  if {[file isfile $early]} {
+    read_liberty -max $lib
+    read_liberty -min $early
+  } else {
+    read_liberty $lib
+  }
 }
 
 read_db $::env(ABSTRACT_DB)
@@ -82,6 +90,156 @@ set handle [open $model w]
 puts -nonewline $handle $text
 close $handle
 
+# ----------------------------------------------------------------------------
+# Early model
+# ----------------------------------------------------------------------------
+
+# write_timing_model gives each clock-to-output arc the late table alone.
+# The early analysis is faster, since it takes the low end of the
+# capacitance range that the kit gives every input pin, in the clock tree
+# as on the data path. The early model is the same file with those tables
+# moved by the early minus late arrival and slew measured at each load of
+# the table, and the top reads it with read_liberty -min.
+proc model_output_arcs {text} {
+  set arcs {}
+  set pin ""
+  set clock ""
+  set type ""
+  set table ""
+  set index {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+      set clock ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> name]} {
+      set clock $name
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> name]} {
+      set table $name
+    } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> values]} {
+      set index [lmap value [split $values ,] { string trim $value }]
+    } elseif {[regexp {^\s*values\("([^"]*)"\)} $line -> values]} {
+      if {$type in {rising_edge falling_edge} && $table ne ""} {
+        dict set arcs [list $pin $clock $type $table] [list $index [split $values ,]]
+      }
+      set table ""
+    }
+  }
+  return $arcs
+}
+
+# A port load above the extracted wire capacitance of the port's net
+# replaces it in the delay calculation, so each load of the table is set
+# as it stands, which is the total load that the model's table takes.
+proc output_figures {loads} {
+  set outputs [all_outputs]
+  set figures {}
+  foreach load $loads {
+    set_load $load $outputs
+    foreach clock [all_clocks] {
+      set source [get_full_name [lindex [get_property $clock sources] 0]]
+      lassign [$clock waveform] rise_time fall_time
+      foreach launch {rise fall} time [list $rise_time $fall_time] type {rising_edge falling_edge} {
+        foreach delay {min max} {
+          foreach edge {rise fall} {
+            foreach end [find_timing_paths -${launch}_from $clock -${edge}_to $outputs \
+                           -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+              set port [$end pin]
+              set arrival [sta::time_sta_ui [expr {[$end data_arrival_time] - $time}]]
+              set slew [get_property $port slew_${delay}_$edge]
+              dict set figures [list [get_full_name $port] $source $type $edge $load] $delay \
+                [list $arrival $slew]
+            }
+          }
+        }
+      }
+    }
+  }
+  set_load 0 $outputs
+  return $figures
+}
+
+proc early_model {text} {
+  set arcs [model_output_arcs $text]
+  set loads {}
+  dict for {key table} $arcs {
+    foreach load [lindex $table 0] {
+      if {$load ni $loads} {
+        lappend loads $load
+      }
+    }
+  }
+
+  foreach clock [all_clocks] {
+    set_output_delay 0 -clock $clock -add_delay [all_outputs]
+  }
+  set figures [output_figures $loads]
+
+  # The late arrival measured here is reported against the written table,
+  # as a check of the measurement
+  set tables {}
+  set check {0.0 - -}
+  set largest 0.0
+  dict for {key table} $arcs {
+    lassign $key pin clock type name
+    lassign $table index values
+    set edge [expr {[string match *rise* $name] ? "rise" : "fall"}]
+    set field [expr {[string match cell_* $name] ? 0 : 1}]
+    set moved {}
+    foreach load $index value $values {
+      set figure_key [list $pin $clock $type $edge $load]
+      if {![dict exists $figures $figure_key min] || ![dict exists $figures $figure_key max]} {
+        error "abstract: no early and late path from $clock to $pin $edge at $load fF"
+      }
+      set early [lindex [dict get $figures $figure_key min] $field]
+      set late [lindex [dict get $figures $figure_key max] $field]
+      if {$field == 0} {
+        if {abs($late - $value) > [lindex $check 0]} {
+          set check [list [expr {abs($late - $value)}] $pin $load]
+        }
+        set largest [expr {max($largest, $late - $early)}]
+      }
+      lappend moved [format %.5f [expr {$value + $early - $late}]]
+    }
+    dict set tables $key $moved
+  }
+
+  set pin ""
+  set clock ""
+  set type ""
+  set table ""
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+      set clock ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> name]} {
+      set clock $name
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> name]} {
+      set table $name
+    } elseif {[regexp {^(\s*values\(")[^"]*("\).*)$} $line -> head tail]} {
+      set key [list $pin $clock $type $table]
+      if {[dict exists $tables $key]} {
+        set line $head[join [dict get $tables $key] ,]$tail
+      }
+      set table ""
+    }
+    lappend lines $line
+  }
+  return [list [join $lines "\n"] [dict size $tables] $check $largest]
+}
+
+lassign [early_model $text] early_text early_tables early_check early_largest
+regsub {library \(([^)]+)\)} $early_text "library (\\1_min)" early_text
+set handle [open $stage_dir/${design}_${corner}_min.lib w]
+puts -nonewline $handle $early_text
+close $handle
+
 # The layout view does not depend on the corner, so the slow session writes it.
 # Every layer that the block uses is blocked whole, so the level above
 # crosses it only on layers it leaves free.
@@ -92,4 +250,6 @@ if {$corner eq "SS"} {
 set handle [open $stage_dir/reports/abstract_$corner.txt w]
 puts $handle [format "%-16s %s" "database" $::env(ABSTRACT_DB)]
 puts $handle [format "%-16s %s" "clock" [expr {$routed ? "propagated, extracted" : "ideal, placement estimate"}]]
+puts $handle [format "%-16s %d tables, late less early up to %.1f ps" "early model" $early_tables $early_largest]
+puts $handle [format "%-16s %.2f ps from the written tables, largest at %s with %s fF" "late remeasured" {*}$early_check]
 close $handle

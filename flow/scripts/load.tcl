@@ -168,17 +168,29 @@ proc corner_libraries {corner} {
 # Timing groups on output pins of the kit Liberty, read correctly
 suppress_message STA 1212
 
+# A macro model with an early model beside it, as the tile has, times min
+# paths with the early one and max paths with the other
+proc read_corner_library {lib corner_option} {
+  set early [file rootname $lib]_min.lib
+  if {[file isfile $early]} {
+    read_liberty {*}$corner_option -max $lib
+    read_liberty {*}$corner_option -min $early
+  } else {
+    read_liberty {*}$corner_option $lib
+  }
+}
+
 # Kit libraries come first, so that the session's units are ps and fF
 if {[info exists stage_corners]} {
   define_corners {*}$stage_corners
   foreach corner $stage_corners {
     foreach lib [corner_libraries $corner] {
-      read_liberty -corner $corner $lib
+      read_corner_library $lib [list -corner $corner]
     }
   }
 } else {
   foreach lib [corner_libraries SS] {
-    read_liberty $lib
+    read_corner_library $lib {}
   }
 }
 
