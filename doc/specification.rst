@@ -666,21 +666,21 @@ regions round the tiles, and one tree over all the strips reached them up to
 The units' root buffers stand at the clock pin. A tile's pin counts with the
 middle of its internal latency, the mean of the shortest and longest
 clock-tree paths in its slow view, and the clock gates' group counts with
-the flops behind its gates. The subtrees below the aligner's 21 gates differ
-in depth, so that their flops spread over 75 ps while each gate's own flops
-lie within 8 ps. Delay buffers are therefore first placed ahead of each early
-gate until the mean of its flops is within half a buffer delay of the latest
-gate's. Delay buffers are then placed ahead of each group's root until the
-mean late arrival of its sinks is within half a buffer delay of the latest
-group's. The clock stage may place 120 of them, since the groups far from the
-clock port need up to 18 each.
+the flops behind its gates. Delay buffers are then placed ahead of each
+group's root until the mean late arrival of its sinks is within half a
+buffer delay of the latest group's, 60 at most.
 
 The tile pins are balanced once more on the global routes, each pair of
 tiles as a group of its own, because the router takes the south row's trunk
 round the crowded south strip, which the placement estimate does not see.
 Delay buffers go ahead of each early pair's buffer until its mean is within
-half a buffer delay of the latest pair's, and the aligner's gates are
-balanced again in the same way. Clock buffers whose sinks see more
+half a buffer delay of the latest pair's. The subtrees below the aligner's
+21 clock gates differ in depth, so that their flops spread over up to 96 ps
+on the global routes while each gate's own flops lie within a few ps. Delay
+buffers are therefore placed ahead of each early gate in the same way,
+until the mean of its flops is within half a buffer delay of the latest
+gate's. Balancing the gates at the clock stage instead lifted every group's
+target and cost 28 ps of setup at global routing. Clock buffers whose sinks see more
 than 65 ps of slew at SS on the global routes are then sized up one step,
 which keeps the 60 ps clock slew limit at TT.
 

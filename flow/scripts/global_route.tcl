@@ -90,8 +90,11 @@ if {$route_clock_groups} {
     }
   }
 
-  # The flops behind the top's clock gates parted again on the routes, from
-  # 75 to 96 ps in run r19, so each gate is balanced once more
+  # The flops behind the top's clock gates spread over 96 ps on the routes
+  # in run r19, while each gate's own flops stayed within a few ps. Each
+  # gate is balanced here and not at the clock stage, where lifting the
+  # gates lifted every group's target and cost 28 ps at global routing
+  # (probe x5).
   set gate_names [add_gate_groups]
   set gate_delay_count [balance_gate_groups $gate_names $cts_delay_buffer route_gate_delay_ $cts_delay_limit \
     {global_route -start_incremental} {global_route -end_incremental; estimate_parasitics -global_routing}]

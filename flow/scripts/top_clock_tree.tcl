@@ -206,21 +206,6 @@ estimate_parasitics -placement
 
 set tile_internal_ps [tile_internal_latency $tile_lib]
 
-# Gated subtrees
-#
-# The subtrees below the aligner's clock gates differ in depth, and their
-# flops spread over 75 ps at the clock stage of run r19. Each gate's flops
-# are first brought to the latest gate's mean, by delay buffers in front of
-# the gate, and the gates' group is then balanced as a whole.
-set group_roots {}
-set group_sinks {}
-set group_offsets {}
-set gate_names [add_gate_groups]
-show_clock_groups "clock gates before balance"
-set gate_delay_count [balance_gate_groups $gate_names $cts_delay_buffer clock_gate_delay_ \
-  $cts_delay_limit {} {estimate_parasitics -placement}]
-puts "clock gate delay buffers: $gate_delay_count"
-
 # Each group has a root buffer and the sinks whose mean late arrival it sets
 set group_roots [dict create tiles clock_tile_root]
 set group_sinks [dict create tiles $tile_pins]

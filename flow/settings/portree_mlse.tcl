@@ -249,10 +249,7 @@ set cts_sram_buffer       BUFx8_ASAP7_75t_L
 set tree_other_clock_ports {fab_clk}
 set tile_trunk_offset_um  5.0
 set cts_delay_buffer      BUFx2_ASAP7_75t_L
-# The groups far from the clock port need up to 18 delay buffers each, and
-# the clock gates' balance lifts the target, so 60 buffers left the last
-# groups 100 ps early (runs r19 and x4)
-set cts_delay_limit       120
+set cts_delay_limit       60
 set cts_root_buffer       BUFx12_ASAP7_75t_L
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size      24
