@@ -24,10 +24,12 @@ own. The ports, their budgets and their timing are given in the
 The hand-off views (GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF
 and SDC of both levels) are built by ``make handoff`` from the routed and
 finished databases. Both levels are routed to GDS and have been through
-sign-off. The tile of run r15 passes (SIGNOFF PASS). The top of run r16,
-built on that tile, routes with no violations and passes drc, lvs and IR
-drop, but its sign-off is open on slack, slew and clock slew, so no view of
-the top is released yet.
+sign-off. The tile of run r17 passes (SIGNOFF PASS). The top of run r16,
+built on the tile of run r15, routes with no violations and passes drc, lvs
+and IR drop, but its sign-off is open on slack, slew and clock slew, so no
+view of the top is released yet. The top of run r19, at the outline given
+in section 1, met setup and hold on its global routes and has not yet been
+through its ECO, final stage and sign-off.
 
 The tile's layout view and timing models that the top's own flow reads are
 written from the tile's final database, one corner per session, with its

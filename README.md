@@ -18,14 +18,16 @@ the south strip, and the channel memory and reorder buffers the east strip.*
 **Status: not signed off. RTL frozen at commit 089ed2b.** The tile of run
 r17, rebuilt from an empty folder at the pinned thread count, passes
 (SIGNOFF PASS, 28 checks, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps). The
-top's latest routed and signed-off database is still that of run r16
-(before its ECO stage): 25 checks pass (drc, lvs, routing, IR drop, port
-skew, the bench and gate-level runs among them), and setup (-35.3 ps), hold
-on sample inputs (-24.9 ps at SS), slew on 20 pins and clock slew (166.9
-ps) miss. Run r18 fenced the top's units into their strips and gave each
-unit a clock tree of its own (top flops within 48 ps after the clock stage),
-but reached only global routing, at -66.3 ps setup inside the aligner's
-narrow strip (`runs/r18_top_unit_regions.rst`, with its placed picture).
+top's latest signed-off database is still that of run r16 (before its ECO
+stage): 25 checks pass (drc, lvs, routing, IR drop, port skew, the bench
+and gate-level runs among them), and setup (-35.3 ps), hold on sample
+inputs (-24.9 ps at SS), slew on 20 pins and clock slew (166.9 ps) miss.
+Run r19 widened the west strip to 34 um, where the aligner's buses had
+overflowed the vertical tracks, and balances the aligner's clock gates on
+the global routes. Its global route is the first of the top to meet setup
+and hold (+4.3 ps setup, +0.7 ps hold at FF), and it was in detailed
+routing when this was written, with no ECO, final stage or sign-off run
+(`runs/r19_top_wide_west_strip.rst`, with its placed picture).
 
 ## Targets and measured results
 
@@ -94,13 +96,20 @@ Open, each listed in `signoff/pending` with its figure:
 
 - Top timing on extracted wires in run r16 before the ECO: setup -35.3 ps
   (19 endpoints), hold -24.9 ps at SS from the sample inputs, and 20 slew
-  misses. Run r18's global route misses setup by 66.3 ps inside the
-  aligner's strip. The router has no incremental mode, so an ECO at the top
-  costs full detailed-routing passes (run r18 record); the flow aims at a
-  routed top that needs no ECO, as the tile of run r17 needed none.
-- The tile's timing models keep one table per output arc, so each output's
-  minimum clock-to-output is the maximum (up to 15.1 ps late at SS),
-  found by the new `make check-views`.
+  misses. Run r19 met setup and hold on its global routes, but was not
+  routed to the end, extracted or signed off in the session that ran it.
+  The router has no incremental mode, so an ECO at the top costs full
+  detailed-routing passes (about an hour, run r18 record); the flow aims at
+  a routed top that needs no ECO, as the tile of run r17 needed none.
+- The top's timing views and the check of both levels' views
+  (`make check-views`) wait for a final top database. The tile's late and
+  early models pass the check. The sign-off command reads one model per
+  corner for a macro, the late one, so its hold figures at the top on tile
+  outputs are optimistic by up to 15.1 ps at SS; the flat timing check
+  covers those paths.
+- One `make signoff` from a clean checkout has not been run. Run r19 took
+  its stages at several commits (runs table), and the tile has not been
+  signed off at the scripts of the latest commit.
 - The top's clock slew (166.9 ps on 42 pins, the tile reset copies' tree
   across the channels) and the flat clock and flat timing checks (see
   `signoff/pending`).
