@@ -53,6 +53,8 @@ r18    788a422  top            global routing    -66.3     -586     -13.7 FF    
                                                                                             run    430.7 x 224.6 um die
 r19    ea97a28  top            detailed routing  +4.3 GR   0        +0.7 FF GR   0         n/r    50,075 instances, r17 tile,
                                 (ECO not run)                                               439.8 x 224.6 um die
+r20    fbff058  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF      0         0      28,610 cells, 87.48 x 86.94 um
+                                                                                                   die, 57.9%
 x5     e06074d  top            global routing    -24.2     -364     -4.3 FF      0         not    49,883 instances, r19
                                                                                             run    placement
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
@@ -65,7 +67,8 @@ Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r13_tile_leaf_balance.rst``, ``r14_eco_probe.rst``,
 ``r15_tile_third_pass.rst``, ``r16_top_fourth_pass.rst`` and
 ``r17_tile_clean_rebuild.rst``, ``r18_top_unit_regions.rst`` and
-``r19_top_wide_west_strip.rst``, which also records probe x5. Run r19 ran
+``r19_top_wide_west_strip.rst``, which also records probe x5, and
+``r20_tile_rebuild_fbff058.rst``. Run r19 ran
 its placement and clock tree at commit 98928b2 and its global route at
 ea97a28, and its figures are those of global routing (GR); its detailed
 routing ran at f0294da, and its DRC column was not read (n/r) when the

@@ -15,9 +15,10 @@ macros in all.
 aligner fills the west strip, the estimator and the configuration decoder
 the south strip, and the channel memory and reorder buffers the east strip.*
 
-**Status: not signed off. RTL frozen at commit 089ed2b.** The tile of run
-r17, rebuilt from an empty folder at the pinned thread count, passes
-(SIGNOFF PASS, 28 checks, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps). The
+**Status: not signed off. RTL frozen at commit 089ed2b.** The tile, rebuilt
+from an empty folder at the pinned thread count with the scripts of commit
+fbff058 (run r20, the same netlist as run r17), passes (SIGNOFF PASS, 28
+checks, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps). The
 top's latest signed-off database is still that of run r16 (before its ECO
 stage): 25 checks pass (drc, lvs, routing, IR drop, port skew, the bench
 and gate-level runs among them), and setup (-35.3 ps), hold on sample
@@ -108,8 +109,7 @@ Open, each listed in `signoff/pending` with its figure:
   outputs are optimistic by up to 15.1 ps at SS; the flat timing check
   covers those paths.
 - One `make signoff` from a clean checkout has not been run. Run r19 took
-  its stages at several commits (runs table), and the tile has not been
-  signed off at the scripts of the latest commit.
+  its stages at several commits (runs table).
 - The top's clock slew (166.9 ps on 42 pins, the tile reset copies' tree
   across the channels) and the flat clock and flat timing checks (see
   `signoff/pending`).
