@@ -115,3 +115,29 @@ Every failing path of its report starts at the estimator's
 ``memory_write_reg``, whose select crosses the die to the channel memory's
 write registers. The flow therefore balances the gates on the global routes
 only, as run r19 did (commit fbff058).
+
+Detailed routing
+================
+
+Detailed routing started from the second global route at twelve threads
+(commit f0294da) and converged more slowly than run r16's, which had 2
+violations after its fifth iteration. The router's counts after each
+iteration were:
+
+==========  ==========  ==========
+Iteration   r16         r19
+==========  ==========  ==========
+0           18,025      21,277
+1           4,020       5,563
+2           3,041       5,160
+3           233         563
+4           2           145
+5           1           109
+6           1           91
+7           not run     77
+8           not run     67
+==========  ==========  ==========
+
+Iteration 0 took 36 minutes. The routing had not ended when this record was
+written, so the run has no extracted figures, ECO, final stage or sign-off
+yet. The remaining markers were not read.
