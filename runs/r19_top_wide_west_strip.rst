@@ -136,8 +136,14 @@ Iteration   r16         r19
 6           1           91
 7           not run     77
 8           not run     67
+9           not run     20
+10          not run     10
+11          not run     9
+12          not run     9
 ==========  ==========  ==========
 
-Iteration 0 took 36 minutes. The routing had not ended when this record was
-written, so the run has no extracted figures, ECO, final stage or sign-off
-yet. The remaining markers were not read.
+Iteration 0 took 36 minutes, and the router had run for 3 h 50 min when
+this record was written, with 9 violations left after iterations 11 and 12.
+The run therefore has no extracted figures, ECO, final stage or sign-off
+yet. The remaining markers were not read. Its global-route database stands
+in the build folder, from which the routing can start again.
