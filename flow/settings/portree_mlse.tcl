@@ -283,7 +283,11 @@ set route_setup_margin_ps 50
 set route_hold_margin_ps  15
 set route_electrical_margin 20
 set route_tie_separation_um 1.0
-set route_end_iteration   64
+# Detailed routing stops after 20 iterations. In run r19 the markers fell to
+# 9 by iteration 11 and stayed there in iteration 12, at 4 to 20
+# minutes an iteration on one worker; what is left goes to the ECO stage's
+# routing, and the sign-off routing check judges the result.
+set route_end_iteration   20
 
 # The tile pairs are balanced again on the global routes, each until its
 # mean arrival is within half of this step of the latest pair's
