@@ -92,6 +92,7 @@ proc tile_internal_latency {lib} {
     lappend latency $value
   }
   set middle [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+  set ::tile_internal_half_range [expr {([lindex $latency 1] - [lindex $latency 0]) / 2.0}]
   puts [format "tile internal clock latency: %.1f to %.1f ps, middle %.1f ps" {*}$latency $middle]
   return $middle
 }
@@ -165,15 +166,47 @@ proc add_gate_groups {} {
   return $names
 }
 
-# Delay buffers in front of the early gates until each gate's flops are
-# within half a buffer's delay (at least 4 ps) of the latest gate's mean. The
-# scripts before and after each buffer keep the parasitics current. Returns
-# the buffers placed.
-proc balance_gate_groups {names buffer_cell prefix limit before after} {
-  if {![llength $names]} {
-    return 0
+# Latency target for delay buffers that can only make a group later. Each
+# candidate from the earliest to the latest group mean moves every earlier
+# group's mean to it, and the target is the one with the least flat skew, the
+# latest late arrival less the earliest early one under the given derate.
+# A group with a tile pin offset spans the tile's internal latency range too.
+proc balance_target {names derate} {
+  set windows {}
+  foreach name $names {
+    set arrivals [group_arrivals $name]
+    set mean [group_mean $name]
+    set width [expr {[dict get $::group_offsets $name] != 0.0 ? $::tile_internal_half_range : 0.0}]
+    lappend windows [list $mean [expr {[tcl::mathfunc::min {*}$arrivals] - $mean - $width}] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - $mean + $width}]]
   }
-  set target [tcl::mathfunc::max {*}[lmap name $names {group_mean $name}]]
+  set means [lmap window $windows {lindex $window 0}]
+  set best ""
+  for {set target [tcl::mathfunc::min {*}$means]} {$target <= [tcl::mathfunc::max {*}$means] + 0.5} {set target [expr {$target + 1.0}]} {
+    set early 1e9
+    set late -1e9
+    foreach window $windows {
+      lassign $window mean below above
+      set moved [expr {max($mean, $target)}]
+      set early [expr {min($early, $moved + $below)}]
+      set late [expr {max($late, $moved + $above)}]
+    }
+    set skew [expr {(1.0 + $derate) * $late - (1.0 - $derate) * $early}]
+    if {$best eq "" || $skew < [lindex $best 1] - 0.05} {
+      set best [list $target $skew $late]
+    }
+  }
+  puts [format "clock balance target %.1f ps: flat skew %.1f ps and latest arrival %.1f ps expected with %.0f%% derate" \
+    {*}$best [expr {$derate * 100}]]
+  return [lindex $best 0]
+}
+
+# Delay buffers in front of each early group's root until its mean is within
+# half a buffer's delay (at least 4 ps) of the target. The scripts before and
+# after each buffer keep the parasitics current. A buffer can make a group
+# earlier, where it unloads a long net from the trunk, and the loop then
+# goes on. Returns the buffers placed.
+proc balance_groups {names target buffer_cell prefix limit before after} {
   set count 0
   foreach name $names {
     set step 0.0
@@ -185,12 +218,6 @@ proc balance_gate_groups {names buffer_cell prefix limit before after} {
       set step [expr {[group_mean $name] - $mean}]
       incr count
     }
-  }
-  show_clock_groups "clock gates after balance"
-  foreach name $names {
-    dict unset ::group_roots $name
-    dict unset ::group_sinks $name
-    dict unset ::group_offsets $name
   }
   return $count
 }

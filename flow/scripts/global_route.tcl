@@ -73,32 +73,25 @@ if {$route_clock_groups} {
   }
   show_clock_groups "clock groups on global routes"
 
-  # The tile pairs are balanced to the latest of them. The region trees
-  # keep the balance of the clock stage: a delay buffer in front of a
-  # region's root unloads the long net from the port, which then arrives
-  # earlier, and on the east tree one buffer made the group 13 ps early.
-  set pairs [lsearch -all -inline [dict keys $group_roots] clock_tile_pair_*]
-  set target [tcl::mathfunc::max {*}[lmap group $pairs {group_mean $group}]]
-  set delay_count 0
-  foreach group $pairs {
-    while {$target - [group_mean $group] >= $route_clock_delay_step_ps / 2.0 && $delay_count < $cts_delay_limit} {
-      global_route -start_incremental
-      delay_group_root $group $cts_delay_buffer route_clock_delay_$delay_count
-      global_route -end_incremental
-      estimate_parasitics -global_routing
-      incr delay_count
-    }
-  }
-
-  # The flops behind the top's clock gates spread over 96 ps on the routes
-  # in run r19, while each gate's own flops stayed within a few ps. Each
-  # gate is balanced here and not at the clock stage, where lifting the
-  # gates lifted every group's target and cost 28 ps at global routing
-  # (probe x5).
+  # Every group is balanced to one target: the tile pairs, each of the
+  # top's clock gates and the top's region trees. The flat skew counts every
+  # flop and SRAM of both levels with the 5% derate, which alone takes about
+  # half of its 100 ps at these latencies. In run r19 only the pairs and the
+  # gates were balanced, each to the latest of its kind, and the groups
+  # spread over 457 to 553 ps.
   set gate_names [add_gate_groups]
-  set gate_delay_count [balance_gate_groups $gate_names $cts_delay_buffer route_gate_delay_ $cts_delay_limit \
+  set regions [lsearch -all -inline -not -exact [dict keys [top_group_roots]] gates]
+  set pairs [lsearch -all -inline [dict keys $group_roots] clock_tile_pair_*]
+  set balanced [concat $pairs $regions $gate_names]
+  set target [balance_target $balanced $route_clock_derate]
+  set delay_count [balance_groups $balanced $target $cts_delay_buffer route_clock_delay_ $route_clock_delay_limit \
     {global_route -start_incremental} {global_route -end_incremental; estimate_parasitics -global_routing}]
-  puts "clock gate delay buffers after global routing: $gate_delay_count"
+  show_clock_groups "clock groups and gates after balance"
+  foreach name $gate_names {
+    dict unset group_roots $name
+    dict unset group_sinks $name
+    dict unset group_offsets $name
+  }
 
   global_route -start_incremental
   detailed_placement

@@ -289,10 +289,11 @@ set route_tie_separation_um 1.0
 # routing, and the sign-off routing check judges the result.
 set route_end_iteration   20
 
-# The tile pairs are balanced again on the global routes, each until its
-# mean arrival is within half of this step of the latest pair's
+# Every clock group is balanced again on the global routes, to the target
+# of least flat skew under the specification's 5% OCV
 set route_clock_groups    1
-set route_clock_delay_step_ps 19
+set route_clock_delay_limit 150
+set route_clock_derate    0.05
 
 # Clock buffers whose sinks' slew at SS passes this get the next size; 65 ps
 # at SS reads about 58 ps at TT, where the limit is 60
