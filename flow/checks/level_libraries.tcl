@@ -28,11 +28,11 @@ proc level_libraries {settings corner} {
   set lib_dir [$reader eval {set lib_dir}]
   set dates [$reader eval {set lib_dates}]
   set libs {}
-  foreach group [$reader eval {concat $lib_groups $lib_groups_fast_vt}] {
+  foreach group [$reader eval {concat $lib_groups $lib_groups_fast_vt $lib_groups_slow_vt}] {
     set family [lindex [split $group _] 0]
     lappend libs $lib_dir/asap7sc7p5t_${group}_${corner}_nldm_[dict get $dates $family].lib.gz
   }
-  foreach lib [$reader eval {list $seq_lib $seq_lib_fast_vt}] {
+  foreach lib [$reader eval {list $seq_lib $seq_lib_fast_vt $seq_lib_slow_vt}] {
     lappend libs [string map [list _SS_ _${corner}_] $lib]
   }
   foreach lib [$reader eval {set macro_lib}] {

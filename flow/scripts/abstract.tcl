@@ -14,11 +14,11 @@ file mkdir $stage_dir/reports
 # One corner per session. With several loaded, every model takes the slow
 # clock-to-output, which hides hold misses at the top.
 set timing_libs {}
-foreach group [concat $lib_groups $lib_groups_fast_vt] {
+foreach group [concat $lib_groups $lib_groups_fast_vt $lib_groups_slow_vt] {
   set family [lindex [split $group _] 0]
   lappend timing_libs $lib_dir/asap7sc7p5t_${group}_${corner}_nldm_[dict get $lib_dates $family].lib.gz
 }
-foreach lib [list $seq_lib $seq_lib_fast_vt] {
+foreach lib [list $seq_lib $seq_lib_fast_vt $seq_lib_slow_vt] {
   lappend timing_libs [string map [list _SS_ _${corner}_] $lib]
 }
 foreach lib $macro_lib {

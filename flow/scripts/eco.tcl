@@ -3,7 +3,16 @@
 # ============================================================================
 
 set stage_corners {SS TT FF}
+set stage_slow_vt 1
 source $::env(FLOW_SCRIPTS)/load.tcl
+
+# A database floorplanned before a cell library joined the settings gets
+# its LEF here, so that the swaps below find every master
+foreach lef $cell_lefs {
+  if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+    read_lef -library $lef
+  }
+}
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
@@ -26,24 +35,35 @@ exec env SPEF_OUTPUT=$spef STAGE_DIR=$stage_dir/extract \
   openroad -threads [thread_count] -exit -no_init -log $stage_dir/extract.log \
   $::env(FLOW_SCRIPTS)/extract.tcl >@ stdout 2>@ stderr
 
+# A swapped cell leaves its nets' delays stale, and a state that the
+# repairs refuse (EST-0104), so the parasitics are read again after each
+# round of swaps
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::stage_corners {
+    read_spef -corner $corner $::spef
+  }
+}
+
 set ::clock_tree_built 1
 read_func_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach corner $stage_corners {
-  read_spef -corner $corner $spef
-}
+read_parasitics
 write_summary $stage_dir/reports/summary_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $stage_dir/reports/electrical_before.txt
 
-# Each cell's master and place, and each net's pins, before the repair
+# Each cell's outline and place, and each net's pins, before the repair.
+# Masters that differ only in threshold voltage share outline and pins.
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
+proc footprint {inst} {
+  return [regsub {_ASAP7_75t_(S?L|R)$} [[$inst getMaster] getName] {}]
+}
 set cells_before {}
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set cells_before [$inst getName] [list [footprint $inst] [$inst getLocation]]
 }
 set nets_before {}
 foreach net [$block getNets] {
@@ -55,6 +75,121 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# Setup misses are first repaired by swapping the LVT cells of each failing
+# path to SLVT, and hold misses by swapping them to RVT where the cell's
+# setup slack leaves room. Cells of another threshold voltage keep their
+# outline, pins and wires, so these repairs need no routing, and the
+# buffering repairs below act only where they fell short.
+proc swap_vt {cell from to} {
+  if {![regsub "_ASAP7_75t_$from\$" [get_property $cell ref_name] "_ASAP7_75t_$to" name]} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  [sta::sta_to_db_inst $cell] swapMaster $master
+  return 1
+}
+
+proc clock_gate_or_latch {cell} {
+  set name [get_property $cell ref_name]
+  foreach pattern {ICG* DHL* DLL*} {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc skipped_slow_vt {cell} {
+  set name [get_property $cell ref_name]
+  foreach pattern $::eco_slow_vt_skip {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc setup_slack_after {cell} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  return $slack
+}
+
+# The paths include their clock network, whose drivers keep their cells
+proc drives_clock {cell} {
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The cells of a round's paths are listed before any is swapped, since a
+# swap leaves the found paths stale
+proc swap_paths {kind margin setup_floor rounds} {
+  set swapped {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    if {$kind eq "setup"} {
+      set ends [find_timing_paths -path_delay max -scenes SS -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1]
+    } else {
+      set ends [find_timing_paths -path_delay min -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1]
+    }
+    set candidates {}
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        # A port's pin gives the cells on its net, and is passed over
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] == 1} {
+          dict set candidates [get_full_name $cell] $cell
+        }
+      }
+    }
+    set endpoints [llength $ends]
+    unset ends
+
+    set count 0
+    dict for {name cell} $candidates {
+      if {[dict exists $swapped $name] || [drives_clock $cell]} {
+        continue
+      }
+      if {[clock_gate_or_latch $cell]} {
+        set done 0
+      } elseif {$kind eq "setup"} {
+        set done [swap_vt $cell L SL]
+      } elseif {[skipped_slow_vt $cell] || [setup_slack_after $cell] < $setup_floor} {
+        set done 0
+      } else {
+        set done [swap_vt $cell L R]
+      }
+      if {$done} {
+        dict set swapped $name 1
+        incr count
+      }
+    }
+    if {!$count} {
+      break
+    }
+    read_parasitics
+    puts [format "eco: %s swap round %d, %d endpoints under %.1f ps, %d cells swapped, setup %.1f ps, hold %.1f ps" \
+      $kind $round $endpoints $margin $count [sta::worst_slack -scene SS -max] [sta::worst_slack -min]]
+  }
+  return [dict size $swapped]
+}
+
+set fast_vt_cells [swap_paths setup $eco_setup_margin_ps 0 $eco_vt_swap_rounds]
+scan_controls_live
+set slow_vt_cells [swap_paths hold $eco_hold_margin_ps $eco_hold_swap_setup_ps $eco_vt_swap_rounds]
+scan_controls_constant
+write_summary $stage_dir/reports/summary_swapped.txt
 
 # From here on the global router follows every change
 global_route -start_incremental
@@ -73,7 +208,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $cells_before $name] 0] eq [footprint $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -92,7 +227,7 @@ set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      [list [footprint $inst] [$inst getLocation]]} {
     continue
   }
   incr changed_cells
@@ -175,6 +310,8 @@ if {[dict size $touched]} {
 }
 
 set handle [open $stage_dir/reports/summary.txt w]
+puts $handle [format "%-24s %10d" "cells swapped to SLVT" $fast_vt_cells]
+puts $handle [format "%-24s %10d" "cells swapped to RVT" $slow_vt_cells]
 puts $handle [format "%-24s %10d" "cells changed" $changed_cells]
 puts $handle [format "%-24s %10d" "nets rerouted" [dict size $touched]]
 puts $handle [format "%-24s %10s" "routing violations" $violations]

@@ -3,6 +3,7 @@
 # ============================================================================
 
 set stage_corners {SS FF}
+set stage_slow_vt 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 set block [ord::get_db_block]

@@ -66,20 +66,28 @@ proc place_pin_groups {} {
 # The ports in repair_hold_inputs have no hold check in the functional mode
 # but one in shift, where they feed the chains' first flops. Their exception
 # is lifted for the repair and set again after it.
-proc repair_shift_hold {margin} {
+proc scan_controls_live {} {
   foreach port $::repair_live_ports {
     unset_case_analysis [get_ports $port]
   }
   if {[llength $::repair_hold_inputs]} {
     unset_path_exceptions -hold -from [get_ports $::repair_hold_inputs]
   }
-  repair_timing -hold -hold_margin $margin
+}
+
+proc scan_controls_constant {} {
   if {[llength $::repair_hold_inputs]} {
     set_false_path -hold -from [get_ports $::repair_hold_inputs]
   }
   foreach port $::repair_live_ports {
     set_case_analysis 0 [get_ports $port]
   }
+}
+
+proc repair_shift_hold {margin} {
+  scan_controls_live
+  repair_timing -hold -hold_margin $margin
+  scan_controls_constant
 }
 
 # An SRAM's clock pins get a buffer of their own beside them, fed from the
@@ -149,14 +157,21 @@ proc write_summary {path} {
 # sets stage_corners to {SS FF}, so that hold is repaired at the fast corner,
 # and the repairs on routes to {SS TT FF}, since hold at the top missed at
 # the typical corner too.
-# The SRAMs have a typical view only, which serves every corner.
+# The SRAMs have a typical view only, which serves every corner. RVT is read
+# from the ECO stage on, where hold paths may be swapped to it.
 proc corner_libraries {corner} {
+  set groups [concat $::lib_groups $::lib_groups_fast_vt]
+  set sequential [list $::seq_lib $::seq_lib_fast_vt]
+  if {[info exists ::stage_slow_vt]} {
+    lappend groups {*}$::lib_groups_slow_vt
+    lappend sequential $::seq_lib_slow_vt
+  }
   set libs {}
-  foreach group [concat $::lib_groups $::lib_groups_fast_vt] {
+  foreach group $groups {
     set family [lindex [split $group _] 0]
     lappend libs $::lib_dir/asap7sc7p5t_${group}_${corner}_nldm_[dict get $::lib_dates $family].lib.gz
   }
-  foreach lib [list $::seq_lib $::seq_lib_fast_vt] {
+  foreach lib $sequential {
     lappend libs [string map [list _SS_ _${corner}_] $lib]
   }
   foreach lib $::macro_lib {

@@ -11,19 +11,23 @@ set lef_dir               $platform_dir/lef
 # Libraries
 # ----------------------------------------------------------------------------
 
-# LVT maps the design, SLVT is loaded for later swaps on paths that need it
+# LVT maps the design. SLVT and RVT are loaded for the ECO's swaps on paths
+# that miss setup or hold.
 set lib_groups            {AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT}
 set lib_groups_fast_vt    {AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT}
+set lib_groups_slow_vt    {AO_RVT INVBUF_RVT OA_RVT SIMPLE_RVT}
 set lib_dates             {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
 set seq_lib               $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set seq_lib_fast_vt       $lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+set seq_lib_slow_vt       $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 set macro_lef             $lef_dir/fakeregfile_128x64.lef
 set macro_lib             $lib_dir/fakeregfile_128x64.lib
 
 set tech_lef              $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs             [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-                                $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+                                $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+                                $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
 set tracks_script         $platform_dir/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
@@ -47,7 +51,7 @@ set synth_load_ff         3.9
 set abc_script            {&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c}
 
 # Repair uses LVT cells of the synthesis set
-set repair_dont_use       {*_ASAP7_75t_SL DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* ICGx*DC* DHL* DLL*}
+set repair_dont_use       {*_ASAP7_75t_SL *_ASAP7_75t_R DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* ICGx*DC* DHL* DLL*}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -213,6 +217,12 @@ set route_clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_7
 set eco_setup_margin_ps   5
 set eco_hold_margin_ps    6
 set eco_route_attempts    4
+set eco_vt_swap_rounds    10
+set eco_hold_swap_setup_ps 60
+
+# The kit's RVT views of these cells have other arcs at FF than at SS
+# (STA-1111), so hold paths never swap them to RVT
+set eco_slow_vt_skip      {HAxp5* XNOR2* XOR2*}
 
 # ----------------------------------------------------------------------------
 # Finish
@@ -221,7 +231,8 @@ set eco_route_attempts    4
 set fill_cells            {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                            DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set gds_files             [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
-                                $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+                                $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
+                                $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]
 set gds_allow_empty       {fake.*}
 
 # ----------------------------------------------------------------------------
