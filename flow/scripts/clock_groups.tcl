@@ -202,21 +202,30 @@ proc balance_target {names derate} {
 }
 
 # Delay buffers in front of each early group's root until its mean is within
-# half a buffer's delay (at least 4 ps) of the target. The scripts before and
-# after each buffer keep the parasitics current. A buffer can make a group
-# earlier, where it unloads a long net from the trunk, and the loop then
-# goes on. Returns the buffers placed.
-proc balance_groups {names target buffer_cell prefix limit before after} {
+# half a buffer's delay of the target, the first buffer's delay being taken
+# as the given step. The scripts before and after each buffer keep the
+# parasitics current. A buffer unloads the net that feeds its group, which
+# makes the other groups on that net earlier, so the groups are passed over
+# again until none takes a buffer. Returns the buffers placed.
+proc balance_groups {names target step buffer_cell prefix limit before after} {
   set count 0
-  foreach name $names {
-    set step 0.0
-    while {$target - [group_mean $name] >= max($step / 2.0, 4.0) && $count < $limit} {
-      set mean [group_mean $name]
-      uplevel #0 $before
-      delay_group_root $name $buffer_cell $prefix$count
-      uplevel #0 $after
-      set step [expr {[group_mean $name] - $mean}]
-      incr count
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set placed 0
+    foreach name $names {
+      set delay $step
+      while {$target - [group_mean $name] >= max($delay / 2.0, 4.0) && $count < $limit} {
+        set mean [group_mean $name]
+        uplevel #0 $before
+        delay_group_root $name $buffer_cell $prefix$count
+        uplevel #0 $after
+        set delay [expr {[group_mean $name] - $mean}]
+        incr count
+        incr placed
+      }
+    }
+    puts "clock balance pass $pass: $placed delay buffers"
+    if {!$placed} {
+      break
     }
   }
   return $count

@@ -71,7 +71,8 @@ if {$route_clock_groups} {
     dict set group_sinks $group [group_tree_sinks $root]
     dict set group_offsets $group 0.0
   }
-  show_clock_groups "clock groups on global routes"
+  set gate_names [add_gate_groups]
+  show_clock_groups "clock groups and gates on global routes"
 
   # Every group is balanced to one target: the tile pairs, each of the
   # top's clock gates and the top's region trees. The flat skew counts every
@@ -79,12 +80,12 @@ if {$route_clock_groups} {
   # half of its 100 ps at these latencies. In run r19 only the pairs and the
   # gates were balanced, each to the latest of its kind, and the groups
   # spread over 457 to 553 ps.
-  set gate_names [add_gate_groups]
   set regions [lsearch -all -inline -not -exact [dict keys [top_group_roots]] gates]
   set pairs [lsearch -all -inline [dict keys $group_roots] clock_tile_pair_*]
   set balanced [concat $pairs $regions $gate_names]
   set target [balance_target $balanced $route_clock_derate]
-  set delay_count [balance_groups $balanced $target $cts_delay_buffer route_clock_delay_ $route_clock_delay_limit \
+  set delay_count [balance_groups $balanced $target $route_clock_delay_step_ps $cts_delay_buffer route_clock_delay_ \
+    $route_clock_delay_limit \
     {global_route -start_incremental} {global_route -end_incremental; estimate_parasitics -global_routing}]
   show_clock_groups "clock groups and gates after balance"
   foreach name $gate_names {

@@ -295,8 +295,10 @@ set route_tie_separation_um 1.0
 set route_end_iteration   20
 
 # Every clock group is balanced again on the global routes, to the target
-# of least flat skew under the specification's 5% OCV
+# of least flat skew under the specification's 5% OCV. A delay buffer adds
+# about 19 ps there.
 set route_clock_groups    1
+set route_clock_delay_step_ps 19
 set route_clock_delay_limit 150
 set route_clock_derate    0.05
 
