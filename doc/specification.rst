@@ -670,17 +670,24 @@ the flops behind its gates. Delay buffers are then placed ahead of each
 group's root until the mean late arrival of its sinks is within half a
 buffer delay of the latest group's, 60 at most.
 
-The tile pins are balanced once more on the global routes, each pair of
-tiles as a group of its own, because the router takes the south row's trunk
-round the crowded south strip, which the placement estimate does not see.
-Delay buffers go ahead of each early pair's buffer until its mean is within
-half a buffer delay of the latest pair's. The subtrees below the aligner's
-21 clock gates differ in depth, so that their flops spread over up to 96 ps
-on the global routes while each gate's own flops lie within a few ps. Delay
-buffers are therefore placed ahead of each early gate in the same way,
-until the mean of its flops is within half a buffer delay of the latest
-gate's. Balancing the gates at the clock stage instead lifted every group's
-target and cost 28 ps of setup at global routing. Clock buffers whose sinks see more
+Every group is balanced once more on the global routes, because the router
+takes the south row's trunk round the crowded south strip and the aligner's
+gated subtrees apart, which the placement estimate does not see. On run
+r19's global routes the tile pairs' means lay within 9 ps, the flops behind
+the aligner's 21 clock gates spread over 96 ps while each gate's own flops
+lay within a few ps, and the reorder's flops were 40 ps earlier than the
+rest. Each tile pair, each top unit and each clock gate is then a group of
+its own, and all are delayed to one target. A delay buffer can only make a
+group later, so the target is chosen between the earliest and the latest
+group mean as the one that leaves the least flat skew, the latest late
+arrival less the earliest early arrival with the 5% derate, counting each
+group's earliest and latest sink and, for a tile pair, the tile's internal
+latency range. Delay buffers go ahead of each early group's root until its
+mean is within half a buffer delay of the target, and the groups are passed
+over again until none takes a buffer, since a buffer ahead of one gate
+unloads the net that feeds its neighbours. Balancing the gates at the clock
+stage as well lifted every group's target and cost 28 ps of setup at global
+routing. Clock buffers whose sinks see more
 than 65 ps of slew at SS on the global routes are then sized up one step,
 which keeps the 60 ps clock slew limit at TT.
 
@@ -711,7 +718,14 @@ because an SRAM draws its current through M4 rails only 0.096 um wide to
 the nearest M5 vias.
 
 Cells are LVT, with SLVT only where a path needs it and at most 25% of each
-level's cells.
+level's cells. The ECO stage on the routed database swaps the LVT cells of
+each path that misses setup by its margin to SLVT, and those of each path
+that misses hold to RVT where the cell's setup slack is at least 60 ps.
+Cells of the three threshold voltages share outline and pins, so a swap
+keeps the wires, and only what the swaps leave is repaired with buffers,
+which need detailed routing again. Clock-tree cells, clock gates and
+latches keep their cells. The kit's RVT half-adder, XOR and XNOR views have
+other arcs at FF than at SS, so those cells are never swapped to RVT.
 
 14 Scan
 =======

@@ -57,6 +57,8 @@ r20    fbff058  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF     
                                                                                                    die, 57.9%
 x5     e06074d  top            global routing    -24.2     -364     -4.3 FF      0         not    49,883 instances, r19
                                                                                             run    placement
+r21    1ca62c8  ``mlse_tile``  ECO probe, GDS,   +49.5     0        +8.0 FF      n/a       0      r20 routed database, 125
+                               partial sign-off                                                   SLVT and 12 RVT swaps
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
@@ -68,7 +70,10 @@ Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r15_tile_third_pass.rst``, ``r16_top_fourth_pass.rst`` and
 ``r17_tile_clean_rebuild.rst``, ``r18_top_unit_regions.rst`` and
 ``r19_top_wide_west_strip.rst``, which also records probe x5, and
-``r20_tile_rebuild_fbff058.rst``. Run r19 ran
+``r20_tile_rebuild_fbff058.rst`` and ``r21_eco_threshold_swaps.rst``. Run
+r21 is a probe of the ECO stage on run r20's routed database with raised
+margins, and its figures are sign-off's (placement, lvs, routing, equiv,
+slack and drc only). Run r19 ran
 its placement and clock tree at commit 98928b2 and its global route at
 ea97a28, and its figures are those of global routing (GR); its detailed
 routing ran at f0294da, and its DRC column was not read (n/r) when the

@@ -322,8 +322,14 @@ set eco_slow_vt_skip      {HAxp5* XNOR2* XOR2*}
 # Finish
 # ----------------------------------------------------------------------------
 
-set fill_cells            {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                           DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each gap is filled with the implant of its neighbours, so every threshold
+# voltage that the ECO may swap to has its fill cells
+set fill_cells            {}
+foreach vt {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 set gds_files             [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
                                 $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
                                 $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]
