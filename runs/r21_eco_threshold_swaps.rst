@@ -2,9 +2,9 @@
 .. r21_eco_threshold_swaps.rst: ECO by threshold-voltage swaps, tile probe
 .. ===========================================================================
 
-==============================================
+===============================================
 r21: ECO by threshold-voltage swaps, tile probe
-==============================================
+===============================================
 
 The ECO stage of commits 1ca62c8 and later, run on the routed database of
 run r20 with a copy of the tile's settings whose ECO margins were raised to

@@ -40,8 +40,8 @@ r11    b6d7922  top            detailed routing  +2.4 GR   0        +14.0 FF GR 
 r12    1f151d3  top            GDS               -35.3     -1,146   -16.0 FF     0         0      45,491 instances, r06 tile,
                                                                                                    418.6 x 220.3 um die
 r13    1f151d3  ``mlse_tile``  extraction        +6.3      0        +10.2 FF     0         0      70,430 instances with fill
-r14    2d695e8  top, tile      ECO probes        -34.5     -1,201   -20.2 FF     n/a       2,257  r12 and r10 databases, stopped
-                                                  before                                    iter 0
+r14    2d695e8  top, tile      ECO probes        -34.5     -1,201   -20.2 FF     n/a       2,257  r12 and r10 databases,
+                               (stopped)                                                          stopped after iteration 0
 r15    9e290df  ``mlse_tile``  GDS, sign-off     +25.1     0        +9.6 FF      0         0      28,610 cells, 87.48 x 86.94 um
                                                                                                    die, 57.9%
 r16    dfba0a5  top            GDS, sign-off     -35.3     -278     -4.4 FF      0         0      37,155 cells, r15 tile,
@@ -52,7 +52,7 @@ r17    b6785a9  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF     
 r18    788a422  top            global routing    -66.3     -586     -13.7 FF     n/r       not    48,367 instances, r17 tile,
                                                                                             run    430.7 x 224.6 um die
 r19    ea97a28  top            detailed routing  +4.3 GR   0        +0.7 FF GR   0         n/r    50,075 instances, r17 tile,
-                                (ECO not run)                                               439.8 x 224.6 um die
+                               (ECO not run)                                                      439.8 x 224.6 um die
 r20    fbff058  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF      0         0      28,610 cells, 87.48 x 86.94 um
                                                                                                    die, 57.9%
 x5     e06074d  top            global routing    -24.2     -364     -4.3 FF      0         not    49,883 instances, r19
