@@ -98,7 +98,9 @@ the budgets.
      - At most 240 ps inside a tile, 300 ps to a tile's clock pin, nominal
        total under 566 ps.
      - flat clock script at SS with 5% derate: insertion 520.5 ps met,
-       skew 154.1 ps against 100 ps still open (run r16)
+       skew 154.1 ps against 100 ps still open (run r16); every top clock
+       group balanced to one target on global routes gives about 95 ps
+       there (probe x6, run r22), not yet routed
    * - 10
      - minor
      - Counting preamble position 0 adds a ninth, biased term to one
