@@ -8,11 +8,11 @@ CHECKS_SIM   := $(BUILD)/checks_sim
 SIM_THREADS  := 3
 SIM_MODELS   := rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x128.sv rtl/models/fakeregfile_64x64.sv
 
-# Kit cells of both Vt flavours, the same sets that synthesis and repair use
+# Kit cells of the three threshold voltages that the routed netlists may hold
 SIM_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SIM_LIBERTY  := $(foreach group,AO OA SIMPLE,$(foreach vt,LVT SLVT,$(SIM_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
-                $(foreach vt,LVT SLVT,$(SIM_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
-                $(foreach vt,LVT SLVT,$(SIM_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SIM_LIBERTY  := $(foreach group,AO OA SIMPLE,$(foreach vt,LVT SLVT RVT,$(SIM_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+                $(foreach vt,LVT SLVT RVT,$(SIM_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
+                $(foreach vt,LVT SLVT RVT,$(SIM_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
 help: help-checks-sim
 help-checks-sim:
