@@ -10,11 +10,14 @@ file mkdir $stage_dir/reports
 # Shared steps
 # ----------------------------------------------------------------------------
 
-# SLVT, the smallest sizes and the flops without scan twins stay out of
-# repair. A later stage may lift SLVT for the paths that need it.
+# SLVT, RVT, the smallest sizes and the flops without scan twins stay out
+# of repair. RVT is read only from the ECO stage on.
 proc apply_dont_use {} {
   foreach pattern $::repair_dont_use {
-    set_dont_use [get_lib_cells $pattern]
+    set cells [get_lib_cells -quiet $pattern]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
   }
 }
 
