@@ -202,6 +202,10 @@ if {[catch {repair_shift_hold $eco_hold_margin_ps} message]} {
   }
 }
 
+# A replaced cell leaves a parasitics state that the repairs refuse
+# (EST-0104), so the slew drivers are sized after them
+set slew_drivers [size_up_slew_drivers $route_slew_buffer_sizes 0]
+
 # Only new and resized cells move: the others are locked while they are
 # legalized
 set locked {}
@@ -312,6 +316,7 @@ if {[dict size $touched]} {
 set handle [open $stage_dir/reports/summary.txt w]
 puts $handle [format "%-24s %10d" "cells swapped to SLVT" $fast_vt_cells]
 puts $handle [format "%-24s %10d" "cells swapped to RVT" $slow_vt_cells]
+puts $handle [format "%-24s %10d" "slew drivers sized up" $slew_drivers]
 puts $handle [format "%-24s %10d" "cells changed" $changed_cells]
 puts $handle [format "%-24s %10d" "nets rerouted" [dict size $touched]]
 puts $handle [format "%-24s %10s" "routing violations" $violations]

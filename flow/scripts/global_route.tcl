@@ -188,6 +188,7 @@ if {[catch {repair_shift_hold $route_hold_margin_ps} message]} {
   puts "hold repair stopped: $message"
   scan_controls_constant
 }
+puts "slew drivers sized up: [size_up_slew_drivers $route_slew_buffer_sizes $route_electrical_margin]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_final.rpt
 estimate_parasitics -global_routing

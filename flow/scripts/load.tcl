@@ -93,6 +93,44 @@ proc repair_shift_hold {margin} {
   scan_controls_constant
 }
 
+# repair_design leaves some buffers over the slew limit: in runs r19 and r22
+# the window-start buffers in the aligner that drive two tiles across the die
+# (553 ps at SS against 320 ps). Each buffer whose output still breaks the
+# limit takes the next size of the ladder until it meets the limit less the
+# margin, or is the largest. Returns the buffers sized.
+proc size_up_slew_drivers {sizes margin_percent} {
+  set report [file join $::stage_dir reports slew_drivers.txt]
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set sized {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set step [lsearch -exact $sizes [get_property $cell ref_name]]
+    if {$step < 0} {
+      set step [expr {[regexp {^BUFx[12]_} [get_property $cell ref_name]] ? -1 : [llength $sizes]}]
+    }
+    while {$step < [llength $sizes] - 1
+           && [get_property $pin slew_max] > $limit * (1.0 - $margin_percent / 100.0)} {
+      incr step
+      replace_cell $cell [lindex [get_lib_cells */[lindex $sizes $step]] 0]
+      dict set sized [get_full_name $cell] [lindex $sizes $step]
+    }
+  }
+  dict for {name master} $sized {
+    puts [format "slew driver %s sized to %s" $name $master]
+  }
+  return [dict size $sized]
+}
+
 # An SRAM's clock pins get a buffer of their own beside them, fed from the
 # net that feeds the nearest driver of the given leaf nets
 proc buffer_sram_clock {name pins leaf_nets buffer_cell} {

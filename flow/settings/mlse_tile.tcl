@@ -204,6 +204,7 @@ set route_layer_rc        {}
 set route_setup_margin_ps 5
 set route_hold_margin_ps  10
 set route_electrical_margin 0
+set route_slew_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set route_tie_separation_um 1.0
 set route_end_iteration   64
 set route_clock_groups    0

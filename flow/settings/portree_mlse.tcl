@@ -287,6 +287,7 @@ set route_layer_rc {
 set route_setup_margin_ps 50
 set route_hold_margin_ps  15
 set route_electrical_margin 20
+set route_slew_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set route_tie_separation_um 1.0
 # Detailed routing stops after 20 iterations. In run r19 the markers fell to
 # 9 by iteration 11 and stayed there in iteration 12, at 4 to 20
