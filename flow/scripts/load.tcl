@@ -40,9 +40,9 @@ proc place_pin_groups {} {
   set width [expr {[$die dx] / double($dbu)}]
   set height [expr {[$die dy] / double($dbu)}]
 
+  set clock_x [expr {round($width / 2 / 0.048) * 0.048 + 0.012}]
   place_pin -pin_name $::clock_port -layer $::pin_layer_vertical \
-    -location [list [expr {round($width / 2 / 0.048) * 0.048 + 0.012}] 0] \
-    -pin_size {0.024 0.24} -force_to_die_boundary
+    -location [list $clock_x 0] -pin_size {0.024 0.24} -force_to_die_boundary
 
   foreach {edge from to patterns} $::pin_groups {
     set names {}
@@ -58,8 +58,12 @@ proc place_pin_groups {} {
     set_io_pin_constraint -pin_names $names -region $side:$start-$end
   }
 
+  # The pin placer keeps its own pins apart but not from the clock pin: in
+  # run r19 it put fab_clk on the next M5 track, and the router could not
+  # clear the spacing marker between the two pins
   place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical \
-    -corner_avoidance $::pin_corner_gap_um -min_distance 0.096
+    -corner_avoidance $::pin_corner_gap_um -min_distance 0.096 \
+    -exclude bottom:[format %.3f [expr {$clock_x - 0.5}]]-[format %.3f [expr {$clock_x + 0.5}]]
 }
 
 # Setup is repaired in the functional mode, where the scan controls are
