@@ -119,10 +119,14 @@ only, as run r19 did (commit fbff058).
 Detailed routing
 ================
 
-Detailed routing started from the second global route at twelve threads
-(commit f0294da) and converged more slowly than run r16's, which had 2
-violations after its fifth iteration. The router's counts after each
-iteration were:
+The first detailed routing started from the second global route at twelve
+threads (commit f0294da) and converged more slowly than run r16's, which
+had 2 violations after its fifth iteration. The session that ran it ended
+after 3 h 50 min, with 9 violations left after iterations 11 and 12, and
+wrote no database. Routing ran again from the same global-route database at
+commit 3a83682, which caps the top's detailed routing at 20 iterations. It
+repeated the first attempt's counts, since the thread count was the same,
+and ended after 14,229 s. The router's counts after each iteration were:
 
 ==========  ==========  ==========
 Iteration   r16         r19
@@ -140,10 +144,60 @@ Iteration   r16         r19
 10          not run     10
 11          not run     9
 12          not run     9
+13 to 15    not run     2
+16 to 20    not run     1
 ==========  ==========  ==========
 
-Iteration 0 took 36 minutes, and the router had run for 3 h 50 min when
-this record was written, with 9 violations left after iterations 11 and 12.
-The run therefore has no extracted figures, ECO, final stage or sign-off
-yet. The remaining markers were not read. Its global-route database stands
-in the build folder, from which the routing can start again.
+Iterations 7 and 8 took about 20 minutes each on a single worker. The one
+marker left lies between two port pins that the router cannot move:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:core_clk net:fab_clk
+           bbox = (219.9120, 0.0000) - (219.9360, 0.1310) on Layer M5
+
+The pin placer had put ``fab_clk`` on the M5 track next to ``core_clk`` at
+the south centre, since it keeps its own pins apart but not from the clock
+pin that the floorplan places first. Commit 501567d keeps 0.5 um clear on
+each side of the clock pin, and a floorplan of the top at that commit puts
+``fab_clk`` at 220.416 um and the resets at 219.264 and 219.360 um, with
+``core_clk`` at 219.888 um.
+
+ECO
+===
+
+The ECO stage ran at commit 83b51de, the first at the top with the
+threshold-voltage swaps of run r21. On the extracted wires the routed
+database read 80 ps worse than its global route for setup:
+
+.. code-block:: text
+
+   setup WNS (SS)                -75.6 ps
+   setup TNS (SS)              -1741.9 ps
+   hold WNS (FF)                  -3.5 ps
+   hold WNS (SS)                 -19.0 ps
+
+The swaps repaired both without moving a cell:
+
+.. code-block:: text
+
+   eco: setup swap round 0, 97 endpoints under 10.0 ps, 1023 cells swapped, setup 18.8 ps, hold -19.1 ps
+   eco: hold swap round 0, 123 endpoints under 10.0 ps, 382 cells swapped, setup 18.8 ps, hold 9.0 ps
+   eco: hold swap round 1, 9 endpoints under 10.0 ps, 6 cells swapped, setup 18.8 ps, hold 9.0 ps
+
+The design-rule repair then found 19 slew misses and placed 14 buffers, the
+hold repair placed 8 hold buffers for the last endpoints under its 10 ps
+margin, and the three window-start buffers were sized to ``BUFx4``. That
+left 25 cells added, resized or moved and 46 nets to route again:
+
+.. code-block:: text
+
+   eco: 25 cells added, resized or moved, 46 nets touched, 24 wires removed
+   setup WNS (SS)                 18.8 ps
+   hold WNS (FF)                  10.0 ps
+   hold WNS (SS)                  13.0 ps
+   instances                     50097
+
+The 80 ps between global route and extraction on setup was not broken down
+by layer and path in this run.
