@@ -104,8 +104,8 @@ staging registers behind the latest gates:
 
 At FF the gated branch, whose wires do not speed up with the cells, is
 87 ps later than the aligner's tree, against about 30 ps at SS. Which of
-the later steps took the 39 ps was not found. Commit 0824bc5 repairs hold
-once more after the last setup and design-rule repairs, and probe x7 runs
+the later steps took the 39 ps was not found. Commit 0824bc5 repaired hold
+once more after the last setup and design-rule repairs, and probe x7 ran
 the stage with it.
 
 The same three window-start nets as in r19 stay over the slew limit,
@@ -113,3 +113,34 @@ The same three window-start nets as in r19 stay over the slew limit,
 aligner across the die to a tile's west edge (553.4, 518.2 and 378.3 ps
 against 320 ps). The design-rule repair placed no buffer on them, and the
 cause was not found.
+
+Probe x7
+========
+
+Probe x7 repeated x6 to its last repairs, as the thread count and inputs
+were the same, and then repaired hold once more. That repair found 418
+endpoints under its 15 ps margin and placed 6 buffers before it stopped:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 418 endpoints with hold violations.
+       0 |       0 |       0 |            0 |    +0.0% | -28.133 | -77.872 | ...block_data[31]_reg/SI
+   final |       0 |       6 |            0 |    +0.0% |   6.688 |   0.000 | ...block_data[31]_reg/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The legalization after it moved cells by 18,854 um in all (3,879 um in x6),
+and the stage ended far worse:
+
+.. code-block:: text
+
+   setup WNS (SS)               -460.6 ps
+   setup TNS (SS)            -190610.3 ps
+   hold WNS (FF)                 -24.6 ps
+   hold WNS (SS)                 -34.7 ps
+
+The worst path starts at ``u_input_aligner/sample_data[122]_reg``, whose
+output drives 68.73 fF at 911 ps of slew, against a few fF on its path in
+x6. Which of the last steps gave that net its load was not found. The last
+hold repair is taken out again (commit 2b6e8f1), and hold misses left at
+the end of global routing go to the ECO stage, whose swaps repaired run
+r19's hold at SS from -19.0 to +13.0 ps without routing.

@@ -176,18 +176,13 @@ estimate_parasitics -global_routing
 # at the top, so setup is repaired once more, with the routes following.
 # The legalization after it moved cells along the top's crowded west strip
 # and left 58 pins over the slew limit, so the design rules come last.
-#
-# In probe x6 those steps took hold at FF from +15.0 to -23.7 ps, on shift
-# paths into the aligner's gated staging registers, so hold is repaired once
-# more, last.
+# With a last hold repair here (probe x7) the stage ended with an aligner
+# sample register driving 68.7 fF at 911 ps of slew and setup at -460.6 ps,
+# so hold misses left here go to the ECO stage's swaps.
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin_ps
 detailed_placement
 repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
-if {[catch {repair_shift_hold $route_hold_margin_ps} message]} {
-  puts "hold repair stopped: $message"
-  scan_controls_constant
-}
 puts "slew drivers sized up: [size_up_slew_drivers $route_slew_buffer_sizes $route_electrical_margin]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_final.rpt
