@@ -141,6 +141,6 @@ and the stage ended far worse:
 The worst path starts at ``u_input_aligner/sample_data[122]_reg``, whose
 output drives 68.73 fF at 911 ps of slew, against a few fF on its path in
 x6. Which of the last steps gave that net its load was not found. The last
-hold repair is taken out again (commit 2b6e8f1), and hold misses left at
+hold repair is taken out again (commit 8d07594), and hold misses left at
 the end of global routing go to the ECO stage, whose swaps repaired run
 r19's hold at SS from -19.0 to +13.0 ps without routing.
