@@ -24,11 +24,17 @@ stage): 25 checks pass (drc, lvs, routing, IR drop, port skew, the bench
 and gate-level runs among them), and setup (-35.3 ps), hold on sample
 inputs (-24.9 ps at SS), slew on 20 pins and clock slew (166.9 ps) miss.
 Run r19 widened the west strip to 34 um, where the aligner's buses had
-overflowed the vertical tracks, and balances the aligner's clock gates on
-the global routes. Its global route is the first of the top to meet setup
-and hold (+4.3 ps setup, +0.7 ps hold at FF), and it was in detailed
-routing when this was written, with no ECO, final stage or sign-off run
-(`runs/r19_top_wide_west_strip.rst`, with its placed picture).
+overflowed the vertical tracks, and is the first top to meet setup and hold
+on its global routes (+4.3 ps, +0.7 ps at FF). Its detailed routing ended
+with one marker, between two clock port pins that the pin placer had put on
+adjacent tracks (fixed in the floorplan since). On the extracted wires it
+read -75.6 ps setup and -19.0 ps hold at SS, and the ECO stage, which now
+swaps the cells of failing paths to SLVT for setup and to RVT for hold
+without moving them, brought it to +18.8 ps setup and +10.0 ps hold at FF
+with 1,411 swaps, 22 buffers and 46 nets routed again
+(`runs/r19_top_wide_west_strip.rst`). Probes x6 and x7 (run r22) balance
+every top clock group to one latency target on the global routes, which
+brings the flat skew estimate from about 150 to about 95 ps.
 
 ## Targets and measured results
 
@@ -86,8 +92,10 @@ Closed:
   skew, levels and register matching passing.
 - An ECO stage on the routed database at both levels, with extraction in
   a session of its own (run r14 found that extraction in the ECO session
-  breaks the router) and a retry when the router finds a pin without an
-  access point.
+  breaks the router). It first swaps the cells of each failing path to
+  another threshold voltage, which keeps every wire (run r21 on the tile,
+  run r19 on the top), and only what that leaves is buffered and routed
+  again, with a retry when the router finds a pin without an access point.
 - The project's own checks, each seen to fail on a bad input: the scan shift
   through all 28 chains of the routed top, the four-state reset, flat timing
   and the flat clock, and the layout check (SLVT share, utilization,
@@ -97,11 +105,10 @@ Open, each listed in `signoff/pending` with its figure:
 
 - Top timing on extracted wires in run r16 before the ECO: setup -35.3 ps
   (19 endpoints), hold -24.9 ps at SS from the sample inputs, and 20 slew
-  misses. Run r19 met setup and hold on its global routes, but was not
-  routed to the end, extracted or signed off in the session that ran it.
-  The router has no incremental mode, so an ECO at the top costs full
-  detailed-routing passes (about an hour, run r18 record); the flow aims at
-  a routed top that needs no ECO, as the tile of run r17 needed none.
+  misses. Run r19's ECO stage met setup and hold before its routing, and
+  its sign-off had not ended when this was written. The router has no
+  incremental mode, so every ECO that places a cell costs a full
+  detailed-routing pass at the top (about 30 minutes an iteration).
 - The top's timing views and the check of both levels' views
   (`make check-views`) wait for a final top database. The tile's late and
   early models pass the check. The sign-off command reads one model per
