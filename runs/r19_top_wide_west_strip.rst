@@ -200,4 +200,21 @@ left 25 cells added, resized or moved and 46 nets to route again:
    instances                     50097
 
 The 80 ps between global route and extraction on setup was not broken down
-by layer and path in this run.
+by layer. A session on the routed database with the ECO's extracted
+parasitics gives the worst path, from the estimator's ``memory_write_reg``
+across the south strip into the channel memory's write registers, the path
+that led r19's global route too (+4.98 ps there):
+
+.. code-block:: text
+
+   479.7  479.7   clock network delay (propagated)
+     2   22.8   32.7  111.8  755.4 ^ wire1177/Y (BUFx16f_ASAP7_75t_L)
+     1   23.3   20.1   75.5 1156.0 v wire675/Y (BUFx16f_ASAP7_75t_L)
+     1   20.2   18.0   70.4 1226.4 v wire674/Y (BUFx16f_ASAP7_75t_L)
+     1   23.6   21.0   82.9 1309.2 v wire673/Y (BUFx16f_ASAP7_75t_L)
+   436.1 1339.1   clock network delay (propagated)
+                  -75.6   slack (VIOLATED)
+
+Eleven repeaters carry the select over the die, each driving 15 to 29 fF at
+50 to 112 ps, and the capture clock at the channel memory's registers is
+43.6 ps earlier than the launch clock at the estimator's.
