@@ -215,6 +215,7 @@ that led r19's global route too (+4.98 ps there):
    436.1 1339.1   clock network delay (propagated)
                   -75.6   slack (VIOLATED)
 
-Eleven repeaters carry the select over the die, each driving 15 to 29 fF at
-50 to 112 ps, and the capture clock at the channel memory's registers is
-43.6 ps earlier than the launch clock at the estimator's.
+Fourteen buffers carry the select across the die, and the seven wire
+repeaters among them each drive 12 to 24 fF at 42 to 112 ps. The capture
+clock at the channel memory's registers is 43.6 ps earlier than the launch
+clock at the estimator's.
