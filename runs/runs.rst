@@ -51,14 +51,18 @@ r17    b6785a9  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF     
                                                                                                    die, 57.9%
 r18    788a422  top            global routing    -66.3     -586     -13.7 FF     n/r       not    48,367 instances, r17 tile,
                                                                                             run    430.7 x 224.6 um die
-r19    ea97a28  top            detailed routing  +4.3 GR   0        +0.7 FF GR   0         n/r    50,075 instances, r17 tile,
-                               (ECO not run)                                                      439.8 x 224.6 um die
+r19    ea97a28  top            ECO routing       +18.8     0        +10.0 FF     0         1      50,097 instances, r17 tile,
+                               (not ended)                                                        439.8 x 224.6 um die
 r20    fbff058  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF      0         0      28,610 cells, 87.48 x 86.94 um
                                                                                                    die, 57.9%
 x5     e06074d  top            global routing    -24.2     -364     -4.3 FF      0         not    49,883 instances, r19
                                                                                             run    placement
 r21    1ca62c8  ``mlse_tile``  ECO probe, GDS,   +49.5     0        +8.0 FF      n/a       0      r20 routed database, 125
                                partial sign-off                                                   SLVT and 12 RVT swaps
+x6     94b283a  top            global routing    +13.0     0        -23.7 FF     0         not    50,151 instances, r19 clock
+                                                                                            run    database
+x7     0824bc5  top            global routing    -460.6    -190610  -24.6 FF     0         not    50,594 instances, r19 clock
+                                                                                            run    database
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
@@ -70,14 +74,18 @@ Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r15_tile_third_pass.rst``, ``r16_top_fourth_pass.rst`` and
 ``r17_tile_clean_rebuild.rst``, ``r18_top_unit_regions.rst`` and
 ``r19_top_wide_west_strip.rst``, which also records probe x5, and
-``r20_tile_rebuild_fbff058.rst`` and ``r21_eco_threshold_swaps.rst``. Run
+``r20_tile_rebuild_fbff058.rst``, ``r21_eco_threshold_swaps.rst`` and
+``r22_top_clock_one_target.rst``, which records probes x6 and x7, run at
+three threads. Run
 r21 is a probe of the ECO stage on run r20's routed database with raised
 margins, and its figures are sign-off's (placement, lvs, routing, equiv,
 slack and drc only). Run r19 ran
-its placement and clock tree at commit 98928b2 and its global route at
-ea97a28, and its figures are those of global routing (GR); its detailed
-routing ran at f0294da, and its DRC column was not read (n/r) when the
-record was written. Run r18
+its placement and clock tree at commit 98928b2, its global route at
+ea97a28 (+4.3 ps setup, +0.7 ps hold at FF), its detailed routing at
+3a83682 and its ECO stage at 83b51de. Its figures are the ECO stage's on
+extracted wires after its swaps and repairs and before its routing, whose
+end had not come when the record was written, and its DRC column is the
+count at the end of detailed routing. Run r18
 ran to its clock tree at commit b6785a9 and its global route at 788a422;
 its overflow was not read (n/r). Run r14's figures are those of the top
 probe before its repair, and its DRC column the router's count after
