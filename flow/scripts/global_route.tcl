@@ -117,10 +117,12 @@ if {[catch {repair_shift_hold $route_hold_margin_ps} message]} {
     set_case_analysis 0 [get_ports $port]
   }
 }
+write_summary $stage_dir/reports/summary_after_hold.txt
 
 # Hold buffers can stand far from the loads they split off, so the design
 # rules are repaired once more
 repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
+write_summary $stage_dir/reports/summary_after_design_rules.txt
 
 # ----------------------------------------------------------------------------
 # Clock drivers
@@ -171,6 +173,7 @@ global_route -end_incremental -congestion_report_file $stage_dir/reports/congest
 
 check_placement -verbose
 estimate_parasitics -global_routing
+write_summary $stage_dir/reports/summary_after_clock_drivers.txt
 
 # Hold buffers and the larger clock drivers took 53 ps of the setup margin
 # at the top, so setup is repaired once more, with the routes following.
@@ -181,6 +184,7 @@ estimate_parasitics -global_routing
 # so hold misses left here go to the ECO stage's swaps.
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin_ps
+write_summary $stage_dir/reports/summary_after_last_setup.txt
 detailed_placement
 repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 puts "slew drivers sized up: [size_up_slew_drivers $route_slew_buffer_sizes $route_electrical_margin]"
