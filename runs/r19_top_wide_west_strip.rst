@@ -219,3 +219,28 @@ Fourteen buffers carry the select across the die, and the seven wire
 repeaters among them each drive 12 to 24 fF at 42 to 112 ps. The capture
 clock at the channel memory's registers is 43.6 ps earlier than the launch
 clock at the estimator's.
+
+The ECO's routing of the 46 nets was a full detailed-routing pass at twelve
+threads, whose counts after each iteration were 767, 334, 317, 36, 23, 21,
+21, 1, 1 and 0. It took most of the stage's 8,468 s, and it also cleared
+the spacing marker between the two clock pins, which the first routing had
+kept for eight iterations.
+
+Final stage
+===========
+
+The final stage (133 s) filled the rows, extracted the routed wires and
+timed the database at SS and FF:
+
+.. code-block:: text
+
+   setup WNS (SS)                 18.6 ps
+   setup TNS (SS)                  0.0 ps
+   hold WNS (FF)                   7.8 ps
+   hold WNS (SS)                  13.2 ps
+   instances                    167610
+
+Eight pins stay over the 320 ps slew limit at SS, six of them in the
+reorder (the worst ``u_output_reorder/_5642_/B1`` at 357.7 ps) and two in
+the aligner. The worst setup and hold figures are the stage's own, on the
+flow's extraction; sign-off's are in the next section.
