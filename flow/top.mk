@@ -152,10 +152,12 @@ top-views: top-final
 # Every file that chip integration takes, for both levels
 HANDOFF := $(BUILD)/handoff
 
+# The SDC is the constraints file of both modes, since the final stage's
+# copy, of the same name, holds the functional mode alone
 handoff: top-gds top-views
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/$(TILE_NAME) $(HANDOFF)/$(TOP_NAME)
-	cp $(TILE)/final/$(TILE_NAME).{gds,v,spef,sdc,def} $(TILE_LEF) $(TILE_LIBS) $(TILE_SDC) $(HANDOFF)/$(TILE_NAME)/
-	cp $(TOP)/final/$(TOP_NAME).{gds,v,spef,sdc,def} $(TOP_VIEWS)/$(TOP_NAME).lef \
+	cp $(TILE)/final/$(TILE_NAME).{gds,v,spef,def} $(TILE_LEF) $(TILE_LIBS) $(TILE_SDC) $(HANDOFF)/$(TILE_NAME)/
+	cp $(TOP)/final/$(TOP_NAME).{gds,v,spef,def} $(TOP_VIEWS)/$(TOP_NAME).lef \
 	  $(foreach corner,$(TILE_CORNERS),$(TOP_VIEWS)/$(TOP_NAME)_$(corner).lib $(TOP_VIEWS)/$(TOP_NAME)_$(corner)_min.lib) \
 	  $(TOP_SDC) $(HANDOFF)/$(TOP_NAME)/
 	@ls -l $(HANDOFF)/*
