@@ -240,6 +240,13 @@ timed the database at SS and FF:
    hold WNS (SS)                  13.2 ps
    instances                    167610
 
+The routed top from the final GDS, M2 to M7, drawn by
+``flow/tools/gds_image.py`` (run r19, ECO and final stages at commit
+83b51de):
+
+.. image:: images/r19_portree_mlse_routed.png
+   :width: 640
+
 Eight pins stay over the 320 ps slew limit at SS, six of them in the
 reorder (the worst ``u_output_reorder/_5642_/B1`` at 357.7 ps) and two in
 the aligner. The worst setup and hold figures are the stage's own, on the

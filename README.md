@@ -9,11 +9,12 @@ top (`portree_mlse`) holds the input aligner, the preamble estimator with its
 channel memory, the output reorder and the configuration decoder, with 11 SRAM
 macros in all.
 
-<img src="runs/images/r16_portree_mlse_routed.png" width="640" alt="routed detector top">
+<img src="runs/images/r19_portree_mlse_routed.png" width="640" alt="routed detector top">
 
-*Routed top with its eight tiles, M2 to M7: run r16, commit dfba0a5. The
-aligner fills the west strip, the estimator and the configuration decoder
-the south strip, and the channel memory and reorder buffers the east strip.*
+*Routed top with its eight tiles, M2 to M7, from the final GDS of run r19
+(ECO and final stages at commit 83b51de). The aligner fills the west strip,
+the estimator and the configuration decoder the south strip, and the
+channel memory and reorder buffers the east strip.*
 
 **Status: not signed off. RTL frozen at commit 089ed2b.** The tile, rebuilt
 from an empty folder at the pinned thread count with the scripts of commit
