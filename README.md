@@ -19,11 +19,12 @@ channel memory and reorder buffers the east strip.*
 **Status: not signed off. RTL frozen at commit 089ed2b.** The tile, rebuilt
 from an empty folder at the pinned thread count with the scripts of commit
 fbff058 (run r20, the same netlist as run r17), passes (SIGNOFF PASS, 28
-checks, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps). The
-top's latest signed-off database is still that of run r16 (before its ECO
-stage): 25 checks pass (drc, lvs, routing, IR drop, port skew, the bench
-and gate-level runs among them), and setup (-35.3 ps), hold on sample
-inputs (-24.9 ps at SS), slew on 20 pins and clock slew (166.9 ps) miss.
+checks, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps). The top of run r19
+meets setup and hold at sign-off in both modes and at every corner, and
+flat through the tiles, and its clock slew, lvs, routing, scan shift and
+layout checks pass; slew on 8 pins, port skew at the reorder's output
+registers (68.3 ps against 45.15 ps), IR drop on VDD (3.47% against 2%)
+and the flat clock skew (170.4 ps against 100 ps) fail.
 Run r19 widened the west strip to 34 um, where the aligner's buses had
 overflowed the vertical tracks, and is the first top to meet setup and hold
 on its global routes (+4.3 ps, +0.7 ps at FF). Its detailed routing ended
@@ -43,27 +44,28 @@ Figures come from the runs named, at the commits in the runs table
 (`runs/runs.rst`). Slacks are at SS with 5% OCV and 27 ps setup uncertainty,
 hold at FF with 8 ps, as the sign-off command reads them. Paths through the
 SRAMs rest on the platform's typical-only views with a 10% derate, so they
-are estimates. The top's figures are those of run r16 before its ECO stage.
+are estimates. The top's figures are those of run r19 after its ECO and
+final stages (sign-off run and the project's own checks on its database).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 1.107 GHz (0.903 ns) | setup +18.6 ps, hold +9.9 ps (signoff, every corner and mode) | r17 |
-| Core clock, top | 1.107 GHz (0.903 ns) | setup -35.3 ps (19 endpoints), hold -24.9 ps at SS, -4.4 ps at FF (input-port endpoints) | r16 |
+| Core clock, top | 1.107 GHz (0.903 ns) | met at sign-off in both modes at every corner; flat through the tiles +3.5 ps setup at SS, +8.3 ps hold at FF | r19 |
 | Add-compare-select loop in one cycle | setup met | +49.5 ps routed and flat (tile of r15), LVT only | r15, r16 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
 | Cells, tile | about 25,000 | 25,927 synthesized, 28,610 routed | r17 |
 | Cells, top | about 16,000 | 26,045 synthesized (r18), 37,155 placed cells (r16) | r16, r18 |
 | Tile utilization | 58%, near square | 57.9% routed, 87.48 x 86.94 um (7,605.5 um2, goal 7,450 to 7,750) | r17 |
 | Channels between tiles | at most 12 um | 10.152 um and 10.260 um | r16 |
-| SLVT share | at most 25% of cells | 0% on both levels | r15, r16 |
+| SLVT share | at most 25% of cells | tile 0%, top 2.5% (1,023 cells swapped by the ECO) | r17, r19 |
 | Tile clock | at most 240 ps, skew at most 25 ps | latency 199.8 ps, skew 16.9 ps (signoff) | r17 |
-| Clock to a tile pin | at most 300 ps | 252.8 to 279.8 ps | r16 |
-| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 520.5 ps, skew 154.1 ps | r16 |
-| Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 166.9 ps on 42 pins | r15, r16 |
-| Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.89% VDD, 1.44% VSS | r15, r16 |
+| Clock to a tile pin | at most 300 ps | 252.8 to 288.0 ps | r19 |
+| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 526.0 ps, skew 170.4 ps (about 95 ps estimated on global routes with the one-target balance, probe x6) | r19, r22 |
+| Clock slew | at most 60 ps (kit) | tile 52.8 ps; top within the limit at sign-off | r15, r19 |
+| Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 3.47% VDD (1.89% in r16), VSS within its share | r15, r19 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
 | Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r15 |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top: 25 checks pass, drc and ir included; slack, electrical and clock slew open | r15, r16 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top (r19): slack, clocks' slew, lvs, routing, equivalence, bench, gate-level runs and mutants pass, while slew on 8 pins, port skew at the reorder's outputs and IR drop on VDD fail | r20, r19 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
 the estimator and the reorder each came out above their planned sizes, and
