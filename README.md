@@ -106,23 +106,22 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top timing on extracted wires in run r16 before the ECO: setup -35.3 ps
-  (19 endpoints), hold -24.9 ps at SS from the sample inputs, and 20 slew
-  misses. Run r19's ECO stage met setup and hold before its routing, and
-  its sign-off had not ended when this was written. The router has no
-  incremental mode, so every ECO that places a cell costs a full
-  detailed-routing pass at the top (about 30 minutes an iteration).
-- The top's timing views and the check of both levels' views
-  (`make check-views`) wait for a final top database. The tile's late and
-  early models pass the check. The sign-off command reads one model per
+- Run r19's sign-off misses: slew on 8 pins (reorder and aligner, worst
+  357.7 ps against 320 ps), port skew at the reorder's output registers,
+  whose tree the global-route stage of r19 left 40 ps early, and static
+  drop on VDD (3.47% at the east reorder register file, where r19's VDD
+  bumps stand 34 um from the die edge).
+- The flat clock skew, 170.4 ps in r19. The global-route stage now
+  balances every clock group to one target (run r22, about 95 ps on global
+  routes), which no routed run has used yet.
+- The top's timing views against its layout (`make check-views` on both
+  levels); the tile's views pass. The sign-off command reads one model per
   corner for a macro, the late one, so its hold figures at the top on tile
   outputs are optimistic by up to 15.1 ps at SS; the flat timing check
-  covers those paths.
+  covers those paths and passes on r19.
 - One `make signoff` from a clean checkout has not been run. Run r19 took
-  its stages at several commits (runs table).
-- The top's clock slew (166.9 ps on 42 pins, the tile reset copies' tree
-  across the channels) and the flat clock and flat timing checks (see
-  `signoff/pending`).
+  its stages at several commits (runs table), and the top's detailed
+  routing alone takes about four hours at twelve threads.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
