@@ -251,3 +251,49 @@ Eight pins stay over the 320 ps slew limit at SS, six of them in the
 reorder (the worst ``u_output_reorder/_5642_/B1`` at 357.7 ps) and two in
 the aligner. The worst setup and hold figures are the stage's own, on the
 flow's extraction; sign-off's are in the next section.
+
+Sign-off
+========
+
+``signoff run signoff/portree_mlse.toml -j 8 --record`` on the final
+database and GDS, with the pending rows of commit 83b51de. The lines of the
+checks that had ended when this was written:
+
+.. code-block:: text
+
+   PASS  placement, size, structure, design, equiv, grid, coverage, parasitics,
+         bench, corners, crossings, macros, gatesim, power, constrained,
+         exceptions, sdc, lvs, rtl, routing, mutants
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 8 pins over; worst u_output_reorder/_5642_/B1 0.3577 ns (at most 0.32)
+   FAIL  slack        42 of 44 items passed
+           fail pending/setup/*: nothing fails under the pending row portree_mlse:slack:setup/*: remove the row
+           fail pending/hold/*: nothing fails under the pending row portree_mlse:slack:hold/*: remove the row
+   FAIL  clocks       14 of 17 items passed
+           fail port_skew/func/SS/core_clk: 0.068257 ns (at most 0.04515), u_output_reorder/dec_data[11]_reg/CLK at 0.3816, mean 0.4499; 75 of 234 port registers over
+           fail pending/slew/*: nothing fails under the pending row portree_mlse:clocks:slew/*: remove the row
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 3.4711 % (at most 2), 24.3 mV at u_output_reorder/u_reorder_1.u_regfile (433.588, 171.6)
+
+Setup and hold pass in both modes at every corner, and the clock slew
+passes, so their pending rows go. The port skew check is new against r16:
+the reorder's output registers sit 68.3 ps before the port registers' mean,
+since r19 balanced only its tile pairs and gates on the global routes and
+left the reorder's tree 40 ps early there. The static drop on VDD rose from
+r16's 1.89% to 3.47% at the east reorder register file. The layout check
+puts r19's VDD bumps 34.2 um from the east edge and its VSS bumps 11.2 um,
+which is the likely cause and was not confirmed.
+
+The project's own checks on the same databases:
+
+==================  ========  ==================================================
+Check               Result    Figures
+==================  ========  ==================================================
+flat timing         pass      SS func +3.5 ps setup, +13.2 ps hold; FF func
+                              +8.3 ps hold; shift +3.2 ps hold at FF
+flat clock          fail      insertion 526.0 ps (595), skew 170.4 ps (100),
+                              top flops 407.6 to 526.0 ps late
+layout              pass      SLVT 1,023 of 40,985 cells (2.5%), channels
+                              10.152 and 10.260 um
+scan shift          pass      all 28 chains
+==================  ========  ==================================================
