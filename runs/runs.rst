@@ -51,8 +51,8 @@ r17    b6785a9  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF     
                                                                                                    die, 57.9%
 r18    788a422  top            global routing    -66.3     -586     -13.7 FF     n/r       not    48,367 instances, r17 tile,
                                                                                             run    430.7 x 224.6 um die
-r19    ea97a28  top            ECO routing       +18.8     0        +10.0 FF     0         1      50,097 instances, r17 tile,
-                               (not ended)                                                        439.8 x 224.6 um die
+r19    ea97a28  top            GDS, sign-off     +18.6     0        +7.8 FF      0         0      50,097 cells, r17 tile,
+                                                                                                  439.8 x 224.6 um die
 r20    fbff058  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF      0         0      28,610 cells, 87.48 x 86.94 um
                                                                                                    die, 57.9%
 x5     e06074d  top            global routing    -24.2     -364     -4.3 FF      0         not    49,883 instances, r19
@@ -82,10 +82,9 @@ margins, and its figures are sign-off's (placement, lvs, routing, equiv,
 slack and drc only). Run r19 ran
 its placement and clock tree at commit 98928b2, its global route at
 ea97a28 (+4.3 ps setup, +0.7 ps hold at FF), its detailed routing at
-3a83682 and its ECO stage at 83b51de. Its figures are the ECO stage's on
-extracted wires after its swaps and repairs and before its routing, whose
-end had not come when the record was written, and its DRC column is the
-count at the end of detailed routing. Run r18
+3a83682 and its ECO and final stages at 83b51de. Its figures are the
+final stage's; sign-off found no setup or hold miss in either mode at any
+corner, and its DRC column is the count at the end of the ECO's routing. Run r18
 ran to its clock tree at commit b6785a9 and its global route at 788a422;
 its overflow was not read (n/r). Run r14's figures are those of the top
 probe before its repair, and its DRC column the router's count after
