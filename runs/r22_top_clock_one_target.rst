@@ -144,3 +144,25 @@ x6. Which of the last steps gave that net its load was not found. The last
 hold repair is taken out again (commit 8d07594), and hold misses left at
 the end of global routing go to the ECO stage, whose swaps repaired run
 r19's hold at SS from -19.0 to +13.0 ps without routing.
+
+Probe x8
+========
+
+Probe x8 ran the stage of commit 068f2d2, which is x6's with the slew
+drivers sized at the end and a slack summary after each step:
+
+==============================================  ==========  ==========
+After                                           setup (SS)  hold (FF)
+==============================================  ==========  ==========
+hold repair                                     +8.1 ps     +15.0 ps
+second design-rule repair                       +8.1 ps     +15.0 ps
+clock-driver sizing, legalization and route     -18.2 ps    +0.7 ps
+last setup repair                               +10.8 ps    +0.7 ps
+end of the stage                                +13.0 ps    -24.3 ps
+==============================================  ==========  ==========
+
+The block that sizes nine clock drivers, legalizes the repairs' cells and
+routes the changes again takes 14 ps of hold and 26 ps of setup, and the
+last legalization and route take 25 ps more of hold. The sizing and the
+legalization were not separated. The three window-start buffers were sized
+to ``BUFx4`` and the stage ended with no pin over the slew limit.

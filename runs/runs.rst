@@ -63,6 +63,8 @@ x6     94b283a  top            global routing    +13.0     0        -23.7 FF    
                                                                                             run    database
 x7     0824bc5  top            global routing    -460.6    -190610  -24.6 FF     0         not    50,594 instances, r19 clock
                                                                                             run    database
+x8     068f2d2  top            global routing    +13.0     0        -24.3 FF     0         not    50,151 instances, r19 clock
+                                                                                            run    database
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
@@ -75,7 +77,7 @@ Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r17_tile_clean_rebuild.rst``, ``r18_top_unit_regions.rst`` and
 ``r19_top_wide_west_strip.rst``, which also records probe x5, and
 ``r20_tile_rebuild_fbff058.rst``, ``r21_eco_threshold_swaps.rst`` and
-``r22_top_clock_one_target.rst``, which records probes x6 and x7, run at
+``r22_top_clock_one_target.rst``, which records probes x6, x7 and x8, run at
 three threads. Run
 r21 is a probe of the ECO stage on run r20's routed database with raised
 margins, and its figures are sign-off's (placement, lvs, routing, equiv,
