@@ -256,14 +256,17 @@ Sign-off
 ========
 
 ``signoff run signoff/portree_mlse.toml -j 8 --record`` on the final
-database and GDS, with the pending rows of commit 83b51de. The lines of the
-checks that had ended when this was written:
+database and GDS, with the pending rows of commit 83b51de, in 3,517 s of
+drc and about an hour in all:
 
 .. code-block:: text
 
+   figures: ... setup_slack_ns=0.018595 hold_slack_ns=0.008118 ...
+   SIGNOFF FAIL portree_mlse (not signed off): 24 passed; failed: ir, slack, clocks; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
    PASS  placement, size, structure, design, equiv, grid, coverage, parasitics,
          bench, corners, crossings, macros, gatesim, power, constrained,
-         exceptions, sdc, lvs, rtl, routing, mutants
+         exceptions, sdc, lvs, rtl, routing, mutants, drc, levels, goals
+           note: 168910 markers lie in 20 rules that stock blocks break too, and are not judged
    OPEN  electrical   7 of 13 items passed
            fail slew/func/SS: 8 pins over; worst u_output_reorder/_5642_/B1 0.3577 ns (at most 0.32)
    FAIL  slack        42 of 44 items passed
@@ -293,6 +296,8 @@ flat timing         pass      SS func +3.5 ps setup, +13.2 ps hold; FF func
                               +8.3 ps hold; shift +3.2 ps hold at FF
 flat clock          fail      insertion 526.0 ps (595), skew 170.4 ps (100),
                               top flops 407.6 to 526.0 ps late
+views               not ended the tile's four sessions pass (8.6 ps at SS);
+                              the top's were running when this was written
 layout              pass      SLVT 1,023 of 40,985 cells (2.5%), channels
                               10.152 and 10.260 um
 scan shift          pass      all 28 chains

@@ -50,7 +50,7 @@ final stages (sign-off run and the project's own checks on its database).
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 1.107 GHz (0.903 ns) | setup +18.6 ps, hold +9.9 ps (signoff, every corner and mode) | r17 |
-| Core clock, top | 1.107 GHz (0.903 ns) | met at sign-off in both modes at every corner; flat through the tiles +3.5 ps setup at SS, +8.3 ps hold at FF | r19 |
+| Core clock, top | 1.107 GHz (0.903 ns) | setup +18.6 ps, hold +8.1 ps (signoff, every corner and mode); flat through the tiles +3.5 ps setup at SS, +8.3 ps hold at FF | r19 |
 | Add-compare-select loop in one cycle | setup met | +49.5 ps routed and flat (tile of r15), LVT only | r15, r16 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
 | Cells, tile | about 25,000 | 25,927 synthesized, 28,610 routed | r17 |
@@ -65,7 +65,7 @@ final stages (sign-off run and the project's own checks on its database).
 | Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 3.47% VDD (1.89% in r16), VSS within its share | r15, r19 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
 | Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r15 |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top (r19): slack, clocks' slew, lvs, routing, equivalence, bench, gate-level runs and mutants pass, while slew on 8 pins, port skew at the reorder's outputs and IR drop on VDD fail | r20, r19 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top (r19): SIGNOFF FAIL with 24 checks passing, drc, lvs, routing, setup and hold among them, while slew on 8 pins, port skew at the reorder's outputs and IR drop on VDD fail | r20, r19 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
 the estimator and the reorder each came out above their planned sizes, and
