@@ -112,23 +112,23 @@ concerned were run again on the same database
    OPEN  clocks       14 of 16 items passed, 682 s
    PASS  ir           2 of 2 items passed, 815 s
 
-==============================  =====================  =====================
-Figure                          Run r12 (tile r06)     This run (tile r15)
-==============================  =====================  =====================
-Setup WNS at SS                 -35.3 ps, 90 endpoints -35.3 ps, 19 endpoints
-Setup TNS at SS                 -1,146 ps              -278 ps
-Hold WNS at SS / TT / FF        -31.6 / -22.4 / -16.0  -24.9 / -10.8 / -4.4
-Slew misses at SS               42 pins                20 pins
-Clock slew at TT                116.6 ps, 72 pins      166.9 ps, 42 pins
-Port skew                       49.2 ps (fail)         27.2 ps (pass)
-IR drop VDD / VSS               4.75% / 2.69%          1.89% / 1.44% (pass)
-Router violations               0                      0
-DRC                             pass                   pass (4,574 s)
-Levels                          open (tile r06)        pass (tile r15 PASS)
-Power                           204.2 mW               203.8 mW
-Die                             418.6 x 220.3 um       430.7 x 224.6 um
-Placed standard cells           36,622                 37,155
-==============================  =====================  =====================
+==============================  =======================  =====================
+Figure                          Run r12 (tile r06)       This run (tile r15)
+==============================  =======================  =====================
+Setup WNS at SS                 -35.3 ps, 90 endpoints     -35.3 ps, 19 endpoints
+Setup TNS at SS                 -1,146 ps                -278 ps
+Hold WNS at SS / TT / FF        -31.6 / -22.4 / -16.0    -24.9 / -10.8 / -4.4
+Slew misses at SS               42 pins                  20 pins
+Clock slew at TT                116.6 ps, 72 pins        166.9 ps, 42 pins
+Port skew                       49.2 ps (fail)           27.2 ps (pass)
+IR drop VDD / VSS               4.75% / 2.69%            1.89% / 1.44% (pass)
+Router violations               0                        0
+DRC                             pass                     pass (4,574 s)
+Levels                          open (tile r06)          pass (tile r15 PASS)
+Power                           204.2 mW                 203.8 mW
+Die                             418.6 x 220.3 um         430.7 x 224.6 um
+Placed standard cells           36,622                   37,155
+==============================  =======================  =====================
 
 .. figure:: images/r16_portree_mlse_routed.png
    :width: 640

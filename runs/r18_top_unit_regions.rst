@@ -2,9 +2,9 @@
 .. r18_top_unit_regions.rst: top units fenced into strips, tree per unit
 .. ===========================================================================
 
-=============================================================
+==============================================================
 r18: top units fenced into their strips, a clock tree per unit
-=============================================================
+==============================================================
 
 ``make top-gds TILE_DB_TARGET= -o tile-gds`` from an empty top folder, on
 the tile of run r17, at twelve threads and the scripts of commit b6785a9.

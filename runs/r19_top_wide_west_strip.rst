@@ -296,7 +296,7 @@ flat timing         pass      SS func +3.5 ps setup, +13.2 ps hold; FF func
                               +8.3 ps hold; shift +3.2 ps hold at FF
 flat clock          fail      insertion 526.0 ps (595), skew 170.4 ps (100),
                               top flops 407.6 to 526.0 ps late
-views               not ended the tile's four sessions pass (8.6 ps at SS);
+views               running   the tile's four sessions pass (8.6 ps at SS);
                               the top's were running when this was written
 layout              pass      SLVT 1,023 of 40,985 cells (2.5%), channels
                               10.152 and 10.260 um
