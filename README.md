@@ -20,9 +20,9 @@ channel memory and reorder buffers the east strip.*
 from an empty folder at the pinned thread count with the scripts of commit
 fbff058 (run r20, the same netlist as run r17), passes (SIGNOFF PASS, 28
 checks, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps). The top of run r19
-meets setup and hold at sign-off in both modes and at every corner, and
-flat through the tiles (+18.6 ps setup, +8.1 ps hold), and its clock slew, drc, lvs, routing, scan shift and
-layout checks pass; slew on 8 pins, port skew at the reorder's output
+meets setup and hold at sign-off in both modes and at every corner (+18.6
+ps setup, +8.1 ps hold) and flat through the tiles, and its clock slew,
+drc, lvs, routing, scan shift and layout checks pass; slew on 8 pins, port skew at the reorder's output
 registers (68.3 ps against 45.15 ps), IR drop on VDD (3.47% against 2%)
 and the flat clock skew (170.4 ps against 100 ps) fail.
 Run r19 widened the west strip to 34 um, where the aligner's buses had
