@@ -18,6 +18,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strip and mesh grid
 # ----------------------------------------------------------------------------
 
+# M7 pairs on the register files' centre line
+#
+# The east register files are narrower than the M7 pitch. In run r19 no VDD
+# strap crossed them, so their supply ran along M6 to the nearest M7 strap
+# and they dropped 24.3 mV against 11.3 mV on VSS. The M7 grid is therefore
+# shifted so that a pair of straps (VSS at the offset, VDD one width and
+# spacing east of it) stands over their centre, at least half a pitch in
+# from the core edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $pdn_aligned_macro} {
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+if {[llength [lsort -unique $centres]] != 1} {
+  error "expected the $pdn_aligned_macro instances on one centre line, found: $centres"
+}
+set pair_half [expr {($m7_width_um + $m7_spacing_um) / 2.0}]
+set m7_offset_um [expr {fmod([lindex $centres 0] - $pair_half - $core_x, $m7_pitch_um)}]
+if {$m7_offset_um < $m7_pitch_um / 2.0} {
+  set m7_offset_um [expr {$m7_offset_um + $m7_pitch_um}]
+}
+puts [format "M7 offset %.3f um, pair centred at %.3f um" $m7_offset_um [lindex $centres 0]]
+
 # Rails and M5 straps stop at the macros' keep-outs. M6 to M9 run over the
 # tiles, whose own layers end at M5. The M9 straps are the top's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -29,7 +57,7 @@ add_pdn_stripe -grid core -layer $strap_layer -width $strap_width_um -spacing $s
 add_pdn_stripe -grid core -layer M6 -width $m6_width_um -spacing $m6_spacing_um \
   -pitch $m6_pitch_um -offset [expr {$m6_pitch_um / 2}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width_um -spacing $m7_spacing_um \
-  -pitch $m7_pitch_um -offset [expr {$m7_pitch_um / 2}]
+  -pitch $m7_pitch_um -offset $m7_offset_um
 add_pdn_stripe -grid core -layer M8 -width $m8_width_um -spacing $m8_spacing_um \
   -pitch $m8_pitch_um -offset [expr {$m8_pitch_um / 2}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width_um -spacing $m9_spacing_um \
@@ -84,8 +112,6 @@ check_power_grid -net VSS
 # rail's M9 strap along its length, so each bump gives the sign-off
 # configuration a row of power sources on that strap, one every
 # bump_point_um.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set die_height [[$block getDieArea] dy]
 set step [expr {round($bump_pitch_um / $m9_pitch_um)}]
 set pitch [expr {round($bump_pitch_um * $dbu)}]

@@ -175,6 +175,8 @@ set m6_pitch_um           5.4
 set m7_width_um           0.544
 set m7_spacing_um         0.128
 set m7_pitch_um           10.8
+# The M7 pairs stand over this macro's centre line (top_pdn.tcl)
+set pdn_aligned_macro     fakeregfile_64x64
 
 # M8 and M9 mesh. The M9 straps are the supply pins, and each rail has a
 # bump on a 50 um grid. At a 25 um pitch the mesh alone dropped 20 mV in the
