@@ -193,7 +193,7 @@ write_summary $stage_dir/reports/summary_swapped.txt
 
 # From here on the global router follows every change
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
 if {[catch {repair_shift_hold $eco_hold_margin_ps} message]} {
   puts "hold repair stopped: $message"

@@ -220,6 +220,8 @@ set eco_hold_margin_ps    6
 set eco_route_attempts    4
 set eco_vt_swap_rounds    10
 set eco_hold_swap_setup_ps 60
+# No slew margin: the tile of run r20 ended its ECO with no pin over the limit
+set eco_electrical_margin 0
 
 # The kit's RVT views of these cells have other arcs at FF than at SS
 # (STA-1111), so hold paths never swap them to RVT

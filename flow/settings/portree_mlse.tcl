@@ -316,6 +316,10 @@ set eco_hold_margin_ps    10
 set eco_route_attempts    4
 set eco_vt_swap_rounds    10
 set eco_hold_swap_setup_ps 60
+# The nets that the ECO's routing touches come out slower than their
+# placement estimate: in run r19, repaired at no margin, 8 pins ended up to
+# 11.8% over the slew limit
+set eco_electrical_margin 15
 
 # The kit's RVT views of these cells have other arcs at FF than at SS
 # (STA-1111), so hold paths never swap them to RVT
