@@ -51,6 +51,12 @@ foreach {clock period} $abstract_clocks {
   create_clock -name $clock -period $period [get_ports $clock]
 }
 
+# The clocks are asynchronous. Timed as related, with no common period, the
+# paths to the top's outputs were measured 263 core_clk periods off.
+if {[llength [all_clocks]] > 1} {
+  set_clock_groups -asynchronous {*}[concat {*}[lmap clock [all_clocks] {list -group $clock}]]
+}
+
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
