@@ -92,6 +92,12 @@ set handle [open $model r]
 set text [read $handle]
 close $handle
 regsub -all {\n *pin\("(VDD|VSS)"\) \{[^\}]*\}} $text "" text
+
+# The writer gives the input pins no slew limit, so the level above would
+# neither repair nor report the slew at them: at the top of run r19 a tile's
+# scan_in pin saw 374 ps. Each input pin takes the limit of the kit's cell
+# inputs.
+regsub -all {(\n( *)direction : input;)} $text "\\1\n\\2max_transition : $abstract_pin_max_transition_ps;" text
 set handle [open $model w]
 puts -nonewline $handle $text
 close $handle

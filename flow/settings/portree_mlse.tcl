@@ -353,3 +353,5 @@ set gds_allow_empty       {fake.*}
 
 # Clocks of the timing model, with no driver, load or derate
 set abstract_clocks       {core_clk 903 fab_clk 2500}
+# The max_transition of every input pin of the kit's cells
+set abstract_pin_max_transition_ps 320
