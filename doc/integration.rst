@@ -363,8 +363,17 @@ top (run r19)                   FF      ideal              29.4 ps             f
 Every difference over the limit at the top is on a scan port of a tile's
 chain (``scan_in[12]`` setup and hold at both corners, and ``scan_out`` at
 SS by up to 20.6 ps). These are the only ports whose paths pass through a
-tile, and the tile's own check finds 0.0 ps on its scan ports. The cause
-was not found. Every other port of the top is within 0.3 ps
+tile, and the tile's own check finds 0.0 ps on its scan ports. The
+tile's model is written at ideal port slews, with one setup and one hold
+value per arc, while at the top the net into a tile's ``scan_in`` pin
+has up to 374 ps of slew and its ``core_clk`` pin 45.8 to 60.4 ps at SS.
+Timed alone at those slews, the tile's setup and hold at ``scan_in`` move
+by 36.8 ps and its clock-to-output by 15.6 ps, which accounts for the
+differences. The 374 ps is over the kit's 320 ps limit, which the tile's
+model did not carry, so neither the top's repair nor its sign-off saw
+it. The models now give every input pin that limit, and no run has used
+them yet. The early model also keeps the late table on combinational
+arcs (``scan_out`` from ``scan_mode``, 13.9 ps at SS). Every other port of the top is within 0.3 ps
 with ideal ports and 7.7 ps with the constraints' drivers (``cfg_ready``
 at SS). The scan ports are timed at 10 ns in mode ``shift``, where these
 differences are small against the budget, but the check fails.
