@@ -43,6 +43,60 @@ estimate_parasitics -global_routing
 write_summary $stage_dir/reports/summary_before_repair.txt
 
 # ----------------------------------------------------------------------------
+# Clock drivers
+# ----------------------------------------------------------------------------
+
+# The tree builder sized its buffers on placement estimates. A clock buffer
+# whose sinks see more than the clock slew target on the global routes is
+# sized up in place, one step of the ladder, which keeps every net as it is.
+# This comes before the balance and the timing repairs, so that they see
+# the final clock arrivals. Sized after the hold repair, as in run r23, the
+# drivers, their legalization and routing took setup from -3.1 to -24.7 ps
+# and hold at FF from +13.2 to +3.5 ps. A replaced cell leaves the
+# parasitics in a state that the next repair refuses (EST-0104) unless a
+# repair ran before it, so the design rules are repaired first.
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
+
+set block [ord::get_db_block]
+set larger_sizes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set size [lsearch -exact $route_clock_buffer_sizes [[$inst getMaster] getName]]
+  if {$size < 0 || $size == [llength $route_clock_buffer_sizes] - 1} {
+    continue
+  }
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+    }
+  }
+  if {$slew > $route_clock_slew_ps} {
+    set larger [lindex $route_clock_buffer_sizes [expr {$size + 1}]]
+    puts [format "clock driver %s %s -> %s, sink slew %.1f ps" [$inst getName] [[$inst getMaster] getName] $larger $slew]
+    dict set larger_sizes [$inst getName] $larger
+  }
+}
+
+global_route -start_incremental
+dict for {name larger} $larger_sizes {
+  replace_cell $name [lindex [get_lib_cells */$larger] 0]
+}
+puts "clock drivers sized up: [dict size $larger_sizes]"
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+write_summary $stage_dir/reports/summary_after_clock_drivers.txt
+
+# ----------------------------------------------------------------------------
 # Clock groups on routed wires
 # ----------------------------------------------------------------------------
 
@@ -124,59 +178,8 @@ write_summary $stage_dir/reports/summary_after_hold.txt
 repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 write_summary $stage_dir/reports/summary_after_design_rules.txt
 
-# ----------------------------------------------------------------------------
-# Clock drivers
-# ----------------------------------------------------------------------------
-
-# The tree builder sized its buffers on placement estimates. A clock buffer
-# whose sinks see more than the clock slew target on the global routes is
-# sized up in place, one step of the ladder, which keeps every net as it is.
-set block [ord::get_db_block]
-set larger_sizes {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  set size [lsearch -exact $route_clock_buffer_sizes [[$inst getMaster] getName]]
-  if {$size < 0 || $size == [llength $route_clock_buffer_sizes] - 1} {
-    continue
-  }
-  set slew 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
-    }
-  }
-  if {$slew > $route_clock_slew_ps} {
-    set larger [lindex $route_clock_buffer_sizes [expr {$size + 1}]]
-    puts [format "clock driver %s %s -> %s, sink slew %.1f ps" [$inst getName] [[$inst getMaster] getName] $larger $slew]
-    dict set larger_sizes [$inst getName] $larger
-  }
-}
-
-# A replaced cell leaves the parasitics in a state that the next repair
-# refuses (EST-0104), so the clock buffers are sized after the repair, and
-# inside the incremental global route that follows it
-global_route -start_incremental
-dict for {name larger} $larger_sizes {
-  replace_cell $name [lindex [get_lib_cells */$larger] 0]
-}
-puts "clock drivers sized up: [dict size $larger_sizes]"
-
-detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_after_repair.rpt
-
-check_placement -verbose
-estimate_parasitics -global_routing
-write_summary $stage_dir/reports/summary_after_clock_drivers.txt
-
-# Hold buffers and the larger clock drivers took 53 ps of the setup margin
-# at the top, so setup is repaired once more, with the routes following.
+# Hold buffers took setup margin at the top, so setup is repaired once
+# more, with the routes following.
 # The legalization after it moved cells along the top's crowded west strip
 # and left 58 pins over the slew limit, so the design rules come last.
 # With a last hold repair here (probe x7) the stage ended with an aligner
