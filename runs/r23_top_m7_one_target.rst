@@ -1,0 +1,249 @@
+.. ===========================================================================
+.. r23_top_m7_one_target.rst: top with M7 pairs over the register files
+.. ===========================================================================
+
+================================================================
+r23: top with M7 pairs over the register files, one clock target
+================================================================
+
+Run r23 built the top again from its power grid, at commit 96c077c and at
+the pinned twelve threads, in a worktree of its own with the synthesized
+netlist, floorplan and tile views of run r19 (the tile of run r17). It is
+the first top whose global-route stage balances every clock group to one
+latency target, and the first with the M7 straps shifted over the east
+register files.
+
+Cause
+=====
+
+The sign-off of run r19 failed on static IR drop on VDD, 3.47% (24.3 mV)
+at the east register file ``u_output_reorder/u_reorder_1.u_regfile``,
+against the top's 2% share. The cells beside the register file dropped
+11.2 mV on VDD, so 13 mV were lost between the grid and the register file.
+The M7 straps stand 10.8 um apart, wider than the 8.36 um register file,
+and in r19 no VDD M7 strap crossed either east register file: the nearest
+stood 0.8 um west of them, so their supply ran along the M6 straps. The
+VSS rail had M7 straps on both sides of them and dropped 11.3 and 11.6 mV
+there.
+
+.. code-block:: text
+
+   VDD  u_output_reorder/u_reorder_1.u_regfile   433.5880  171.6000  0.675702
+   VDD  u_output_reorder/wire11406                428.0040  174.6900  (11.2 mV)
+   VSS  u_output_reorder/u_reorder_1.u_regfile   433.5880  171.6000  0.011258
+
+The same sign-off failed on port skew at the reorder's output registers
+(68.3 ps against 45.15 ps) and left the flat clock skew at 170.4 ps, since
+its global-route stage balanced only the tile pairs and the clock gates
+(run r22).
+
+Fix
+===
+
+The power grid stage finds the east register files by query and shifts the
+M7 grid so that a VSS and VDD pair stands over their centre line (commit
+96c077c):
+
+.. code-block:: text
+
+   M7 offset 10.972 um, pair centred at 433.588 um
+
+On the new grid the pair stands at 432.98 to 434.196 um, over both
+register files, and the first pair at the west edge at 11.78 um. The M9
+straps and the bumps did not move, so the sign-off's power sources are
+unchanged.
+
+Global routing
+==============
+
+The stage chose its target and balanced the groups in four passes (12, 10,
+5 and 0 delay buffers):
+
+.. code-block:: text
+
+   clock balance target 491.8 ps: flat skew 97.4 ps and latest arrival 521.1 ps expected with 5% derate
+
+The groups after the balance, at SS on the global routes, are given below.
+
+==================  ====================
+Group               r23, after balance
+==================  ====================
+tile pairs          481.1 to 495.8 ps
+clock gates         479.4 to 511.6 ps
+input aligner       488.1 to 527.9 ps
+estimator           494.9 to 505.5 ps
+reset control       506.8 to 507.1 ps
+channel memory      489.0 to 494.5 ps
+reorder             473.7 to 511.5 ps
+==================  ====================
+
+With every group near one target, the hold repair at global routing
+inserted 23 buffers, against 2,353 in r19. The stage's summaries after each
+step are given below (setup at SS, hold at FF).
+
+==============================  ==========  ==========
+Step                            Setup       Hold, FF
+==============================  ==========  ==========
+before repair                   -65.3 ps    -3.8 ps
+after the hold repair           -3.1 ps     +13.2 ps
+after the clock drivers         -24.7 ps    +3.5 ps
+after the last setup repair     -2.9 ps     +3.5 ps
+end of the stage                -27.4 ps    +3.5 ps
+==============================  ==========  ==========
+
+As in probe x8, the sizing of 9 clock drivers, with the legalization and
+the incremental route that follow it, took 21.6 ps of setup and 9.7 ps of
+hold. The last block (legalization, design-rule repair, 3 slew drivers
+sized, routing) took setup from -2.9 to -27.4 ps on the estimator's memory
+write select into the channel memory's data registers, the path that
+also led r19's extracted misses. No pin is over the slew or capacitance
+limit at the end of the stage, and the stage took 4,440 s.
+
+==================  ============  ============
+Figure              r19           r23
+==================  ============  ============
+setup, SS           +4.3 ps       -27.4 ps
+hold, FF            +0.7 ps       +3.5 ps
+hold buffers        2,353         23
+instances           50,075        49,294
+==================  ============  ============
+
+Detailed routing
+================
+
+Detailed routing took 8,125 s at twelve threads and ended at iteration 7
+with no marker, against 14,229 s and one marker after 20 iterations in r19.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17932.     iteration 0, 34 min
+   [INFO DRT-0199]   Number of violations = 4131.      iteration 1, 44 min
+   [INFO DRT-0199]   Number of violations = 3533.      iteration 2, 19 min
+   [INFO DRT-0199]   Number of violations = 164.       iteration 3, 12 min
+   [INFO DRT-0199]   Number of violations = 0.         iteration 7
+   build/portree_mlse/route: done in 8125 s
+
+==================  ============  ============
+Figure              r19           r23
+==================  ============  ============
+markers, iter. 0    21,277        17,932
+iterations          20            8
+markers at end      1             0
+wire length         769,338 um    756,197 um
+vias                491,347       468,182
+route stage         14,229 s      8,125 s
+==================  ============  ============
+
+The 2,330 hold buffers fewer at global routing are the likely reason for
+the shorter wire and the fewer markers, which was not separated from the
+other changes of the run. The clock pin pair that held r19's last marker
+is kept apart by the floorplan since commit 501567d.
+
+Sign-off checks before the ECO
+==============================
+
+The routed database was taken through the final stage alone, without the
+ECO (``build/r23pre``, the routed database as the ECO's input, at three
+threads), and the sign-off command ran its ir, clocks and electrical checks
+on it (``signoff run --only ir,clocks,electrical -D build=build/r23pre``).
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 1.24e-02 V   Percentage drop  : 1.77 %
+   VSS  Worstcase IR drop: 8.97e-03 V   Percentage drop  : 1.28 %
+   pass port_skew/func/SS/core_clk 0.033171 ns (at most 0.04515), u_output_reorder/dec_data[10]_reg/CLK at 0.4021, mean 0.4353; 0 of 234 port registers over
+   fail slew/func/TT 74.991 ps (at most 60), u_input_aligner/parity_shift[3]_reg/CLK; 3 of 5859 pins over
+
+The table compares them with the sign-off of run r19, which was taken after
+its ECO.
+
+==========================  ==================  ==================  ========
+Figure                      r19                 r23, before ECO     Limit
+==========================  ==================  ==================  ========
+IR drop, VDD                3.47%               1.77%               2%
+IR drop, VSS                1.65%               1.28%               2%
+port skew, core_clk, SS     68.3 ps             33.2 ps             45.15 ps
+clock slew, TT              43.7 ps             75.0 ps (3 pins)    60 ps
+slew, SS                    8 pins (after ECO)  12 pins             320 ps
+==========================  ==================  ==================  ========
+
+The register files now drop 12.4 mV on VDD, as much as the cells beside
+them, so the M7 pair removed the local loss. With every group balanced to
+one target the reorder's output registers lie within 33.2 ps of the mean.
+
+Three clock pins break the clock slew limit at TT. They hang on the leaf
+buffer ``clkbuf_leaf_33_clock_input_aligner_root``, which the global-route
+stage sized from BUFx8 to BUFx12 (85.3 ps at SS on the global routes) and
+which drives 24 sinks spread over 52 um of the west strip. The stage sizes
+a clock driver by one step only, and the extracted wire is slower than its
+estimate, so the leaf stayed over the limit. The twelve slew pins at SS lie
+in the reorder and on the top's ``_3537_``, and are what the ECO's
+design-rule repair must remove.
+
+The project's flat clock check ran on the same database (``make
+check-clock-flat CHECK_TOP_FINAL=build/r23pre/final``):
+
+.. code-block:: text
+
+   group              sinks     early      late      late
+                                 min, ps   min, ps   max, ps
+   top flops           5709     374.0     427.1     493.2
+   u_tile_0 flops      3878     411.7     473.3     491.2
+   u_tile_6 flops      3878     373.8     430.5     448.7
+   ok    core_clk insertion         493.2 ps, limit 595
+   FAIL  core_clk skew              119.4 ps, limit 100
+
+The skew fell from 170.4 ps in r19 to 119.4 ps, but not to the 97.4 ps
+that the global route expected. On the extracted wires every arrival is
+earlier than on the global routes, and not by the same amount: the top's
+flops spread over 66 ps, against 54 ps on the global routes, and the south
+tile row arrives about 25 ps after the north, where the global routes had
+the tile pairs within 15 ps. The balance is judged on the global route's
+parasitics only.
+
+ECO stage
+=========
+
+The ECO stage ran at commit 67c0eed (its 15% design-rule margin) on the
+routed database. On the extracted wires setup read -113.4 ps at SS, 86 ps
+below the global route's -27.4 ps, and hold +4.0 ps at FF.
+
+.. code-block:: text
+
+   eco: setup swap round 0, 109 endpoints under 10.0 ps, 1113 cells swapped, setup -1.0 ps, hold 4.0 ps
+   eco: hold swap round 0, 23 endpoints under 10.0 ps, 84 cells swapped, setup -0.9 ps, hold 7.8 ps
+   eco: 103 cells added, resized or moved, 180 nets touched, 80 wires removed
+
+Probe x9
+========
+
+Probe x9 ran the global-route stage again from r23's clock database at
+three threads, with the clock drivers sized before the balance and the
+timing repairs. Sized first, the drivers left the parasitics in a state
+that the next command refused, twice:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+The first attempt stopped at the balance's first delay buffer, and the
+second, with the repairs inside the incremental route, at the first design
+rule repair. The third repairs the design rules first, then sizes the
+drivers, and ran to its end (5,378 s at three threads, commit 67c0eed with
+that change, ``build/top_x9``). It sized 10 drivers and placed 40 delay
+buffers and 35 hold buffers.
+
+==============================  ==========  ==========  ==========  ==========
+Step                            r23 setup   r23 hold    x9 setup    x9 hold
+==============================  ==========  ==========  ==========  ==========
+after the hold repair           -3.1 ps     +13.2 ps    -4.1 ps     +13.2 ps
+after the last setup repair     -2.9 ps     +3.5 ps     -0.8 ps     +13.2 ps
+end of the stage                -27.4 ps    +3.5 ps     -41.8 ps    +11.8 ps
+==============================  ==========  ==========  ==========  ==========
+
+With the drivers sized first, the stage keeps 8.3 ps more hold at FF. Setup
+at the end of the stage is 14.4 ps worse, on the same estimator memory
+write select into the channel memory's address and data registers that
+led r23, and in both the last block of the stage (legalization, design
+rule repair, slew drivers and routing) takes 25 to 41 ps from it. The
+order of x9 was taken into the flow.

@@ -22,21 +22,22 @@ fbff058 (run r20, the same netlist as run r17), passes (SIGNOFF PASS, 28
 checks, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps). The top of run r19
 meets setup and hold at sign-off in both modes and at every corner (+18.6
 ps setup, +8.1 ps hold) and flat through the tiles, and its clock slew,
-drc, lvs, routing, scan shift and layout checks pass; slew on 8 pins, port skew at the reorder's output
-registers (68.3 ps against 45.15 ps), IR drop on VDD (3.47% against 2%)
-and the flat clock skew (170.4 ps against 100 ps) fail.
-Run r19 widened the west strip to 34 um, where the aligner's buses had
-overflowed the vertical tracks, and is the first top to meet setup and hold
-on its global routes (+4.3 ps, +0.7 ps at FF). Its detailed routing ended
-with one marker, between two clock port pins that the pin placer had put on
-adjacent tracks (fixed in the floorplan since). On the extracted wires it
-read -75.6 ps setup and -19.0 ps hold at SS, and the ECO stage, which now
-swaps the cells of failing paths to SLVT for setup and to RVT for hold
-without moving them, brought it to +18.8 ps setup and +10.0 ps hold at FF
-with 1,411 swaps, 22 buffers and 46 nets routed again
-(`runs/r19_top_wide_west_strip.rst`). Probes x6 and x7 (run r22) balance
-every top clock group to one latency target on the global routes, which
-brings the flat skew estimate from about 150 to about 95 ps.
+drc, lvs, routing, scan shift and layout checks pass; slew on 8 pins, port
+skew at the reorder's output registers (68.3 ps against 45.15 ps), IR drop
+on VDD (3.47% against 2%) and the flat clock skew (170.4 ps against
+100 ps) fail.
+
+Run r23 (`runs/r23_top_m7_one_target.rst`) built the top again from its
+power grid with the M7 straps shifted over the east register files and
+every clock group balanced to one target on the global routes. Its
+global-route stage needed 23 hold buffers against r19's 2,353, and its
+detailed routing ended with no marker in 8,125 s, against 14,229 s for
+r19. On its routed database, before the ECO, the sign-off command reads
+1.77% IR drop on VDD and 33.2 ps of port skew, both within their limits,
+while three clock pins of one aligner leaf break the 60 ps clock slew
+limit at TT (75.0 ps), and the flat clock skew falls from 170.4 to
+119.4 ps against 100 ps. Its ECO, final stage and full sign-off have not
+been recorded yet.
 
 ## Targets and measured results
 
@@ -60,9 +61,9 @@ final stages (sign-off run and the project's own checks on its database).
 | SLVT share | at most 25% of cells | tile 0%, top 2.5% (1,023 cells swapped by the ECO) | r17, r19 |
 | Tile clock | at most 240 ps, skew at most 25 ps | latency 199.8 ps, skew 16.9 ps (signoff) | r17 |
 | Clock to a tile pin | at most 300 ps | 252.8 to 288.0 ps | r19 |
-| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 526.0 ps, skew 170.4 ps (about 95 ps estimated on global routes with the one-target balance, probe x6) | r19, r22 |
-| Clock slew | at most 60 ps (kit) | tile 52.8 ps; top within the limit at sign-off | r15, r19 |
-| Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 3.47% VDD (1.89% in r16), VSS within its share | r15, r19 |
+| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 493.2 ps, skew 119.4 ps (routed database of r23 before its ECO; 170.4 ps in r19) | r23 |
+| Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 43.7 ps at sign-off (r19), 75.0 ps on 3 pins of r23 before its ECO | r15, r19, r23 |
+| Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.77% VDD, 1.28% VSS (routed database of r23 before its ECO; 3.47% VDD in r19) | r15, r23 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
 | Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r15 |
 | Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top (r19): SIGNOFF FAIL with 24 checks passing, drc, lvs, routing, setup and hold among them, while slew on 8 pins, port skew at the reorder's outputs and IR drop on VDD fail | r20, r19 |
@@ -106,22 +107,27 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Run r19's sign-off misses: slew on 8 pins (reorder and aligner, worst
-  357.7 ps against 320 ps), port skew at the reorder's output registers,
-  whose tree the global-route stage of r19 left 40 ps early, and static
-  drop on VDD (3.47% at the east reorder register file, where r19's VDD
-  bumps stand 34 um from the die edge).
-- The flat clock skew, 170.4 ps in r19. The global-route stage now
-  balances every clock group to one target (run r22, about 95 ps on global
-  routes), which no routed run has used yet.
-- The top's timing views against its layout (`make check-views` on both
-  levels); the tile's views pass. The sign-off command reads one model per
-  corner for a macro, the late one, so its hold figures at the top on tile
-  outputs are optimistic by up to 15.1 ps at SS; the flat timing check
-  covers those paths and passes on r19.
-- One `make signoff` from a clean checkout has not been run. Run r19 took
-  its stages at several commits (runs table), and the top's detailed
-  routing alone takes about four hours at twelve threads.
+- Slew on 12 pins at SS on r23's routed database before its ECO (worst
+  395.8 ps against 320 ps), which the ECO's design-rule repair, now at a
+  15% margin, is to remove (r19's ECO, at no margin, left 8 pins).
+- Clock slew on three pins of one west-strip leaf in r23 (75.0 ps at TT
+  against 60 ps). The global-route stage sizes a clock driver by one step
+  only.
+- The flat clock skew: 119.4 ps on r23's routed database (170.4 ps in
+  r19), against 100 ps. The one-target balance put every group within
+  about 54 ps on the global routes, but on the extracted wires the top's
+  flops spread over 66 ps and the south tile row arrives about 25 ps later
+  than the north.
+- The top's timing views against its layout (`make check-views`): every
+  port of r19's models is within 0.3 ps of the layout with ideal ports,
+  except the scan ports of the tiles' chains (up to 39.7 ps), because the
+  tile's model is written at ideal port slews while those pins see up to
+  374 ps at the top. The models now carry the kit's 320 ps input slew
+  limit, so that the top repairs those nets. The tile's views pass.
+- One `make signoff` from a clean checkout has not been run. Run r23's
+  stages took about 1.3 hours to global routing, 2.3 hours of detailed
+  routing and the ECO on top, after the tile's rebuild of about 1.2 hours,
+  which is longer than the five to six hours aimed at.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
