@@ -135,9 +135,9 @@ its tile pairs and clock gates on the global routes and left the reorder's
 tree 40 ps early. The flat skew is 170.4 ps against 100 ps. The flops of the
 top arrive from 407.6 to 526.0 ps late, and the south row of tiles about
 30 ps later than the north row. The global-route stage now balances every
-clock group to one target, which gave an estimate of about 95 ps of flat
-skew on the global routes of probe x6 (run r22). No routed run has used it
-yet.
+clock group to one target. On the routed database of run r23, before its
+ECO stage, that balance gives 33.2 ps of port skew at SS, within the limit,
+and 119.4 ps of flat skew, still over it.
 
 4 Port budgets
 ==============
@@ -273,8 +273,9 @@ the register files in that run (the nearest stood 0.8 um west of them), so
 their supply ran along the M6 straps to it. The VSS rail, with M7 straps
 on both sides of them (2.0 um west and 0.4 um east), dropped 11.3 and
 11.6 mV there. The power grid now shifts the M7 straps so that a VDD and
-VSS pair stands over the register files' centre line. No routed run has
-measured it yet.
+VSS pair stands over the register files' centre line. On the routed
+database of run r23, before its ECO stage, the drop is 1.77% on VDD
+(12.4 mV at the register files) and 1.28% on VSS, with the bumps unchanged.
 
 7 Test
 ======
@@ -423,9 +424,9 @@ The following were not checked, or were checked only in part:
 * Corner spread of the wires, since one set of RC rules serves the slow and
   the fast corner.
 * Glitch power, which the activity of a run without cell delays leaves out.
-* The later floorplan's pin spacing at the clock pin, the M7 straps over the
-  east register files and the balance of every clock group to one target.
-  No routed run has used them.
+* The M7 straps over the east register files, the balance of every clock
+  group to one target and the pin spacing at the clock pin were routed in
+  run r23, whose ECO, final stage and full sign-off are not recorded.
 * ``make signoff`` from a clean checkout. Run r19 took its stages at several
   commits (*Implementation runs*, run r19).
 
