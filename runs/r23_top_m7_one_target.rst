@@ -6,12 +6,16 @@
 r23: top with M7 pairs over the register files, one clock target
 ================================================================
 
-Run r23 built the top again from its power grid, at commit 96c077c and at
-the pinned twelve threads, in a worktree of its own with the synthesized
-netlist, floorplan and tile views of run r19 (the tile of run r17). It is
-the first top whose global-route stage balances every clock group to one
-latency target, and the first with the M7 straps shifted over the east
-register files.
+Run r23 built the top again from the tile's views to detailed routing, at
+commit 96c077c and at the pinned twelve threads, in a worktree of its own
+on the tile of run r20 (``make top-route TILE_DB_TARGET=``). It is the first
+top whose global-route stage balances every clock group to one latency
+target, the first with the M7 straps shifted over the east register files,
+and the first routed with the clock pin kept clear of its neighbours
+(commit 501567d). The stages took 98 s for the tile's views, 58 s for
+synthesis, 21 s for the floorplan, 161 s for the power grid, 11 s for scan,
+260 s for placement, 792 s for the clock tree, 4,440 s for global routing
+and 8,125 s for detailed routing, 3.9 hours in all.
 
 Cause
 =====

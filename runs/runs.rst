@@ -65,7 +65,7 @@ x7     0824bc5  top            global routing    -460.6    -190610  -24.6 FF    
                                                                                             run    database
 x8     068f2d2  top            global routing    +13.0     0        -24.3 FF     0         not    50,151 instances, r19 clock
                                                                                             run    database
-r23    96c077c  top            detailed routing  -113.4    -1,914   +4.0 FF      0         0      49,294 instances, r17 tile,
+r23    96c077c  top            detailed routing  -113.4    -1,914   +4.0 FF      0         0      49,294 instances, r20 tile,
                                (ECO running)                                                      439.8 x 224.6 um die
 x9     67c0eed  top            global routing    -41.8     -140     +11.8 FF     0         not    48,921 instances, r23 clock
                                                                                             run    database

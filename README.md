@@ -27,8 +27,8 @@ skew at the reorder's output registers (68.3 ps against 45.15 ps), IR drop
 on VDD (3.47% against 2%) and the flat clock skew (170.4 ps against
 100 ps) fail.
 
-Run r23 (`runs/r23_top_m7_one_target.rst`) built the top again from its
-power grid with the M7 straps shifted over the east register files and
+Run r23 (`runs/r23_top_m7_one_target.rst`) built the top again from the
+tile's views at one commit, with the M7 straps shifted over the east register files and
 every clock group balanced to one target on the global routes. Its
 global-route stage needed 23 hold buffers against r19's 2,353, and its
 detailed routing ended with no marker in 8,125 s, against 14,229 s for
@@ -125,9 +125,10 @@ Open, each listed in `signoff/pending` with its figure:
   374 ps at the top. The models now carry the kit's 320 ps input slew
   limit, so that the top repairs those nets. The tile's views pass.
 - One `make signoff` from a clean checkout has not been run. Run r23's
-  stages took about 1.3 hours to global routing, 2.3 hours of detailed
-  routing and the ECO on top, after the tile's rebuild of about 1.2 hours,
-  which is longer than the five to six hours aimed at.
+  top stages took 3.9 hours to the end of detailed routing, and its ECO's
+  routing of 180 nets is a full detailed-routing pass; with the tile's
+  rebuild of about 1.2 hours and sign-off, that is longer than the five to
+  six hours aimed at.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
