@@ -251,3 +251,15 @@ write select into the channel memory's address and data registers that
 led r23, and in both the last block of the stage (legalization, design
 rule repair, slew drivers and routing) takes 25 to 41 ps from it. The
 order of x9 was taken into the flow.
+
+Probe x10
+=========
+
+Probe x10 ran the same stage from the same database with the clock drivers
+sized in rounds, one step per round, until none was over the target. It
+sized 22 steps in 3 rounds and then stopped at the balance's first delay
+buffer on EST-0104, and was not used. Through BUFx8, BUFx12, BUFx16f and
+BUFx24 the leaf ``clkbuf_leaf_33_clock_input_aligner_root`` read the same
+85.3 ps at its sinks on the global routes, so its slew is set by its
+52 um net and not by its driver, and a larger driver does not remove r23's
+clock slew miss.
