@@ -260,6 +260,7 @@ sized in rounds, one step per round, until none was over the target. It
 sized 22 steps in 3 rounds and then stopped at the balance's first delay
 buffer on EST-0104, and was not used. Through BUFx8, BUFx12, BUFx16f and
 BUFx24 the leaf ``clkbuf_leaf_33_clock_input_aligner_root`` read the same
-85.3 ps at its sinks on the global routes, so its slew is set by its
-52 um net and not by its driver, and a larger driver does not remove r23's
-clock slew miss.
+85.3 ps at its sinks on the global routes, while the tile row drivers'
+figures moved between rounds. Either its slew is set by its 52 um net and
+not by its driver, or the figure was not updated after the swap; which of
+the two was not established. The cluster's span is the other lever.
