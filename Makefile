@@ -46,7 +46,7 @@ TILE_SETTINGS := flow/settings/mlse_tile.tcl
 TILE_SDC      := constraints/mlse_tile.sdc
 TILE_RTL      := $(shell $(PYTHON) flow/tools/design_files.py $(TILE_DESIGN))
 TILE_NETLIST  := $(TILE)/synth/mlse_tile.v
-ECO_SCRIPTS   := flow/scripts/extract.tcl flow/scripts/net_names.tcl
+ECO_SCRIPTS   := flow/scripts/extract.tcl flow/scripts/net_names.tcl flow/scripts/clock_groups.tcl
 
 # $(call tile_stage,STAGE,SCRIPT,INPUT_DB,OUTPUT,MORE_INPUTS)
 define tile_stage

@@ -24,6 +24,7 @@ TILE_CORNERS   := SS TT FF
 TILE_LEF       := $(TILE_VIEWS)/mlse_tile.lef
 TILE_LIBS      := $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/mlse_tile_$(corner).lib \
                     $(TILE_VIEWS)/mlse_tile_$(corner)_min.lib)
+TILE_CLOCK     := $(TILE_VIEWS)/mlse_tile_SS_clock.txt
 
 TOP_VALUES      = $(TOP_TOOL_VALUES) TILE_DB=$(TILE_DB)
 
@@ -44,10 +45,11 @@ help-top:
 top-abstract: $(TILE_DB_TARGET)
 	@for corner in $(TILE_CORNERS); do \
 	  $(STAMP) --stage $(TILE_VIEWS)/$$corner \
-	    --inputs $(TILE_DB) flow/scripts/abstract.tcl $(TILE_SETTINGS) \
+	    --inputs $(TILE_DB) flow/scripts/abstract.tcl $(TILE_SETTINGS) $(TILE_SDC) \
 	    --values $(TOP_TOOL_VALUES) \
-	    --outputs $(TILE_VIEWS)/mlse_tile_$$corner.lib $(TILE_VIEWS)/mlse_tile_$${corner}_min.lib $(TILE_LEF) -- \
-	    env FLOW_SETTINGS=$(TILE_SETTINGS) STAGE_DIR=$(TILE_VIEWS) ABSTRACT_CORNER=$$corner \
+	    --outputs $(TILE_VIEWS)/mlse_tile_$$corner.lib $(TILE_VIEWS)/mlse_tile_$${corner}_min.lib \
+	      $(TILE_VIEWS)/mlse_tile_$${corner}_clock.txt $(TILE_LEF) -- \
+	    env FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_SDC=$(TILE_SDC) STAGE_DIR=$(TILE_VIEWS) ABSTRACT_CORNER=$$corner \
 	        ABSTRACT_DB=$(TILE_DB) \
 	    $(TOP_OPENROAD) -log $(TILE_VIEWS)/$$corner/abstract.log flow/scripts/abstract.tcl || exit 1; \
 	done
@@ -94,16 +96,16 @@ top-place: top-scan
 	$(call top_stage,place,global_place.tcl,$(TOP)/scan/scan.odb,placed.odb,flow/scripts/scan_stitch.tcl flow/scripts/region_place.tcl $(TOP_SDC))
 
 top-cts: top-place
-	$(call top_stage,cts,top_clock_tree.tcl,$(TOP)/place/placed.odb,clock_tree.odb,$(TOP_SDC) flow/scripts/clock_repair.tcl flow/scripts/clock_groups.tcl)
+	$(call top_stage,cts,top_clock_tree.tcl,$(TOP)/place/placed.odb,clock_tree.odb,$(TOP_SDC) $(TILE_CLOCK) flow/scripts/clock_repair.tcl flow/scripts/clock_groups.tcl)
 
 top-grt: top-cts
-	$(call top_stage,grt,global_route.tcl,$(TOP)/cts/clock_tree.odb,global_route.odb,$(TOP_SDC) flow/scripts/clock_groups.tcl)
+	$(call top_stage,grt,global_route.tcl,$(TOP)/cts/clock_tree.odb,global_route.odb,$(TOP_SDC) $(TILE_CLOCK) flow/scripts/clock_groups.tcl)
 
 top-route: top-grt
 	$(call top_stage,route,detail_route.tcl,$(TOP)/grt/global_route.odb,routed.odb,$(TOP_SDC))
 
 top-eco: top-route
-	$(call top_stage,eco,eco.tcl,$(TOP)/route/routed.odb,eco.odb,$(TOP_SDC) $(ECO_SCRIPTS))
+	$(call top_stage,eco,eco.tcl,$(TOP)/route/routed.odb,eco.odb,$(TOP_SDC) $(TILE_CLOCK) $(ECO_SCRIPTS))
 
 top-final: top-eco
 	$(call top_stage,final,finish.tcl,$(TOP)/eco/eco.odb,$(TOP_NAME).odb,$(TOP_SDC) flow/scripts/net_names.tcl)

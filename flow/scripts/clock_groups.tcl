@@ -77,17 +77,16 @@ proc top_group_roots {} {
   return $roots
 }
 
-# The tile's internal latency, the mean of its view's shortest and longest
-# clock paths at the slow corner
-proc tile_internal_latency {lib} {
-  set handle [open $lib]
+# The tile's internal latency, the middle of the late arrivals at its flops
+# and SRAMs that the tile's views list at the slow corner
+proc tile_internal_latency {path} {
+  set handle [open $path]
   set text [read $handle]
   close $handle
   set latency {}
   foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "no ${kind}_clock_tree_path in $lib"
+    if {![regexp -line "^late $kind +(\\S+)\$" $text -> value]} {
+      error "no late $kind in $path"
     }
     lappend latency $value
   }
@@ -164,6 +163,37 @@ proc add_gate_groups {} {
     dict set ::group_offsets $name 0.0
   }
   return $names
+}
+
+# The top's groups: each tile pair, whose sinks are tile clock pins offset
+# by the tile's internal latency, each region tree of the top and each clock
+# gate on the gates' tree. Returns the groups to balance, and leaves the
+# gates' names in gate_names.
+proc collect_clock_groups {latency_file} {
+  set ::group_roots {}
+  set ::group_sinks {}
+  set ::group_offsets {}
+  set tile_internal [tile_internal_latency $latency_file]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match clock_tile_pair_* $name]} {
+      dict set ::group_roots $name $name
+      dict set ::group_sinks $name [tree_sinks [[$inst getFirstOutput] getNet]]
+      dict set ::group_offsets $name $tile_internal
+    }
+  }
+  set pairs [dict keys $::group_roots]
+  set regions {}
+  dict for {group root} [top_group_roots] {
+    dict set ::group_roots $group $root
+    dict set ::group_sinks $group [group_tree_sinks $root]
+    dict set ::group_offsets $group 0.0
+    if {$group ne "gates"} {
+      lappend regions $group
+    }
+  }
+  set ::gate_names [add_gate_groups]
+  return [concat $pairs $regions $::gate_names]
 }
 
 # Latency target for delay buffers that can only make a group later. Each

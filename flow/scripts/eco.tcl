@@ -73,6 +73,64 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock groups on extracted wires
+# ----------------------------------------------------------------------------
+
+# The top's groups were balanced on global routes, and in run r23 their
+# extracted arrivals came 15 to 67 ps earlier than there, the south row's
+# tile pairs most, which took the flat skew to 119.4 ps. They are balanced
+# again here before any timing repair. The nets that fed the groups' roots now reach
+# the new delay buffers, so the SPEF is read without them from here on, and
+# they keep placement estimates like every net that the repair changes.
+proc write_spef_without {source target names} {
+  set unwanted {}
+  foreach name $names {
+    dict set unwanted $name 1
+  }
+  set indices {}
+  set skip 0
+  set in [open $source]
+  set out [open $target w]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\*\d+) (\S+)$} $line -> index name] && [dict exists $unwanted [string map {\\ {}} $name]]} {
+      dict set indices $index 1
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> key]} {
+      set skip [expr {[dict exists $indices $key] || [dict exists $unwanted [string map {\\ {}} $key]]}]
+    }
+    if {!$skip} {
+      puts $out $line
+    } elseif {$line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $in
+  close $out
+  return [dict size $indices]
+}
+
+set clock_delay_count 0
+if {$route_clock_groups} {
+  source $::env(FLOW_SCRIPTS)/clock_groups.tcl
+  set balanced [collect_clock_groups $tile_clock_latency]
+  show_clock_groups "clock groups and gates on extracted wires"
+  set target [balance_target $balanced $route_clock_derate]
+  set clock_delay_count [balance_groups $balanced $target $route_clock_delay_step_ps $cts_delay_buffer \
+    eco_clock_delay_ $route_clock_delay_limit {global_route -start_incremental} {global_route -end_incremental}]
+  show_clock_groups "clock groups and gates after balance"
+
+  set fed_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_clock_delay_* [$inst getName]]} {
+      lappend fed_nets [[[$inst findITerm A] getNet] getName]
+    }
+  }
+  set kept_spef $stage_dir/routed_kept.spef
+  puts "eco: [write_spef_without $spef $kept_spef $fed_nets] of [llength $fed_nets] nets left out of the SPEF"
+  set spef $kept_spef
+  read_parasitics
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -314,6 +372,7 @@ if {[dict size $touched]} {
 }
 
 set handle [open $stage_dir/reports/summary.txt w]
+puts $handle [format "%-24s %10d" "clock delay buffers" $clock_delay_count]
 puts $handle [format "%-24s %10d" "cells swapped to SLVT" $fast_vt_cells]
 puts $handle [format "%-24s %10d" "cells swapped to RVT" $slow_vt_cells]
 puts $handle [format "%-24s %10d" "slew drivers sized up" $slew_drivers]

@@ -106,26 +106,7 @@ write_summary $stage_dir/reports/summary_after_clock_drivers.txt
 # balanced again here, by delay buffers in front of the early pairs' roots.
 if {$route_clock_groups} {
   source $::env(FLOW_SCRIPTS)/clock_groups.tcl
-  set block [ord::get_db_block]
-  set group_roots {}
-  set group_sinks {}
-  set group_offsets {}
-  set tile_internal_ps [tile_internal_latency $tile_lib]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match clock_tile_pair_* $name]} {
-      continue
-    }
-    dict set group_roots $name $name
-    dict set group_sinks $name [tree_sinks [[$inst getFirstOutput] getNet]]
-    dict set group_offsets $name $tile_internal_ps
-  }
-  dict for {group root} [top_group_roots] {
-    dict set group_roots $group $root
-    dict set group_sinks $group [group_tree_sinks $root]
-    dict set group_offsets $group 0.0
-  }
-  set gate_names [add_gate_groups]
+  set balanced [collect_clock_groups $tile_clock_latency]
   show_clock_groups "clock groups and gates on global routes"
 
   # Every group is balanced to one target: the tile pairs, each of the
@@ -134,9 +115,6 @@ if {$route_clock_groups} {
   # half of its 100 ps at these latencies. In run r19 only the pairs and the
   # gates were balanced, each to the latest of its kind, and the groups
   # spread over 457 to 553 ps.
-  set regions [lsearch -all -inline -not -exact [dict keys [top_group_roots]] gates]
-  set pairs [lsearch -all -inline [dict keys $group_roots] clock_tile_pair_*]
-  set balanced [concat $pairs $regions $gate_names]
   set target [balance_target $balanced $route_clock_derate]
   set delay_count [balance_groups $balanced $target $route_clock_delay_step_ps $cts_delay_buffer route_clock_delay_ \
     $route_clock_delay_limit \

@@ -204,7 +204,7 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
 
-set tile_internal_ps [tile_internal_latency $tile_lib]
+set tile_internal_ps [tile_internal_latency $tile_clock_latency]
 
 # Each group has a root buffer and the sinks whose mean late arrival it sets
 set group_roots [dict create tiles clock_tile_root]

@@ -33,6 +33,7 @@ set tile_name             mlse_tile
 set tile_views            $::env(TILE_VIEWS)
 set tile_lef              $tile_views/$tile_name.lef
 set tile_lib              $tile_views/${tile_name}_SS.lib
+set tile_clock_latency    $tile_views/${tile_name}_SS_clock.txt
 
 # The tile model is the slow one, and the SRAMs have a typical view only
 set sram_names            {fakeram_256x128 fakeregfile_64x64}
@@ -260,7 +261,10 @@ set cts_delay_limit       60
 set cts_root_buffer       BUFx12_ASAP7_75t_L
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size      24
-set cts_cluster_diameter  50
+# At 50 um one aligner leaf of run r23 reached a flop 46 um from its buffer,
+# whose clock pin then read 75.0 ps at TT against the 60 ps limit. No other
+# leaf reached past 35 um, and those passed.
+set cts_cluster_diameter  30
 set cts_setup_margin_ps   10
 set cts_hold_margin_ps    10
 
