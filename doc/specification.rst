@@ -490,11 +490,9 @@ so that its pins, which lie on its left edge, face the engines. The four
 engines fill the four quadrants east of it (engine 0 south-west, 1
 north-west, 2 south-east, 3 north-east), each fenced to its quadrant for
 global placement, with 10 um channels between the quadrants for the read
-arbiter, the level banks and the result selection. Each engine's 40
-path-metric and 128 survivor registers are placed by the slicing script in
-four columns at the engine's centre, one column per state with the metric
-bits at the bottom and then the survivor bits, bit 0 lowest, and are fixed
-there before global placement.
+arbiter, the level banks and the result selection. Each engine's
+path-metric and survivor registers are fixed in bit-ordered columns at the
+centre of its quadrant before global placement (section 12.5).
 
 The tile's pins sit on the edges that its data flow gives them: the buffer
 write and window start ports on the west edge, the level broadcast, reset and
@@ -629,6 +627,93 @@ of the top's 5,859 flops. Its four staging slots keep 120 six-bit samples
 each (2,880 flops) and a 60-bit word register each, and with the input
 register and the previous input word of 144 bits each they make 3,408 of
 those flops and feed the multiplexers that pack the samples into words.
+
+12.5 Bit slices
+---------------
+
+Each engine's path-metric and survivor registers stand in four columns at
+the centre of the engine's placement fence, one column for each trellis
+state. The slicing script places them in stage ``tile-slices``, after the
+flops have been swapped for their scan twins and before global placement.
+
+The script finds each register by its instance name in the tile's database.
+Synthesis keeps the engine as a module, which gives each register the
+engine's instance name (``u_engine_0`` to ``u_engine_3``), and names each
+flop after its register and its bit in the packed array with the suffix
+``_reg`` (``u_engine_2/path_metric[13]_reg``). Bit b of the path metric of
+state s is ``path_metric[10s + b]``, and bit k of its survivor is
+``survivor[32s + k]``, in which survivor entry i (section 6.1) takes bits
+2i and 2i + 1. The number of states (4), metric bits (10) and survivor bits
+(32) come from the tile's settings. The script looks up each name in turn
+and stops with an error that names the register when one is not found, and
+also when an engine has no placement fence. It does not count the engine's
+registers. A register beyond these indices is therefore left to global
+placement and is only found by the layout check after routing.
+
+The table gives the rows of the column of state s, counted from its bottom
+row r = 0, and the number of registers.
+
+==========  ==============================  ==========  ==========  ========
+Rows        Register                        Per column  Per engine  Per tile
+==========  ==============================  ==========  ==========  ========
+0 to 9      ``path_metric[10s + r]``        10          40          160
+10 to 41    ``survivor[32s + r - 10]``      32          128         512
+==========  ==============================  ==========  ==========  ========
+
+Metric bit 0 is therefore lowest, and the survivor's entry 0 lies just
+above the metric bits, with the low bit of each entry first. An engine
+has 168 registers in four columns, and the tile 672 in 16.
+
+The fence is the placement region that the floorplan stage creates for the
+engine's quadrant under the engine's instance name, and the columns are
+centred on the middle of its box in both directions. State 0 is the
+westmost column. The columns stand at a pitch of the cell width of the
+engine's ``path_metric[0]`` register plus 1.62 um. Each column's west edge
+is rounded down to the site grid. Where the column's 42 rows would leave
+the core rows or overlap a cell already placed, such as the sample buffer,
+a tap cell or an earlier column, it is moved east by one site at a time, by
+at most 40 sites, and the stage stops with an error when no free place is
+found. The four columns of an engine share their bottom row, which is
+chosen so that the 42 rows are centred on the fence's middle to the nearest
+row. Each register takes the orientation of its row and the placement
+status FIRM, under which the placers do not move it.
+
+The script writes the sites to ``slice_sites.txt`` in the stage's folder,
+one line per register in the order of engine, state and row. Each line
+gives the instance name as the database holds it, with the brackets
+escaped, the x and y of the register's location in um to three decimals,
+and its orientation. The tile's placement report (``make tile-report``)
+reads the file back and fails when a register is missing from the placed
+tile, lies more than 0.0005 um from its site or has another orientation.
+
+After routing, the layout check (``make check-layout``) compares the tile of
+the final stage with the same file. The table gives its judgements. Each
+prints an ``ok`` or ``FAIL`` line with the number of registers that passed
+and, on a failure, the first register concerned with its actual and
+scripted values. The check exits with an error when any judgement fails.
+
+===============  ==============================================================
+Judgement        Fails when
+===============  ==============================================================
+Sites            the file does not hold 672 sites (4 engines of 168), or a line
+                 is not a name, x, y and orientation
+Present          a listed register is not in the routed tile
+Location         a register's location differs from its site in database units
+Orientation      a register's orientation differs from its site's
+Fixed            a register's status is neither FIRM nor LOCKED
+Unlisted         an engine holds a ``path_metric`` or ``survivor`` register
+                 that the file does not list
+===============  ==============================================================
+
+The add-compare-select loop runs from the path-metric registers back to
+them and must meet setup at SS in mode ``func``. The flat timing check
+(``make check-flat-timing``) judges it in sta on both routed netlists with
+every tile's extracted parasitics. It requires 1,280 path-metric registers,
+40 in each of the 32 engines, and a worst setup slack of zero or more from
+those registers to them, and writes the loop's worst paths beside its
+result. The tile's placement report gives the loop's slack on placement
+estimates, and the tile's final stage lists its worst paths at SS, but
+neither of them judges it.
 
 13 Clock, power and cells
 =========================

@@ -316,6 +316,18 @@ survivor.
   trial, and every run holds ``scan_en`` at 0.
 * The top's three survivors (section 4.1) can only be caught inside the top
   or by power, which no bench of the top's draw reaches.
+* The slicing script looks up only the registers that the tile's settings
+  name and does not count an engine's registers, so a register beyond
+  those indices is first found by the layout check on the final tile. The
+  column pitch and the overlap test take the width of each engine's
+  ``path_metric[0]`` register for every register of the engine.
+* The layout check and the flat timing check hold the slice counts as
+  constants (168 registers an engine, 1,280 path-metric registers), not
+  from the tile's settings. The placement report compares sites within
+  0.0005 um and judges neither the number of sites nor the FIRM status.
+  The layout check's bad-input case confirms the location failure alone,
+  while the turned and missing registers in the same file are not each
+  confirmed.
 
 6 Checks of the project's own
 =============================
