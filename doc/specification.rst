@@ -748,10 +748,13 @@ regions round the tiles, and one tree over all the strips reached them up to
 * the clock gates, on a net of their own, with the gated trees that the
   builder grows below them.
 
-The units' root buffers stand at the clock pin. A tile's pin counts with the
-middle of its internal latency, the mean of the shortest and longest
-clock-tree paths in its slow view, and the clock gates' group counts with
-the flops behind its gates. Delay buffers are then placed ahead of each
+The units' root buffers stand at the clock pin. The builder puts at most 24
+flops within 30 um under each leaf buffer. A tile's pin counts with the
+middle of its internal latency, the late arrivals at its flops and SRAMs
+under the tile's own constraints (derate included, clock pin driven), which
+the views' stage measures beside the models. The slow model's clock-tree
+paths give about 30 ps less, because they carry neither (run r23). The
+clock gates' group counts with the flops behind its gates. Delay buffers are then placed ahead of each
 group's root until the mean late arrival of its sinks is within half a
 buffer delay of the latest group's, 60 at most.
 
@@ -772,9 +775,16 @@ mean is within half a buffer delay of the target, and the groups are passed
 over again until none takes a buffer, since a buffer ahead of one gate
 unloads the net that feeds its neighbours. Balancing the gates at the clock
 stage as well lifted every group's target and cost 28 ps of setup at global
-routing. Clock buffers whose sinks see more
-than 65 ps of slew at SS on the global routes are then sized up one step,
-which keeps the 60 ps clock slew limit at TT.
+routing. Before this balance, clock buffers whose sinks see more than 65 ps
+of slew at SS on the global routes are sized up one step, which keeps the
+60 ps clock slew limit at TT.
+
+The ECO stage balances the same groups a third time on the extracted wires,
+before any timing repair, because in run r23 every group's extracted mean
+came 15 to 67 ps earlier than on the global routes, the south row's tile
+pairs most. After that balance the SPEF is read without the nets that fed
+the delayed roots, which keep placement estimates like every net that the
+ECO changes.
 
 Clock gates sit behind the ``clock_gate`` wrapper: two per engine (its
 pipeline and its level register), one per level bank, and in the aligner
