@@ -324,8 +324,12 @@ write_summary $stage_dir/reports/summary_repaired.txt
 # ----------------------------------------------------------------------------
 
 # The router can stop on a pin that it finds no access point for
-# (DRT-1231), on a net that the repair did not touch. The wires of every net
-# on that pin's instance are then removed too, and the routing runs again.
+# (DRT-1231), on a net that the repair did not touch. In run r23 it stopped
+# so in iteration 2 on one flop, and, with the wires of that flop's nets
+# removed, again in iteration 2 on another, after 1.2 hours each time. The
+# routing stage, which starts with no wires, never met it. So on that error
+# every signal wire is removed and the routing starts again from the global
+# routes alone.
 proc route_eco {attempts} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -341,21 +345,14 @@ proc route_eco {attempts} {
     if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
       error $message
     }
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "no instance $name for pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set removed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        puts "eco: wires of [$net getName] removed for pin $pin"
+        incr removed
       }
     }
+    puts "eco: no access point for $pin, wires of all $removed routed nets removed"
   }
 }
 
