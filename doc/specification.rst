@@ -748,8 +748,11 @@ regions round the tiles, and one tree over all the strips reached them up to
 * the clock gates, on a net of their own, with the gated trees that the
   builder grows below them.
 
-The units' root buffers stand at the clock pin. The builder puts at most 24
-flops within 30 um under each leaf buffer. A tile's pin counts with the
+The units' root buffers stand at the clock pin. The builder is given at most
+24 flops within 30 um for each leaf buffer, but it formed the same leaves at
+50 um and at 30 um, one of them with a flop 46 um from its buffer (runs r23
+and r24), so the ECO stage moves every sink farther than 30 um from its leaf
+buffer to the nearest leaf buffer of the same tree. A tile's pin counts with the
 middle of its internal latency, the late arrivals at its flops and SRAMs
 under the tile's own constraints (derate included, clock pin driven), which
 the views' stage measures beside the models. The slow model's clock-tree

@@ -205,18 +205,121 @@ tile row arrives about 25 ps after the north, where the global routes had
 the tile pairs within 15 ps. The balance is judged on the global route's
 parasitics only.
 
+Clock slew at the aligner leaf
+==============================
+
+The three clock pins over the 60 ps limit at TT hang on one leaf of the
+aligner's tree, ``clknet_leaf_33_clock_input_aligner_root`` (BUFx12, 24
+sinks). Read from the clock-tree database and again from the final one,
+21 of its flops lie within 11 um of the buffer at (14.85, 7.29) um, and
+three lie 21 to 46 um north of it, the farthest being
+``u_input_aligner/parity_shift[3]_reg`` at (15.39, 53.19) um. The tree
+builder formed that cluster itself under its 50 um diameter, and no repair
+moved the flops. Of the top's 106 leaves, the sinks of only three lie more
+than 30 um from their buffer (46.4, 34.7 and 30.2 um), and only the first
+failed. The leaf clusters are now at most 30 um across (commit 8b96608).
+
+Clock groups on extracted wires
+===============================
+
+The flat clock check of the routed database read 119.4 ps of skew. The
+global-route stage had expected 97.4 ps, and the groups' extracted arrivals
+show why: every group came earlier than its global-route figure, by 15 to
+67 ps, and the south row's tile pairs most. The table gives the groups'
+mean late arrivals at SS, at the end of global routing and on the extracted
+wires of the routed database (probe on the ECO stage's SPEF), with the tile
+pairs offset by the tile's internal latency of the model (182.0 ps).
+
+=====================  =============  =============  =======
+Group                  global route   extracted      change
+=====================  =============  =============  =======
+tile pair 0_0          490.7 ps       441.7 ps       -49.0
+tile pair 0_1          485.4 ps       443.0 ps       -42.4
+tile pair 1_0          483.5 ps       418.4 ps       -65.1
+tile pair 1_1          486.6 ps       420.0 ps       -66.6
+input_aligner          497.3 ps       470.4 ps       -26.9
+preamble_estimator     500.5 ps       472.3 ps       -28.2
+reset_control          507.0 ps       486.5 ps       -20.5
+config_unit            518.1 ps       490.2 ps       -27.9
+channel_memory         491.2 ps       476.0 ps       -15.2
+output_reorder         482.5 ps       435.6 ps       -46.9
+=====================  =============  =============  =======
+
+The tile's offset was itself short. The flat clock check puts tile 0's
+flops 204.3 to 222.2 ps after its clock pin, and the tile alone, under its
+own constraints, 206.7 to 224.9 ps, while the model's clock tree path gives
+169.1 to 194.9 ps: it carries no derate and sees an ideal clock pin. The
+views' stage now measures the tile's latency under the tile's constraints
+(206.7 to 224.9 ps for the tile of r20, commit 8b96608), and every balance
+takes its middle, 215.8 ps. With that offset the ECO stage balances the
+groups again on the extracted wires before any timing repair.
+
 ECO stage
 =========
 
-The ECO stage ran at commit 67c0eed (its 15% design-rule margin) on the
-routed database. On the extracted wires setup read -113.4 ps at SS, 86 ps
-below the global route's -27.4 ps, and hold +4.0 ps at FF.
+The ECO stage did not end in this run. Its first attempt ran at commit
+67c0eed (its 15% design-rule margin) on the routed database. On the
+extracted wires setup read -113.4 ps at SS, 86 ps below the global route's
+-27.4 ps, and hold +4.0 ps at FF.
 
 .. code-block:: text
 
    eco: setup swap round 0, 109 endpoints under 10.0 ps, 1113 cells swapped, setup -1.0 ps, hold 4.0 ps
    eco: hold swap round 0, 23 endpoints under 10.0 ps, 84 cells swapped, setup -0.9 ps, hold 7.8 ps
    eco: 103 cells added, resized or moved, 180 nets touched, 80 wires removed
+
+Its routing (2,294 markers after iteration 0 in 39 minutes, 484 after
+iteration 1) was ended by the end of the working session. A second attempt
+at the same commit was stopped in its extraction, once the balance on
+extracted wires below had been written.
+
+The third attempt ran at commit 8b96608, with the tile's measured latency
+and the balance on extracted wires. It placed 16 delay buffers, as the
+probe had, and read the SPEF again without two of the three nets that had
+fed the delayed roots (the third was new). The later tile pairs and gates
+took 5.0 ps of hold at FF from the extracted database, which the swaps to
+RVT gave back.
+
+.. code-block:: text
+
+   clock balance target 470.6 ps: flat skew 86.2 ps and latest arrival 493.4 ps expected with 5% derate
+   eco: 2 of 3 nets left out of the SPEF
+   eco: setup swap round 0, 109 endpoints under 10.0 ps, 1113 cells swapped, setup -1.0 ps, hold -5.0 ps
+   eco: hold swap round 0, 200 endpoints under 10.0 ps, 746 cells swapped, setup -0.9 ps, hold -0.3 ps
+   eco: hold swap round 1, 54 endpoints under 10.0 ps, 25 cells swapped, setup -0.9 ps, hold -0.3 ps
+   eco: 166 cells added, resized or moved, 297 nets touched, 126 wires removed
+
+The design-rule repair at the 15% margin found 83 slew and 32 capacitance
+violations and placed 91 buffers, and the hold repair 51. Detailed routing
+left 3,033 markers after iteration 0 and 488 after iteration 1, and then
+stopped in iteration 2 on a pin without an access point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_output_reorder/dec_data\[34\]_reg/SE does not have access point
+   eco: wires of clknet_leaf_19_clock_output_reorder_root removed for pin u_output_reorder/dec_data\[34\]_reg/SE
+
+The stage removed the wires of the flop's five nets and routed again from
+the start, as it was written to (3,474 markers after iteration 0, 916 after
+iteration 1), and stopped again in iteration 2, on another flop's scan
+enable pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_input_aligner/g_slot\[2\].u_staging_slot.g_block\[0\].block_data\[97\]_reg/SE does not have access point
+
+The pin access analysis at the start of both attempts had found an access
+point for every pin (``#stdCellPinNoAp = 0``), as it does on the routed
+database before the ECO, and the first flop's five nets still had their
+wires, so the ECO had not touched them. Each
+attempt cost 1.2 hours of routing at twelve threads, and the stage was then
+stopped, since its next attempt would have met the memory of run r24's
+detailed routing (two routing sessions of the top, 27 to 29 GB each, do not
+fit in the machine together). On this error the stage now removes every
+signal wire and routes again from the global routes alone, as the routing
+stage does, which never met it (commit b89d529). No final stage, flat clock
+check or sign-off was run, so the balance on extracted wires, the 15%
+margin and the clock slew stand unmeasured after routing.
 
 Probe x9
 ========

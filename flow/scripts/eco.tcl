@@ -73,15 +73,11 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
-# Clock groups on extracted wires
+# Clock leaves
 # ----------------------------------------------------------------------------
 
-# The top's groups were balanced on global routes, and in run r23 their
-# extracted arrivals came 15 to 67 ps earlier than there, the south row's
-# tile pairs most, which took the flat skew to 119.4 ps. They are balanced
-# again here before any timing repair. The nets that fed the groups' roots now reach
-# the new delay buffers, so the SPEF is read without them from here on, and
-# they keep placement estimates like every net that the repair changes.
+# A net whose pins the steps below change is read from the SPEF no more, and
+# keeps a placement estimate like every net that the repair changes
 proc write_spef_without {source target names} {
   set unwanted {}
   foreach name $names {
@@ -108,6 +104,98 @@ proc write_spef_without {source target names} {
   return [dict size $indices]
 }
 
+set extracted_spef $spef
+set spef_left_out {}
+proc leave_out_of_spef {names} {
+  lappend ::spef_left_out {*}$names
+  set ::spef $::stage_dir/routed_kept.spef
+  set found [write_spef_without $::extracted_spef $::spef $::spef_left_out]
+  puts "eco: $found of [llength $::spef_left_out] changed nets left out of the SPEF"
+  read_parasitics
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance_um {a b} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}]
+}
+
+# The tree builder gave one aligner leaf of run r23 three flops 21 to 46 um
+# north of its buffer, under a cluster diameter of 50 um and again of 30 um
+# (run r24), and the farthest flop's clock pin read 75.0 ps of slew at TT.
+# A sink farther than the cluster diameter from its leaf buffer moves to the
+# nearest leaf buffer of the same tree within that distance. Returns each
+# move as the sink pin, its leaf net and the new leaf net.
+proc far_leaf_sink_moves {reach_um} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree] && [$net getFirstOutput] ne "NULL"} {
+      dict lappend leaves $tree [list $net [inst_centre [[$net getFirstOutput] getInst]]]
+    }
+  }
+  set moves {}
+  dict for {tree nets} $leaves {
+    foreach leaf $nets {
+      lassign $leaf net driver
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set sink [inst_centre [$iterm getInst]]
+        set distance [distance_um $sink $driver]
+        if {$distance <= $reach_um} {
+          continue
+        }
+        set best ""
+        set best_distance $reach_um
+        foreach other $nets {
+          set other_distance [distance_um $sink [lindex $other 1]]
+          if {$other_distance <= $best_distance} {
+            set best [lindex $other 0]
+            set best_distance $other_distance
+          }
+        }
+        if {$best eq ""} {
+          puts [format "eco: %s stays on %s, %.1f um away, with no leaf within %.0f um" \
+            [$iterm getName] [$net getName] $distance $reach_um]
+          continue
+        }
+        puts [format "eco: %s moves from %s (%.1f um) to %s (%.1f um)" [$iterm getName] \
+          [$net getName] $distance [$best getName] $best_distance]
+        lappend moves [list $iterm $net $best]
+      }
+    }
+  }
+  return $moves
+}
+
+set moved_leaves {}
+set leaf_moves [far_leaf_sink_moves $cts_cluster_diameter]
+if {[llength $leaf_moves]} {
+  global_route -start_incremental
+  foreach move $leaf_moves {
+    lassign $move iterm from to
+    $iterm disconnect
+    $iterm connect $to
+    lappend moved_leaves [$from getName] [$to getName]
+  }
+  global_route -end_incremental
+  leave_out_of_spef [lsort -unique $moved_leaves]
+}
+
+# ----------------------------------------------------------------------------
+# Clock groups on extracted wires
+# ----------------------------------------------------------------------------
+
+# The top's groups were balanced on global routes, and in run r23 their
+# extracted arrivals came 15 to 67 ps earlier than there, the south row's
+# tile pairs most, which took the flat skew to 119.4 ps. They are balanced
+# again here before any timing repair. The nets that fed the delayed roots
+# now reach the new delay buffers.
 set clock_delay_count 0
 if {$route_clock_groups} {
   source $::env(FLOW_SCRIPTS)/clock_groups.tcl
@@ -124,10 +212,9 @@ if {$route_clock_groups} {
       lappend fed_nets [[[$inst findITerm A] getNet] getName]
     }
   }
-  set kept_spef $stage_dir/routed_kept.spef
-  puts "eco: [write_spef_without $spef $kept_spef $fed_nets] of [llength $fed_nets] nets left out of the SPEF"
-  set spef $kept_spef
-  read_parasitics
+  if {[llength $fed_nets]} {
+    leave_out_of_spef $fed_nets
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -369,6 +456,7 @@ if {[dict size $touched]} {
 }
 
 set handle [open $stage_dir/reports/summary.txt w]
+puts $handle [format "%-24s %10d" "clock sinks moved" [llength $leaf_moves]]
 puts $handle [format "%-24s %10d" "clock delay buffers" $clock_delay_count]
 puts $handle [format "%-24s %10d" "cells swapped to SLVT" $fast_vt_cells]
 puts $handle [format "%-24s %10d" "cells swapped to RVT" $slow_vt_cells]
