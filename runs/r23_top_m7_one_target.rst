@@ -217,7 +217,14 @@ three lie 21 to 46 um north of it, the farthest being
 builder formed that cluster itself under its 50 um diameter, and no repair
 moved the flops. Of the top's 106 leaves, the sinks of only three lie more
 than 30 um from their buffer (46.4, 34.7 and 30.2 um), and only the first
-failed. The leaf clusters are now at most 30 um across (commit 8b96608).
+failed. Commit 8b96608 gave the tree builder a cluster diameter of 30 um,
+but run r24's clock stage formed the same 106 leaves as r23's, the same
+flop 46.4 um from its buffer among them. The ECO stage now moves every sink
+farther than the cluster diameter from its leaf buffer to the nearest leaf
+buffer of the same tree (commit c64fe07). On r23's routed database at TT
+(probe, placement estimates for the two changed nets) that moves four
+aligner flops, and the farthest flop's clock slew falls from 75.0 to
+30.4 ps and its arrival by 38 ps.
 
 Clock groups on extracted wires
 ===============================
