@@ -44,3 +44,57 @@ ECO         206         215
 final       117         88
 sign-off    1884        2316
 ==========  ==========  ==========
+
+Top
+===
+
+The top's stages ran at commit c589f7b on the tile above, at twelve
+threads. Until the tile's sign-off ended they shared the machine with it
+and with run r23's ECO stage, on five cores. The table gives the stage
+times and the figures at the end of each stage, at SS for setup and at FF
+for hold, on placement estimates up to the clock tree and on global routes
+after it, beside run r23's.
+
+=============  ==========  =======================  =======================
+Stage          r24 (s)     r24 setup, hold          r23 setup, hold
+=============  ==========  =======================  =======================
+tile views     123         not timed                not timed
+synthesis      47          not timed                not timed
+floorplan      21          not timed                not timed
+power grid     194         not timed                not timed
+scan           11          not timed                not timed
+placement      225         not read                 not read
+clock tree     930         -11.4 ps, +9.6 ps        +5.8 ps, +9.6 ps
+global route   5227        -31.3 ps, +8.1 ps        -27.4 ps, +3.5 ps
+=============  ==========  =======================  =======================
+
+On the global routes before any repair, r24 read -77.3 ps of setup and
+-7.5 ps of hold at FF.
+
+The tile's latency from its views (206.7 to 224.9 ps, middle 215.8 ps)
+took the place of the model's clock tree path (middle 182.0 ps) in both
+balances. The clock stage placed 54 delay buffers, and the global-route
+stage sized 11 clock drivers and placed 32 delay buffers to its target:
+
+.. code-block:: text
+
+   tile internal clock latency: 206.7 to 224.9 ps, middle 215.8 ps
+   clock balance target 496.3 ps: flat skew 90.5 ps and latest arrival 523.9 ps expected with 5% derate
+
+The clock stage formed the same 106 leaves as run r23's under the cluster
+diameter of 30 um, the leaf with a flop 46.4 um from its buffer among them,
+so the diameter of commit 8b96608 changed nothing. The ECO stage's leaf step
+(commit c64fe07) is to repair that leaf.
+
+Both runs' global-route databases hold about 8,000 hold buffers (7,965 in
+r24, 8,127 in r23), counted by the flop or macro pin that each chain of
+them ends on. Three quarters end on the scan inputs of the aligner's flops
+(5,888 in r24), which the clock stage's hold repair places for the shift
+mode, where the scan chains, stitched by place, cross between the gated
+and ungated trees of the aligner. Stitching each chain within one clock
+group is the lever left for them.
+
+Detailed routing started at 05:07 at commit c589f7b, and the checkout was
+brought to commit fa2a71b while it ran, so that the ECO stage that follows
+takes the leaf step, the balance on extracted wires and the new retry on
+DRT-1231. None of those scripts is read by the stages before it.

@@ -16,28 +16,31 @@ macros in all.
 the estimator and the configuration decoder the south strip, and the
 channel memory and reorder buffers the east strip.*
 
-**Status: not signed off. RTL frozen at commit 089ed2b.** The tile, rebuilt
-from an empty folder at the pinned thread count with the scripts of commit
-fbff058 (run r20, the same netlist as run r17), passes (SIGNOFF PASS, 28
-checks, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps). The top of run r19
-meets setup and hold at sign-off in both modes and at every corner (+18.6
-ps setup, +8.1 ps hold) and flat through the tiles, and its clock slew,
-drc, lvs, routing, scan shift and layout checks pass; slew on 8 pins, port
-skew at the reorder's output registers (68.3 ps against 45.15 ps), IR drop
-on VDD (3.47% against 2%) and the flat clock skew (170.4 ps against
-100 ps) fail.
+**Status: not signed off. RTL frozen at commit 089ed2b.** The tile passes
+(SIGNOFF PASS, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps), most recently
+in run r24, the first `make signoff` from a clean clone, which rebuilt it
+from an empty folder to the same netlist as runs r17 and r20. The top of run
+r19 meets setup and hold at sign-off in both modes and at every corner
+(+18.6 ps setup, +8.1 ps hold) and flat through the tiles, and its clock
+slew, drc, lvs, routing, scan shift and layout checks pass; slew on 8 pins,
+port skew at the reorder's output registers, IR drop on VDD and the flat
+clock skew (170.4 ps against 100 ps) fail.
 
-Run r23 (`runs/r23_top_m7_one_target.rst`) built the top again from the
-tile's views at one commit, with the M7 straps shifted over the east register files and
-every clock group balanced to one target on the global routes. Its
-global-route stage needed 23 hold buffers against r19's 2,353, and its
-detailed routing ended with no marker in 8,125 s, against 14,229 s for
-r19. On its routed database, before the ECO, the sign-off command reads
+Run r23 (`runs/r23_top_m7_one_target.rst`) built the top again with the M7
+straps over the east register files and every clock group balanced to one
+target. On its routed database, before the ECO, the sign-off command reads
 1.77% IR drop on VDD and 33.2 ps of port skew, both within their limits,
-while three clock pins of one aligner leaf break the 60 ps clock slew
-limit at TT (75.0 ps), and the flat clock skew falls from 170.4 to
-119.4 ps against 100 ps. Its ECO, final stage and full sign-off have not
-been recorded yet.
+one aligner leaf breaks the clock slew limit at TT (75.0 ps), and the flat
+clock skew is 119.4 ps. Its ECO stage stopped twice on a router error
+(DRT-1231) and has no result. Three causes found there are now handled in
+the ECO stage: the clock groups are balanced again on the extracted wires,
+against the tile's latency as measured under its own constraints (86.2 ps
+of flat skew expected on r23), the far sinks of a clock leaf move to the
+nearest leaf (75.0 to 30.4 ps of clock slew on r23, estimated), and on the
+router error every wire is routed again from the global routes. None of
+these has been measured on a routed top yet. Run r24's top
+(`runs/r24_clean_signoff.rst`) was in detailed routing when this was
+written.
 
 ## Targets and measured results
 
@@ -66,7 +69,7 @@ final stages (sign-off run and the project's own checks on its database).
 | Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.77% VDD, 1.28% VSS (routed database of r23 before its ECO; 3.47% VDD in r19) | r15, r23 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
 | Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r15 |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS; top (r19): SIGNOFF FAIL with 24 checks passing, drc, lvs, routing, setup and hold among them, while slew on 8 pins, port skew at the reorder's outputs and IR drop on VDD fail | r20, r19 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (r20, and r24 from a clean clone); top (r19): SIGNOFF FAIL with 24 checks passing, drc, lvs, routing, setup and hold among them, while slew on 8 pins, port skew at the reorder's outputs and IR drop on VDD fail | r20, r24, r19 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
 the estimator and the reorder each came out above their planned sizes, and
@@ -99,7 +102,10 @@ Closed:
   breaks the router). It first swaps the cells of each failing path to
   another threshold voltage, which keeps every wire (run r21 on the tile,
   run r19 on the top), and only what that leaves is buffered and routed
-  again, with a retry when the router finds a pin without an access point.
+  again. At the top it first moves far clock sinks to the nearest leaf and
+  balances the clock groups again on the extracted wires. When the router
+  finds a pin without an access point, every wire is routed again from the
+  global routes.
 - The project's own checks, each seen to fail on a bad input: the scan shift
   through all 28 chains of the routed top, the four-state reset, flat timing
   and the flat clock, and the layout check (SLVT share, utilization,
@@ -111,24 +117,30 @@ Open, each listed in `signoff/pending` with its figure:
   395.8 ps against 320 ps), which the ECO's design-rule repair, now at a
   15% margin, is to remove (r19's ECO, at no margin, left 8 pins).
 - Clock slew on three pins of one west-strip leaf in r23 (75.0 ps at TT
-  against 60 ps). The global-route stage sizes a clock driver by one step
-  only.
+  against 60 ps), from a flop 46.4 um from its leaf buffer. The tree
+  builder formed the same leaf at a cluster diameter of 30 um, so the ECO
+  stage moves such sinks to the nearest leaf; not yet measured on a routed
+  top.
 - The flat clock skew: 119.4 ps on r23's routed database (170.4 ps in
-  r19), against 100 ps. The one-target balance put every group within
-  about 54 ps on the global routes, but on the extracted wires the top's
-  flops spread over 66 ps and the south tile row arrives about 25 ps later
-  than the north.
+  r19), against 100 ps. Every group came 15 to 67 ps earlier on the
+  extracted wires than on the global routes, and the balances had counted
+  the tile's latency 30 to 38 ps short. The ECO stage now balances on the
+  extracted wires with the measured latency; not yet measured on a routed
+  top.
 - The top's timing views against its layout (`make check-views`): every
   port of r19's models is within 0.3 ps of the layout with ideal ports,
   except the scan ports of the tiles' chains (up to 39.7 ps), because the
   tile's model is written at ideal port slews while those pins see up to
   374 ps at the top. The models now carry the kit's 320 ps input slew
   limit, so that the top repairs those nets. The tile's views pass.
-- One `make signoff` from a clean checkout has not been run. Run r23's
-  top stages took 3.9 hours to the end of detailed routing, and its ECO's
-  routing of 180 nets is a full detailed-routing pass; with the tile's
-  rebuild of about 1.2 hours and sign-off, that is longer than the five to
-  six hours aimed at.
+- One `make signoff` from a clean checkout has not ended. Run r24 is the
+  first: its tile passed, and its top reached detailed routing after 1.9
+  hours of stages (5,227 s of them global routing). With routing (about
+  2.3 hours in r23), the ECO stage's own full routing pass and sign-off,
+  the run is longer than the five to six hours aimed at.
+- The clock stage places about 6,000 hold buffers on the aligner's scan
+  inputs for the shift mode (5,888 in r24), where chains stitched by place
+  cross between the gated and ungated trees.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
