@@ -328,6 +328,32 @@ stage does, which never met it (commit b89d529). No final stage, flat clock
 check or sign-off was run, so the balance on extracted wires, the 15%
 margin and the clock slew stand unmeasured after routing.
 
+Probe x11
+=========
+
+Probe x11 ran the ECO stage of commit c64fe07 on r23's routed database at
+three threads, up to the start of its detailed routing, where the probe's
+wrapper ended it (``/tmp`` folder, not kept). It is the first run of the
+leaf step and the balance together in the stage itself. The leaf step moved
+four aligner flops, the farthest 46.7 um from its leaf buffer, and the
+balance placed 19 delay buffers:
+
+.. code-block:: text
+
+   eco: u_input_aligner/parity_shift\[3\]_reg/CLK moves from clknet_leaf_33_clock_input_aligner_root (46.7 um) to clknet_leaf_20_clock_input_aligner_root (8.8 um)
+   eco: 4 of 4 changed nets left out of the SPEF
+   clock balance target 473.6 ps: flat skew 83.4 ps and latest arrival 493.5 ps expected with 5% derate
+   eco: 6 of 7 changed nets left out of the SPEF
+   eco: setup swap round 0, 109 endpoints under 10.0 ps, 1113 cells swapped, setup -1.0 ps, hold -14.9 ps
+   eco: hold swap round 0, 147 endpoints under 10.0 ps, 522 cells swapped, setup -0.9 ps, hold -6.0 ps
+   eco: 166 cells added, resized or moved, 296 nets touched, 120 wires removed
+
+After the repairs, on the extracted wires with placement estimates for the
+changed nets, setup read +9.5 ps at SS and hold +10.0 ps at FF. The moved
+flops and the later groups cost hold 9.9 ps more than in the third attempt
+above, which the swaps and 48 hold buffers gave back. The routed result was
+not measured.
+
 Probe x9
 ========
 
