@@ -137,7 +137,12 @@ top arrive from 407.6 to 526.0 ps late, and the south row of tiles about
 30 ps later than the north row. The global-route stage now balances every
 clock group to one target. On the routed database of run r23, before its
 ECO stage, that balance gives 33.2 ps of port skew at SS, within the limit,
-and 119.4 ps of flat skew, still over it.
+and 119.4 ps of flat skew, still over it, because every group came 15 to
+67 ps earlier on the extracted wires than on the global routes and the tile's
+latency had been taken 30 to 38 ps short from its model. The ECO stage now
+balances the groups again on the extracted wires against the tile's latency
+measured under its own constraints. On r23's database it expects 83.4 ps
+(run r23's record, probe x11), and no routed top has been measured with it.
 
 4 Port budgets
 ==============
