@@ -34,7 +34,7 @@ one aligner leaf breaks the clock slew limit at TT (75.0 ps), and the flat
 clock skew is 119.4 ps. Its ECO stage stopped twice on a router error
 (DRT-1231) and has no result. Three causes found there are now handled in
 the ECO stage: the clock groups are balanced again on the extracted wires,
-against the tile's latency as measured under its own constraints (86.2 ps
+against the tile's latency as measured under its own constraints (83.4 ps
 of flat skew expected on r23), the far sinks of a clock leaf move to the
 nearest leaf (75.0 to 30.4 ps of clock slew on r23, estimated), and on the
 router error every wire is routed again from the global routes. None of
