@@ -49,8 +49,10 @@ Top
 ===
 
 The top's stages ran at commit c589f7b on the tile above, at twelve
-threads. Until the tile's sign-off ended they shared the machine with it
-and with run r23's ECO stage, on five cores. The table gives the stage
+threads. Up to global routing they ran on five of the fifteen cores, beside
+the tile's sign-off, a CI run and run r23's ECO stage, so their times are
+longer than r23's. Detailed routing had the machine but for probes on three
+cores. The table gives the stage
 times and the figures at the end of each stage, at SS for setup and at FF
 for hold, on placement estimates up to the clock tree and on global routes
 after it, beside run r23's.
