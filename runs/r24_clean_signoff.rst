@@ -93,7 +93,12 @@ r24, 8,127 in r23), counted by the flop or macro pin that each chain of
 them ends on. Three quarters end on the scan inputs of the aligner's flops
 (5,888 in r24), which the clock stage's hold repair places for the shift
 mode, where the scan chains, stitched by place, cross between the gated
-and ungated trees of the aligner. Stitching each chain within one clock
+and ungated trees of the aligner. Traced on r24's global-route database
+from each aligner flop's scan input back through buffers to the flop that
+drives it, and from each flop's clock pin up to its clock gate or group
+root, 3,028 of the aligner's 3,884 scan hops join flops of two different
+clock groups and carry 5,689 buffers (1.9 a hop), while the 856 hops within
+one group carry 209 (0.24 a hop). Stitching each chain within one clock
 group is the lever left for them.
 
 Detailed routing started at 05:07 at commit c589f7b, and the checkout was
