@@ -105,3 +105,31 @@ Detailed routing started at 05:07 at commit c589f7b, and the checkout was
 brought to commit fa2a71b while it ran, so that the ECO stage that follows
 takes the leaf step, the balance on extracted wires and the new retry on
 DRT-1231. None of those scripts is read by the stages before it.
+
+Probe x12: chains by clock group
+================================
+
+Probe x12 rebuilt the top from r24's tile up to the clock tree, on three
+cores, with the scan chains of the top stitched one clock group after
+another (each clock gate's flops, or each unit's ungated flops, snaked by
+place, the nearest group next) in place of one snake by place, and cut into
+chains of the same lengths (146, 1,900, 1,900 and 1,901 flops). The change
+is kept out of main while run r24 goes on, since it changes the top's
+placement stage. The table gives the figures at the end of the clock stage.
+
+======================================  ==================  ==================
+Figure                                  r24                 x12
+======================================  ==================  ==================
+aligner scan hops across clock groups   3,028 of 3,884      22 of 3,885
+hold buffers at the clock stage         6,048               1,920
+endpoints with hold misses              3,364               510
+setup at SS, WNS and TNS                -11.4 ps, -37.1 ps  -1.0 ps, -1.0 ps
+hold at FF and SS                       +9.6 ps, +13.1 ps   +9.4 ps, +28.5 ps
+instances                               46,549              42,088
+legalized wire length                   637.2 mm            607.8 mm
+======================================  ==================  ==================
+
+The chains no longer start and end near their scan ports on the south edge:
+two end in the aligner about 275 um from their ``scan_out`` port and one in
+the output reorder about 400 um from its port, which global routing and
+repair have not yet seen. No stage after the clock tree was run.

@@ -71,6 +71,8 @@ x9     67c0eed  top            global routing    -41.8     -140     +11.8 FF    
                                                                                             run    database
 x11    c64fe07  top            ECO to routing    +9.5      0        +10.0 FF     n/a       not    r23 routed database, 19
                                                                                             run    delay buffers, 4 sinks moved
+x12    0a6fc80  top            clock tree        -1.0      -1.0     +9.4 FF      not run   not    42,088 instances, r24 tile,
+                                                                                            run    chains by clock group
 r24    c589f7b  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF      0         0      28,610 cells, 87.48 x 86.94 um
                                                                                                    die, 57.9%, clean clone
 r24    c589f7b  top            global routing    -31.3     -386.5   +8.1 FF      0         not    49,627 instances, r24 tile
@@ -89,7 +91,9 @@ Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r20_tile_rebuild_fbff058.rst``, ``r21_eco_threshold_swaps.rst`` and
 ``r22_top_clock_one_target.rst``, which records probes x6, x7 and x8, run at
 three threads, ``r23_top_m7_one_target.rst``, which records probes x9,
-x10 and x11, and ``r24_clean_signoff.rst``. Run r23's figures are those of its
+x10 and x11, and ``r24_clean_signoff.rst``, which records probe x12, run
+at commit 0a6fc80 with a change of the scan stitching that main does not
+yet hold. Run r23's figures are those of its
 extracted wires before the ECO stage, which stopped twice on DRT-1231 and
 was then ended without a result. Run r24 is ``make signoff`` from a clean
 clone; its top's figures are those of global routing, since its detailed
