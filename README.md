@@ -140,7 +140,9 @@ Open, each listed in `signoff/pending` with its figure:
   the run is longer than the five to six hours aimed at.
 - The clock stage places about 6,000 hold buffers on the aligner's scan
   inputs for the shift mode (5,888 in r24), where chains stitched by place
-  cross between the gated and ungated trees.
+  cross between the gated and ungated trees. Chains stitched one clock group
+  after another took the clock stage to 1,920 hold buffers in probe x12;
+  that change changes the top's placement stage and is not yet in the flow.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
