@@ -101,10 +101,26 @@ clock groups and carry 5,689 buffers (1.9 a hop), while the 856 hops within
 one group carry 209 (0.24 a hop). Stitching each chain within one clock
 group is the lever left for them.
 
-Detailed routing started at 05:07 at commit c589f7b, and the checkout was
-brought to commit fa2a71b while it ran, so that the ECO stage that follows
-takes the leaf step, the balance on extracted wires and the new retry on
-DRT-1231. None of those scripts is read by the stages before it.
+Detailed routing ran at commit c589f7b, and the checkout was brought to
+commit fa2a71b while it ran, so that the ECO stage that follows takes the
+leaf step, the balance on extracted wires and the new retry on DRT-1231.
+None of those scripts is read by the stages before it. Routing ended with
+no violation after 8 iterations in 7,843 s (r23: 8,125 s), its markers
+falling as in r23:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17850.
+   [INFO DRT-0199]   Number of violations = 3970.
+   [INFO DRT-0199]   Number of violations = 3430.
+   [INFO DRT-0199]   Number of violations = 155.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   build/portree_mlse/route: done in 7843 s
+
+The ECO stage was running when this record was written.
 
 Probe x12: chains by clock group
 ================================

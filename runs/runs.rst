@@ -75,8 +75,8 @@ x12    0a6fc80  top            clock tree        -1.0      -1.0     +9.4 FF     
                                                                                             run    chains by clock group
 r24    c589f7b  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF      0         0      28,610 cells, 87.48 x 86.94 um
                                                                                                    die, 57.9%, clean clone
-r24    c589f7b  top            global routing    -31.3     -386.5   +8.1 FF      0         not    49,627 instances, r24 tile
-                               (route running)                                             run
+r24    c589f7b  top            detailed routing  -31.3 GR  -386.5   +8.1 FF GR   0         0      49,627 instances, r24 tile
+                               (ECO running)
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
@@ -96,8 +96,8 @@ at commit 0a6fc80 with a change of the scan stitching that main does not
 yet hold. Run r23's figures are those of its
 extracted wires before the ECO stage, which stopped twice on DRT-1231 and
 was then ended without a result. Run r24 is ``make signoff`` from a clean
-clone; its top's figures are those of global routing, since its detailed
-routing had not ended when the table was written, and its overflow column
+clone; its top's figures are those of global routing (GR), since its ECO stage
+had not ended when the table was written, and its overflow column
 is the global router's, which wrote no congestion report. Run
 r21 is a probe of the ECO stage on run r20's routed database with raised
 margins, and its figures are sign-off's (placement, lvs, routing, equiv,

@@ -39,8 +39,8 @@ of flat skew expected on r23), the far sinks of a clock leaf move to the
 nearest leaf (75.0 to 30.4 ps of clock slew on r23, estimated), and on the
 router error every wire is routed again from the global routes. None of
 these has been measured on a routed top yet. Run r24's top
-(`runs/r24_clean_signoff.rst`) was in detailed routing when this was
-written.
+(`runs/r24_clean_signoff.rst`) was routed with no violation, and its ECO
+stage was running when this was written.
 
 ## Targets and measured results
 
@@ -134,10 +134,10 @@ Open, each listed in `signoff/pending` with its figure:
   374 ps at the top. The models now carry the kit's 320 ps input slew
   limit, so that the top repairs those nets. The tile's views pass.
 - One `make signoff` from a clean checkout has not ended. Run r24 is the
-  first: its tile passed, and its top reached detailed routing after 1.9
-  hours of stages (5,227 s of them global routing). With routing (about
-  2.3 hours in r23), the ECO stage's own full routing pass and sign-off,
-  the run is longer than the five to six hours aimed at.
+  first: its tile passed, and its top was routed with no violation after
+  1.9 hours of stages to global routing (5,227 s of them global routing) and
+  7,843 s of detailed routing. With the ECO stage's own full routing pass
+  and sign-off, the run is longer than the five to six hours aimed at.
 - The clock stage places about 6,000 hold buffers on the aligner's scan
   inputs for the shift mode (5,888 in r24), where chains stitched by place
   cross between the gated and ungated trees. Chains stitched one clock group
