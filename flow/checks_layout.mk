@@ -168,9 +168,11 @@ VIEWS_CORNERS := SS FF
 VIEWS_DRIVES  := sdc ideal
 VIEWS_REPORTS ?= $(LAYOUT_CHECKS)/views
 
-# With the constraints' drivers and loads, the model's scalar checks and
-# clock latency, taken at zero slew, differ from the layout by up to 5 ps on
-# inputs and 9 ps on outputs (tile, SS). The limit stays just above that.
+# With the constraints' drivers and loads, the tile's model of run r24's
+# database differs from its layout by up to 3.0 ps at SS, from the slew
+# tables' interpolation and the port nets' resistance; written at one ideal
+# slew it differed by 8.6 ps. The limit leaves room for the top's longer
+# port nets.
 VIEWS_LIMIT   ?= 10
 
 views_liberty = $(if $(filter top,$(1)),$(TOP_VIEWS)/$(TOP_NAME)_$(2).lib,$(TILE_VIEWS)/$(TILE_NAME)_$(2).lib)
