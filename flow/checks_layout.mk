@@ -227,10 +227,11 @@ VIEWS_BAD := $(VIEWS_REPORTS)/bad
 views_slower_rs_valid = awk '/pin\("rs_valid"\)/ { port = 1 } \
 	  port && /cell_rise/ { table = 1 } \
 	  table && /values\(/ { \
-	    match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); \
-	    scaled = ""; \
-	    for (i = 1; i <= count; i++) scaled = scaled (i > 1 ? "," : "") sprintf("%.5f", values[i] * 1.1); \
-	    $$0 = substr($$0, 1, RSTART) scaled substr($$0, RSTART + RLENGTH - 1); \
+	    rest = $$0; scaled = ""; \
+	    while (match(rest, /[0-9]+\.[0-9]+/)) { \
+	      scaled = scaled substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) * 1.1); \
+	      rest = substr(rest, RSTART + RLENGTH) } \
+	    $$0 = scaled rest; \
 	    port = 0; table = 0; changed++ } \
 	  { print } \
 	  END { exit changed == 1 ? 0 : 1 }' $(1) > $(2)
