@@ -18,6 +18,20 @@ foreach clock $scan_clock_chains {
   }
 }
 
+# Where scan_by_clock_group is set, a flop's clock group is the clock gate
+# whose output net reaches its clock pin, or else its unit, since the clock
+# tree gives each unit's ungated flops a tree of their own
+set group_chains [expr {[info exists scan_by_clock_group] && $scan_by_clock_group}]
+set flop_gates {}
+if {$group_chains} {
+  foreach gate [get_cells -hierarchical * -filter is_clock_gate] {
+    set gate_inst [sta::sta_to_db_inst $gate]
+    foreach iterm [[[$gate_inst getFirstOutput] getNet] getITerms] {
+      dict set flop_gates [[$iterm getInst] getName] [$gate_inst getName]
+    }
+  }
+}
+
 set twins [dict values $scan_flop_twins]
 set groups {}
 foreach clock $scan_clock_chains {
@@ -28,8 +42,17 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $twins} {
     continue
   }
+  set group ""
+  if {$group_chains} {
+    set unit [odb::dbStringProperty_find $inst unit]
+    if {[dict exists $flop_gates [$inst getName]]} {
+      set group [dict get $flop_gates [$inst getName]]
+    } elseif {$unit ne "NULL"} {
+      set group [$unit getValue]
+    }
+  }
   set box [$inst getBBox]
-  set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $group]
   set clock ""
   if {[dict size $clock_flops]} {
     set full_name [get_full_name [get_cells [$inst getName]]]
@@ -44,13 +67,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rows of one half band alternate in x, so that the chain snakes
-proc snake {flops upward} {
-  set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+# Rows of one half band alternate in x, so that the chain snakes. With a
+# height given, strips of that height take the place of the rows.
+proc snake {flops upward {height ""}} {
+  if {$height eq ""} {
+    set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  }
   set keyed {}
   foreach flop $flops {
     lassign $flop inst x y
-    set row [expr {$y / $height}]
+    set row [expr {int($y / $height)}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
   set order [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
@@ -68,18 +94,81 @@ proc band_chain {flops} {
                  [snake [lrange $flops $middle end] 0]]
 }
 
-# Clock chains first, then the remaining flops in bands from west to east
+# A clock group snakes up through strips of height sqrt(3 A / n) for its n
+# flops over an area A, the strip height that keeps a path through spread
+# points short
+proc group_path {flops} {
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set width [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], 1)}]
+  set height [expr {max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 1)}]
+  set row [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  return [snake $flops 1 [expr {max($row, sqrt(3.0 * $width * $height / [llength $flops]))}]]
+}
+
+# Nearest group next, from the scan input on
+proc group_chain {flops port} {
+  set members {}
+  foreach flop $flops {
+    dict lappend members [lindex $flop 3] $flop
+  }
+  set paths {}
+  dict for {group group_flops} $members {
+    dict set paths $group [group_path $group_flops]
+  }
+
+  set scan_input [[ord::get_db_block] findBTerm "$::scan_in_port\[$port\]"]
+  set box [[lindex [$scan_input getBPins] 0] getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set chain {}
+  while {[dict size $paths]} {
+    set best ""
+    dict for {group path} $paths {
+      foreach candidate [list $path [lreverse $path]] {
+        lassign [[lindex $candidate 0] getLocation] first_x first_y
+        set distance [expr {abs($first_x - $x) + abs($first_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $group
+          set best_distance $distance
+          set best_path $candidate
+        }
+      }
+    }
+    lappend chain {*}$best_path
+    dict unset paths $best
+    lassign [[lindex $chain end] getLocation] x y
+  }
+  return $chain
+}
+
+# Clock chains first, then the remaining flops cut into chains of equal
+# length, by clock group or else in bands from west to east
 set chains {}
+set port $scan_chain_first
 foreach clock $scan_clock_chains {
-  lappend chains [band_chain [lsort -integer -index 1 [dict get $groups $clock]]]
+  if {$group_chains} {
+    lappend chains [group_chain [dict get $groups $clock] $port]
+  } else {
+    lappend chains [band_chain [lsort -integer -index 1 [dict get $groups $clock]]]
+  }
+  incr port
+}
+if {$group_chains} {
+  set sequence [group_chain $flops $port]
+} else {
+  set sequence [lsort -integer -index 1 $flops]
 }
 set band_count [expr {$scan_chain_count - [llength $scan_clock_chains]}]
-set by_x [lsort -integer -index 1 $flops]
-set total [llength $by_x]
+set total [llength $sequence]
 for {set chain 0} {$chain < $band_count} {incr chain} {
   set first [expr {$chain * $total / $band_count}]
   set last [expr {($chain + 1) * $total / $band_count - 1}]
-  lappend chains [band_chain [lrange $by_x $first $last]]
+  if {$group_chains} {
+    lappend chains [lrange $sequence $first $last]
+  } else {
+    lappend chains [band_chain [lrange $sequence $first $last]]
+  }
 }
 
 # A chain never ends on a synchronizer's first stage, whose output must

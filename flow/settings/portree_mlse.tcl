@@ -222,6 +222,11 @@ set scan_clock_chains     {fab_clk}
 set scan_exclude          {u_reset_control.*}
 set scan_sync_first       {*_sync.first_stage_reg}
 set scan_output_gate      {AND2x2_ASAP7_75t_L A B Y}
+# Chains run through one clock group after another, a group being the flops
+# behind one clock gate or on one unit's ungated tree. In run r24, stitched
+# by place alone, a scan hop across two groups took 1.9 hold buffers in
+# shift and a hop within one 0.24. The tile keeps its chains by place.
+set scan_by_clock_group   1
 
 # ----------------------------------------------------------------------------
 # Placement
