@@ -266,9 +266,10 @@ set cts_delay_limit       60
 set cts_root_buffer       BUFx12_ASAP7_75t_L
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size      24
-# At 50 um one aligner leaf of run r23 reached a flop 46 um from its buffer,
-# whose clock pin then read 75.0 ps at TT against the 60 ps limit. No other
-# leaf reached past 35 um, and those passed.
+# The tree builder formed the same leaves at 30 um as at 50 um (runs r24
+# and r23), one aligner leaf with a flop 46 um from its buffer, whose clock
+# pin read 75.0 ps at TT. The ECO stage moves every sink farther than this
+# from its leaf buffer to the nearest leaf of the same tree.
 set cts_cluster_diameter  30
 set cts_setup_margin_ps   10
 set cts_hold_margin_ps    10
