@@ -335,7 +335,17 @@ Constraints   ``NAME.sdc``                                         constraints f
 ============  ===================================================  ==========================================
 
 The timing models are written one corner per session, with the
-propagated clock tree and the parasitics of the final stage. The writer
+propagated clock tree and the parasitics of the final stage. OpenROAD's
+model writer times every input at one slew, so each model is written on a
+grid of 5 data slews (5, 40, 100, 200 and 320 ps) and 4 clock slews (5,
+30, 60 and 90 ps), and the tables are built from the grid. Each setup and
+hold arc is a table of the constrained pin's slew and the clock pin's slew,
+and each clock-to-output arc a table of the clock pin's slew and the load.
+Slews outside the grid are extrapolated. On run r24's tile at SS, the
+setup at ``scan_in[0]`` rises by 33 ps from 5 to 320 ps of data slew, and
+the clock-to-output of ``rs_valid`` by 20 ps from 5 to 90 ps of clock
+slew. The combinational arcs (``scan_out`` from ``scan_mode``) and the
+clock tree path arcs keep the values at 5 ps. The writer
 gives each clock-to-output arc one table, the late one, but the early
 analysis of the same path is faster, because it takes the low end of the
 capacitance range that the kit gives each input pin. The early model is
