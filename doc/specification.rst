@@ -833,5 +833,17 @@ their delay stages. Each tile has three chains of about 1,293 flops
 (``scan_in[2:0]``, ``scan_out[2:0]``), each brought to its own top-level scan
 port, and the top's own flops form four more chains, so the top has 28. Clock
 gates take ``scan_en`` as test enable. No chain ends on a synchronizer's
-first stage. ASAP7's scan flop has only an inverted output, so each chain
+first stage.
+
+The chains are stitched after placement. A tile's chains, and the top's
+chain of the fabric domain, snake through the placed flops by rows. The
+top's core-domain flops are stitched one clock group after another, a
+group being the flops behind one clock gate or on one unit's ungated tree.
+Each group snakes through strips whose height keeps the path through its
+flops short, the nearest group follows, and the sequence is then cut into
+three chains of equal length. In run r24, stitched by place alone, 3,028
+of the aligner's 3,884 scan hops joined two clock groups, and the clock
+stage's hold repair for the shift mode placed 1.9 buffers on such a hop
+against 0.24 on a hop within one group (probe x12: 1,920 hold buffers at
+the clock stage against 6,048). ASAP7's scan flop has only an inverted output, so each chain
 inverts at every stage, which the scan shift simulation accounts for.
