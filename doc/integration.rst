@@ -370,11 +370,22 @@ tile (views of run r17)         SS      drivers and loads  8.6 ps              p
 tile (views of run r17)         SS      ideal              0.0 ps              pass
 tile (views of run r17)         FF      drivers and loads  3.2 ps              pass
 tile (views of run r17)         FF      ideal              0.0 ps              pass
+tile (r24, slew tables)         SS      drivers and loads  3.0 ps              pass
+tile (r24, slew tables)         SS      ideal              0.4 ps              pass
+tile (r24, slew tables)         FF      drivers and loads  1.4 ps              pass
+tile (r24, slew tables)         FF      ideal              0.4 ps              pass
 top (run r19)                   SS      drivers and loads  39.7 ps             fail
 top (run r19)                   SS      ideal              38.6 ps             fail
 top (run r19)                   FF      drivers and loads  34.9 ps             fail
 top (run r19)                   FF      ideal              29.4 ps             fail
 ==============================  ======  =================  ==================  ============
+
+The rows marked with slew tables are the models of commit 7bc522a, written
+in run r25's views stage from run r24's tile database (the same netlist as
+runs r17 and r20). With the slew tables the failing case, the tile's models
+with ``rs_valid`` 10% slower, fails on that arc alone (37.5 ps late, 37.6 ps
+early), as it must. The top rows are those of run r19's models, written
+before the slew tables.
 
 Every difference over the limit at the top is on a scan port of a tile's
 chain (``scan_in[12]`` setup and hold at both corners, and ``scan_out`` at
