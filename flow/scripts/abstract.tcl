@@ -276,19 +276,23 @@ close $handle
 # ps under the flat arrivals, so the latency is measured here under the
 # tile's own constraints, as its flat clock check measures it. A placed
 # tile has no tree, and its model an ideal clock, so its latency is zero.
-set clock_port [lindex $abstract_clocks 0]
-set latencies 0.0
-if {$routed} {
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  set start [get_property [sta::get_port_pin [get_ports $clock_port]] arrival_max_rise]
-  set latencies [lmap pin [all_registers -clock $clock_port -clock_pins] {
-    expr {[get_property $pin arrival_max_rise] - $start}
-  }]
+# The top's views are written for integration alone, without a constraints
+# file, and give no latency.
+if {[info exists ::env(FLOW_SDC)]} {
+  set clock_port [lindex $abstract_clocks 0]
+  set latencies 0.0
+  if {$routed} {
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    set start [get_property [sta::get_port_pin [get_ports $clock_port]] arrival_max_rise]
+    set latencies [lmap pin [all_registers -clock $clock_port -clock_pins] {
+      expr {[get_property $pin arrival_max_rise] - $start}
+    }]
+  }
+  set handle [open $stage_dir/${design}_${corner}_clock.txt w]
+  puts $handle [format "%-16s %s" "clock pin" $clock_port]
+  puts $handle [format "%-16s %d" "sinks" [expr {$routed ? [llength $latencies] : 0}]]
+  puts $handle [format "%-16s %.1f" "late min" [tcl::mathfunc::min {*}$latencies]]
+  puts $handle [format "%-16s %.1f" "late max" [tcl::mathfunc::max {*}$latencies]]
+  close $handle
 }
-set handle [open $stage_dir/${design}_${corner}_clock.txt w]
-puts $handle [format "%-16s %s" "clock pin" $clock_port]
-puts $handle [format "%-16s %d" "sinks" [expr {$routed ? [llength $latencies] : 0}]]
-puts $handle [format "%-16s %.1f" "late min" [tcl::mathfunc::min {*}$latencies]]
-puts $handle [format "%-16s %.1f" "late max" [tcl::mathfunc::max {*}$latencies]]
-close $handle
