@@ -12,6 +12,46 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# ----------------------------------------------------------------------------
+# Constants
+# ----------------------------------------------------------------------------
+
+# Synthesis gives a module one tie cell and a buffer for each constant
+# output. The aligner's buffers on the tiles' ws_engine[2] pins were placed
+# with the aligner, and in run r24 they fed tiles up to 325 um away at up to
+# 1,252 ps of slew. Those buffers are removed, so that the tie cell drives
+# the loads and the global-route stage gives each load a tie cell of its
+# own. A buffer that drives a port stays.
+set tie_masters [list [lindex $synth_tie_high 0] [lindex $synth_tie_low 0]]
+set buffer_master [lindex $synth_buffer 0]
+set tie_buffers 0
+foreach tie [$block getInsts] {
+  if {[[$tie getMaster] getName] ni $tie_masters} {
+    continue
+  }
+  set tie_net [[$tie getFirstOutput] getNet]
+  foreach iterm [$tie_net getITerms] {
+    set buffer [$iterm getInst]
+    if {[[$buffer getMaster] getName] ne $buffer_master} {
+      continue
+    }
+    set output_net [[$buffer getFirstOutput] getNet]
+    if {[llength [$output_net getBTerms]]} {
+      continue
+    }
+    foreach load [$output_net getITerms] {
+      if {[$load getInst] ne $buffer} {
+        $load disconnect
+        $load connect $tie_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    incr tie_buffers
+  }
+}
+puts "constants: $tie_buffers buffers removed after tie cells"
+
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
