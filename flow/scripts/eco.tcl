@@ -229,9 +229,9 @@ proc iterm_xy {iterm} {
   return [list $x $y]
 }
 
-# The ties are moved first. Netlist edits leave the parasitics in a state
-# that insert_buffer refuses (EST-0104), so the parasitics are read again
-# before the repeaters.
+# The ties come first. Netlist edits leave the parasitics in a state that
+# insert_buffer refuses (EST-0104), so the parasitics are read again before
+# the repeaters.
 set slew_ties 0
 set slew_repeaters 0
 set tie_loads {}
@@ -256,6 +256,9 @@ foreach name [slew_violators $stage_dir/reports/electrical_before.txt] {
   }
 }
 
+# A load of a constant net gets a tie cell of its own, placed at its pin
+# and legalized with the other new cells. repair_tie_fanout would rebuild
+# every tie net of the design (141 in run r24).
 if {[llength $tie_loads]} {
   set changed {}
   global_route -start_incremental
@@ -263,19 +266,28 @@ if {[llength $tie_loads]} {
     set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
     set net [$iterm getNet]
     set source [[$net getFirstOutput] getInst]
-    set tie_net [[$source findITerm A] getNet]
-    lappend changed [$net getName] [$tie_net getName]
+    set tie_master [[[[$source findITerm A] getNet] getFirstOutput] getInst]
+    set tie [odb::dbInst_create $block [$tie_master getMaster] eco_tie_$slew_ties]
+    set tie_net [odb::dbNet_create $block eco_tie_$slew_ties]
+    lassign [iterm_xy $iterm] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    [$tie getFirstOutput] connect $tie_net
+    lappend changed [$net getName]
     $iterm disconnect
     $iterm connect $tie_net
-    puts "eco: $name takes the tie cell of [$net getName]"
+    puts "eco: $name gets a tie cell of its own in place of [$net getName]"
     incr slew_ties
     if {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
       odb::dbInst_destroy $source
       odb::dbNet_destroy $net
     }
-  }
-  foreach tie [list $synth_tie_high $synth_tie_low] {
-    repair_tie_fanout -separation $route_tie_separation_um [lindex [get_lib_pins */[join $tie /]] 0]
+    set old_tie_net [[$tie_master getFirstOutput] getNet]
+    if {[llength [$old_tie_net getITerms]] == 1 && ![llength [$old_tie_net getBTerms]]} {
+      lappend changed [$old_tie_net getName]
+      odb::dbNet_destroy $old_tie_net
+      odb::dbInst_destroy $tie_master
+    }
   }
   global_route -end_incremental
   leave_out_of_spef [lsort -unique $changed]
