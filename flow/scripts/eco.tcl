@@ -293,26 +293,36 @@ if {[llength $tie_loads]} {
   leave_out_of_spef [lsort -unique $changed]
 }
 
+# A net's loads over the limit share one repeater, halfway from the driver
+# to their centre. In run r24 they had one each (25 for 18 nets).
 if {[llength $repeater_loads]} {
   set dbu [$block getDbUnitsPerMicron]
   set repeater_cell [lindex $route_slew_buffer_sizes 1]
-  set changed {}
+  set net_loads {}
   foreach name $repeater_loads {
     set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
-    set net [$iterm getNet]
+    dict lappend net_loads [[$iterm getNet] getName] $name
+  }
+  dict for {net_name names} $net_loads {
+    set net [$block findNet $net_name]
     lassign [iterm_xy [$net getFirstOutput]] driver_x driver_y
-    lassign [iterm_xy $iterm] load_x load_y
+    set load_x 0.0
+    set load_y 0.0
+    foreach name $names {
+      lassign [iterm_xy [sta::sta_to_db_pin [sta::find_pin $name]]] x y
+      set load_x [expr {$load_x + $x / double([llength $names])}]
+      set load_y [expr {$load_y + $y / double([llength $names])}]
+    }
     set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
     set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
-    lappend changed [$net getName]
     global_route -start_incremental
-    insert_buffer -buffer_cell $repeater_cell -net [$net getName] -load_pins [list $name] \
+    insert_buffer -buffer_cell $repeater_cell -net $net_name -load_pins $names \
       -location [list $x $y] -buffer_name eco_repeater_$slew_repeaters -net_name eco_repeater_$slew_repeaters
     global_route -end_incremental
-    puts [format "eco: %s gets a repeater at (%.1f, %.1f) on %s" $name $x $y [$net getName]]
+    puts [format "eco: %s gets a repeater at (%.1f, %.1f) for %s" $net_name $x $y [join $names {, }]]
     incr slew_repeaters
   }
-  leave_out_of_spef [lsort -unique $changed]
+  leave_out_of_spef [dict keys $net_loads]
 }
 
 # ----------------------------------------------------------------------------
