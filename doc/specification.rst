@@ -832,7 +832,7 @@ on the extracted wires. A pin of a constant net gets a tie cell of its own
 at the pin, and the other pins of one net share a new buffer placed
 halfway between the driver and their centre. In run r24 this found the
 tiles' constant ``ws_engine[2]`` pins, fed across the die through a buffer
-at up to 1,252 ps at SS, and 17 nets of the reorder and the aligner at up
+at up to 1,252 ps at SS, and 17 other nets, most in the reorder and the aligner, at up
 to 371 ps. Since commit a18790c the floorplan removes the buffers that
 synthesis places after a tie cell, so that the global-route stage gives
 each constant load a tie cell of its own.
