@@ -120,7 +120,89 @@ falling as in r23:
    [INFO DRT-0199]   Number of violations = 0.
    build/portree_mlse/route: done in 7843 s
 
-The ECO stage was running when this record was written.
+ECO stage, first pass
+=====================
+
+The ECO stage ran at commit c682726 on the routed database, in 5,937 s:
+17 minutes of steps before routing and 82 minutes of routing. Its log gives
+the steps in order:
+
+.. code-block:: text
+
+   eco: u_input_aligner/parity_shift\[3\]_reg/CLK moves from clknet_leaf_33_clock_input_aligner_root (46.7 um) to clknet_leaf_20_clock_input_aligner_root (8.8 um)
+   clock balance target 473.1 ps: flat skew 82.6 ps and latest arrival 493.3 ps expected with 5% derate
+   clock balance pass 0: 14 delay buffers
+   eco: setup swap round 0, 129 endpoints under 10.0 ps, 1353 cells swapped, setup 30.6 ps, hold -14.6 ps
+   eco: hold swap round 0, 249 endpoints under 10.0 ps, 955 cells swapped, setup 24.9 ps, hold -5.7 ps
+   [INFO RSZ-0034] Found 82 slew violations.
+   [INFO RSZ-0038] Inserted 103 buffers in 107 nets.
+   [INFO RSZ-0032] Inserted 29 hold buffers.
+   eco: 150 cells added, resized or moved, 262 nets touched, 103 wires removed
+   [INFO DRT-0199]   Number of violations = 2677.
+   [INFO DRT-0199]   Number of violations = 453.
+   [INFO DRT-0199]   Number of violations = 386.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Four flops moved to nearer leaves, among them the 46.7 um flop of run r23's
+75.0 ps clock pin, and the routing met no DRT-1231. The routed database
+before the stage read -75.3 ps of setup (TNS -3,642.6 ps) on its extracted
+wires, against -31.3 ps at global routing, and +7.7 ps of hold at FF.
+
+The final stage read +26.3 ps of setup at SS and -4.1 ps of hold at FF, and
+the views stage stopped, because the views script read the constraints
+file for the tile's clock latency in every session and the top's views
+session has none (``can't read "::env(FLOW_SDC)"``). Commit 8207af6 writes
+the latency only where a constraints file is given. The tile's views
+written again at that commit are the same files, byte for byte, so no top
+stage ran again. Sign-off of this database:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 15 pins over; worst u_tile_7/ws_engine[2] 1.252 ns (at most 0.32), u_tile_3/ws_engine[2] 1.215 ns (at most 0.32)
+   FAIL  slack        40 of 42 items passed
+           fail hold/func/FF: -0.004069 ns (at least 0), u_input_aligner/sample_data[76]_reg/QN to u_input_aligner/g_slot[1].u_staging_slot.g_block[0].block_data[82]_reg/SI; 1 of 13652 endpoints miss
+   FAIL  clocks       16 of 17 items passed
+           fail pending/slew/*: nothing fails under the pending row portree_mlse:clocks:slew/*: remove the row
+
+The clock slew limit holds at every pin, IR drop, routing, lvs, equivalence,
+the benches, gate-level simulation and the mutants pass. Three causes
+remain:
+
+- The tiles' ``ws_engine[2]`` pins are constant. Synthesis gives the aligner
+  one tie cell and a buffer for each constant output, the global-route
+  stage's tie repair stops at those buffers, and the buffers, placed with
+  the aligner in the die's south-west corner, fed tiles up to 325 um away
+  (1,252 ps at SS). The limit at the tiles' pins is new in these views
+  (commit c589f7b), which is why no earlier run reported them.
+- Nine pins of the reorder and the aligner read up to 371 ps. Their nets'
+  wire is more than twice the distance between their pins (a 96 um hop
+  with 42 fF), and the design-rule repair, which works on estimated wires,
+  left them as they were.
+- The hold miss is on a flop behind the aligner's clock gate
+  ``g_slot[1].g_block[0]``, which the balance delayed by 42 ps. The delay
+  buffers on the aligner's gates carry the unit's path in their names, so
+  the step that leaves their source net out of the SPEF missed it
+  (``7 of 8 changed nets left out``), and the hold repair timed that net
+  with five gate pins it no longer drove (STA-1651).
+
+Commit 828eac7 finds those buffers by their full names, and commits 56877b4
+to 69bf34c add a slew step to the ECO stage: on the extracted wires, a
+constant pin over the limit gets a tie cell of its own, and the other pins
+of a net over the limit share a buffer halfway from their driver.
+
+ECO stage, second pass
+======================
+
+The ECO stage was run again on the same routed database at commit d5bf861
+(branch r24fix, commit c682726 with the views fix and the ECO commits). Its
+slew step moved the six tile pins to the tie cells of their nets, after
+which ``repair_tie_fanout`` rebuilt all 141 tie nets of the design (134
+TIEHI and 7 TIELO cells), and placed 25 repeaters on 17 nets. Commit
+7293aee gives each constant pin a tie cell of its own instead, and commit
+69bf34c one repeater to all the pins of a net; neither was in this pass.
+The pass was running when this record was written.
 
 Probe x12: chains by clock group
 ================================
