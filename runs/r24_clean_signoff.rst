@@ -176,7 +176,7 @@ remain:
   the aligner in the die's south-west corner, fed tiles up to 325 um away
   (1,252 ps at SS). The limit at the tiles' pins is new in these views
   (commit c589f7b), which is why no earlier run reported them.
-- Nine pins of the reorder and the aligner read up to 371 ps. Their nets'
+- Nine pins of the reorder read up to 371 ps. Their nets'
   wire is more than twice the distance between their pins (a 96 um hop
   with 42 fF), and the design-rule repair, which works on estimated wires,
   left them as they were.
