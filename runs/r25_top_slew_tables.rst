@@ -1,0 +1,70 @@
+.. ===========================================================================
+.. r25_top_slew_tables.rst: top on slew-table views, chains by clock group
+.. ===========================================================================
+
+==============================================================
+r25: top on slew-table views, chains by clock group
+==============================================================
+
+Run r25 rebuilds the top from the tile's views, in a clean clone whose tile
+stages are those of run r24 (every tile stage up to date under its stamps,
+so not run again). It takes three changes that each change the top's
+stages from the views or the floorplan on:
+
+- The timing views of commit 7bc522a, whose checks are tables of the data
+  and clock slews and whose clock-to-output arcs are tables of the clock
+  slew and the load (integration notes, section 8). The top of run r19 saw
+  up to 374 ps at a tile's ``scan_in`` pin and 45.8 to 60.4 ps at its
+  ``core_clk`` pin, where the scalar model of one ideal slew was up to
+  39.7 ps off.
+- The top's scan chains stitched one clock group after another (commit
+  b54dbcf, probe x12), which took the clock stage's hold buffers from 6,048
+  to 1,920 in the probe.
+- The floorplan's removal of the buffers that synthesis places after a tie
+  cell (commit a18790c), so that the global-route stage gives each of the
+  tiles' constant ``ws_engine[2]`` pins a tie cell of its own.
+
+Views
+=====
+
+The views stage wrote 1,132 tables for each corner, on 4 clock slews (5 to
+90 ps) and 5 data slews (5 to 320 ps), in 115 to 126 s a corner against
+about 40 s for one model. The largest change across a table's slews is
+58.6 ps at SS. The tile's views check on them (``make check-views
+VIEWS_LEVELS=tile``) passes, and its failing case fails on the slower
+``rs_valid`` alone. The table compares its largest differences with those
+of run r17's scalar models of the same tile netlist:
+
+===========  =================  ====================  ==================
+Corner       Ports              r17 (scalar models)   r25 (slew tables)
+===========  =================  ====================  ==================
+SS           drivers and loads  8.6 ps                3.0 ps
+SS           ideal              0.0 ps                0.4 ps
+FF           drivers and loads  3.2 ps                1.4 ps
+FF           ideal              0.0 ps                0.4 ps
+===========  =================  ====================  ==================
+
+Synthesis gave the same 26,045 cells as run r24.
+
+Stages to the clock tree
+========================
+
+A first pass was started at commit 0d01106, without the floorplan's tie
+change, and stopped in global routing when run r24's sign-off found the
+constant tile pins. The run was started again from the floorplan at commit
+a18790c, whose log reads ``constants: 4 buffers removed after tie cells``
+(the aligner's four; the four buffers of the top's own constant outputs
+drive ports and stay). The table gives the clock stage's figures against
+run r24's.
+
+======================================  ==================  ==================
+Figure                                  r24                 r25
+======================================  ==================  ==================
+hold buffers at the clock stage         6,048               1,871
+setup at SS, WNS                        -11.4 ps            +8.0 ps
+hold at FF                              +9.6 ps             +9.7 ps
+instances                               46,549              42,047
+clock stage time                        930 s               655 s
+======================================  ==================  ==================
+
+Global routing was running when this record was written.
