@@ -76,7 +76,12 @@ x12    0a6fc80  top            clock tree        -1.0      -1.0     +9.4 FF     
 r24    c589f7b  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF      0         0      28,610 cells, 87.48 x 86.94 um
                                                                                                    die, 57.9%, clean clone
 r24    c589f7b  top            detailed routing  -31.3 GR  -386.5   +8.1 FF GR   0         0      49,627 instances, r24 tile
-                               (ECO running)
+r24    c682726  top            GDS, sign-off     +26.3     0        -4.1 FF      n/a       0      first ECO pass; 98,791 um2
+                               (FAIL)                                                             die, 15 slew pins
+r24    c682726  ``mlse_tile``  release sign-off  +18.6     0        +9.9 FF      n/a       0      ``signoff run --release``:
+                                                                                                  SIGNOFF PASS, 28 passed
+r25    a18790c  top            clock tree        +8.0      0        +9.7 FF      not run   not    42,047 instances, slew-table
+                                                                                            run    views, chains by group
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
@@ -91,14 +96,17 @@ Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 ``r20_tile_rebuild_fbff058.rst``, ``r21_eco_threshold_swaps.rst`` and
 ``r22_top_clock_one_target.rst``, which records probes x6, x7 and x8, run at
 three threads, ``r23_top_m7_one_target.rst``, which records probes x9,
-x10 and x11, and ``r24_clean_signoff.rst``, which records probe x12, run
-at commit 0a6fc80 with a change of the scan stitching that main does not
-yet hold. Run r23's figures are those of its
+x10 and x11, ``r24_clean_signoff.rst``, which records probe x12, run
+at commit 0a6fc80 with the change of the scan stitching that run r25 took,
+and ``r25_top_slew_tables.rst``. Run r23's figures are those of its
 extracted wires before the ECO stage, which stopped twice on DRT-1231 and
 was then ended without a result. Run r24 is ``make signoff`` from a clean
-clone; its top's figures are those of global routing (GR), since its ECO stage
-had not ended when the table was written, and its overflow column
-is the global router's, which wrote no congestion report. Run
+clone. Its top's first row gives global routing (GR), whose overflow column
+is the global router's, which wrote no congestion report, and its second
+row the final stage and sign-off after the first ECO pass, whose routing
+ended with no violation. The tile's release row is ``signoff run
+--release`` on the same tile database, at commit c682726. Run r25's row is
+its clock stage at commit a18790c. Run
 r21 is a probe of the ECO stage on run r20's routed database with raised
 margins, and its figures are sign-off's (placement, lvs, routing, equiv,
 slack and drc only). Run r19 ran
