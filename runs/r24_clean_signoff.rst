@@ -120,6 +120,24 @@ falling as in r23:
    [INFO DRT-0199]   Number of violations = 0.
    build/portree_mlse/route: done in 7843 s
 
+Tile release sign-off
+=====================
+
+``signoff run signoff/mlse_tile.toml --release`` on the same tile database,
+at commit c682726, in the same clone:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3132 s
+   PASS  drc          3 of 3 items passed, 2965 s
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars leave out the tile's second bench at its own ports, and
+the mutant bar still passes without it. Mutants 18 and 30 of the read
+arbiter survive, as listed in the verification notes. The drc deck ran on
+36 of the die's 81 windows, as sign-off chose them. The lock was not
+compared, as in every run of this clone.
+
 ECO stage, first pass
 =====================
 
