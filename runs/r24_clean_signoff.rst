@@ -132,9 +132,9 @@ at commit c682726, in the same clone:
    PASS  drc          3 of 3 items passed, 2965 s
    SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The release bars leave out the tile's second bench at its own ports, and
-the mutant bar still passes without it. Mutants 18 and 30 of the read
-arbiter survive, as listed in the verification notes. The drc deck ran on
+The release bars leave out the tile's second bench at its own ports, which
+kills mutants 18, 30, 93 and 102 in the runs without ``--release``. Without
+it those four survive with 109, and the mutant bar still passes. The drc deck ran on
 36 of the die's 81 windows, as sign-off chose them. The lock was not
 compared, as in every run of this clone.
 
