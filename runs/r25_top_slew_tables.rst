@@ -67,4 +67,38 @@ instances                               46,549              42,047
 clock stage time                        930 s               655 s
 ======================================  ==================  ==================
 
-Global routing was running when this record was written.
+The placed top, each unit in a colour of its own (``make top-image``, run
+r25 at commit a18790c). The placement report reads -30.4 ps of setup with
+ideal clocks, against -14.3 ps in the first pass.
+
+.. image:: images/r25_portree_mlse_placed_units.png
+   :width: 640
+
+Global routing
+==============
+
+Global routing ended in 4,041 s (r24: 5,227 s). Its balance expected a flat
+skew of 81.8 ps:
+
+.. code-block:: text
+
+   clock balance target 504.4 ps: flat skew 81.8 ps and latest arrival 523.7 ps expected with 5% derate
+   clock balance pass 0: 35 delay buffers
+   clock balance pass 1: 15 delay buffers
+
+No pin was over the slew or capacitance limit at the end of the stage. The
+table gives its figures against run r24's.
+
+=========================  ==================  ==================
+Figure                     r24                 r25
+=========================  ==================  ==================
+setup at SS, WNS           -31.3 ps            -8.5 ps
+setup at SS, TNS           -386.5 ps           -10.1 ps
+hold at FF                 +8.1 ps             +14.0 ps
+hold at SS                 not read            +36.2 ps
+instances                  49,627              44,045
+stage time                 5,227 s             4,041 s
+=========================  ==================  ==================
+
+Detailed routing waits for run r24's second ECO pass, since two detailed
+routing sessions of the top do not fit in the machine's memory together.

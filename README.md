@@ -17,30 +17,29 @@ the estimator and the configuration decoder the south strip, and the
 channel memory and reorder buffers the east strip.*
 
 **Status: not signed off. RTL frozen at commit 089ed2b.** The tile passes
-(SIGNOFF PASS, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps), most recently
-in run r24, the first `make signoff` from a clean clone, which rebuilt it
-from an empty folder to the same netlist as runs r17 and r20. The top of run
-r19 meets setup and hold at sign-off in both modes and at every corner
-(+18.6 ps setup, +8.1 ps hold) and flat through the tiles, and its clock
-slew, drc, lvs, routing, scan shift and layout checks pass; slew on 8 pins,
-port skew at the reorder's output registers, IR drop on VDD and the flat
-clock skew (170.4 ps against 100 ps) fail.
+sign-off (SIGNOFF PASS, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps), most
+recently in run r24, the first `make signoff` from a clean clone, which
+rebuilt it from an empty folder to the same netlist as runs r17 and r20, and
+it passes `signoff run --release` on that database.
 
-Run r23 (`runs/r23_top_m7_one_target.rst`) built the top again with the M7
-straps over the east register files and every clock group balanced to one
-target. On its routed database, before the ECO, the sign-off command reads
-1.77% IR drop on VDD and 33.2 ps of port skew, both within their limits,
-one aligner leaf breaks the clock slew limit at TT (75.0 ps), and the flat
-clock skew is 119.4 ps. Its ECO stage stopped twice on a router error
-(DRT-1231) and has no result. Three causes found there are now handled in
-the ECO stage: the clock groups are balanced again on the extracted wires,
-against the tile's latency as measured under its own constraints (83.4 ps
-of flat skew expected on r23), the far sinks of a clock leaf move to the
-nearest leaf (75.0 to 30.4 ps of clock slew on r23, estimated), and on the
-router error every wire is routed again from the global routes. None of
-these has been measured on a routed top yet. Run r24's top
-(`runs/r24_clean_signoff.rst`) was routed with no violation, and its ECO
-stage was running when this was written.
+Run r24's top (`runs/r24_clean_signoff.rst`) was routed with no violation
+and taken through the ECO stage, whose routing also ended with no
+violation. Its sign-off after the first ECO pass reads SIGNOFF FAIL with 25
+checks passing, drc, lvs, IR drop (1.93% on VDD), clock slew (46.3 ps at TT)
+and port skew among them, and three failures, each traced to its cause:
+the tiles' constant `ws_engine[2]` pins fed across the die through a buffer
+(1,252 ps of slew), nine reorder pins on nets whose wire runs more than
+twice their pins' distance (371 ps), and one hold miss of 4.1 ps at FF
+behind a clock gate whose delay buffer the ECO's parasitics step missed.
+The ECO stage now has a slew step and the parasitics fix, and a second ECO
+pass on the same routed database was running when this was written.
+
+Run r25 (`runs/r25_top_slew_tables.rst`) rebuilds the top on timing views
+whose checks and clock-to-output arcs are tables of the pins' slews, with
+the top's scan chains stitched one clock group after another and the
+constants' buffers removed at the floorplan. Its clock stage placed 1,871
+hold buffers (r24: 6,048), and its global routing ended at -8.5 ps setup
+and +14.0 ps hold at FF (r24: -31.3 ps and +8.1 ps).
 
 ## Targets and measured results
 
