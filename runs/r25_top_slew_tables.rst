@@ -95,7 +95,7 @@ Figure                     r24                 r25
 setup at SS, WNS           -31.3 ps            -8.5 ps
 setup at SS, TNS           -386.5 ps           -10.1 ps
 hold at FF                 +8.1 ps             +14.0 ps
-hold at SS                 not read            +36.2 ps
+hold at SS                 +27.2 ps            +36.2 ps
 instances                  49,627              44,045
 stage time                 5,227 s             4,041 s
 =========================  ==================  ==================
