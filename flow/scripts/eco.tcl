@@ -236,7 +236,14 @@ set slew_ties 0
 set slew_repeaters 0
 set tie_loads {}
 set repeater_loads {}
-foreach name [slew_violators $stage_dir/reports/electrical_before.txt] {
+# The pins within the ECO's electrical margin of the limit are taken too:
+# in run r24 two pins just under it before the second ECO pass were over it
+# after (333.7 ps at wire2063/A). The margin is set on the design for this
+# report alone, below the kit's input limit.
+set_max_transition [expr {$abstract_pin_max_transition_ps * (1.0 - $eco_electrical_margin / 100.0)}] [current_design]
+report_check_types -max_slew -violators > $stage_dir/reports/slew_margin.txt
+set_max_transition $abstract_pin_max_transition_ps [current_design]
+foreach name [slew_violators $stage_dir/reports/slew_margin.txt] {
   set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
   set net [$iterm getNet]
   set driver [$net getFirstOutput]
