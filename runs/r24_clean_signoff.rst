@@ -220,7 +220,34 @@ which ``repair_tie_fanout`` rebuilt all 141 tie nets of the design (134
 TIEHI and 7 TIELO cells), and placed 25 repeaters on 17 nets. Commit
 7293aee gives each constant pin a tie cell of its own instead, and commit
 69bf34c one repeater to all the pins of a net; neither was in this pass.
-The pass was running when this record was written.
+
+The pass took 8,401 s, about 30 minutes before routing and 110 minutes of
+routing, which had 1,150 changed nets to route against 262 in the first
+pass and ended with no violation after 8 iterations (6,267, 1,004, 680,
+75, 5, 4, 4, 0), with no DRT-1231. The table gives the ECO's own figures
+and the final stage's.
+
+================================  ==================  ==================
+Figure                            first pass          second pass
+================================  ==================  ==================
+setup at SS before the ECO        -75.3 ps            -75.3 ps
+after swaps: setup, hold at FF    +24.9 ps, -5.7 ps   +18.1 ps, -5.7 ps
+cells swapped to RVT              984                 603
+after repair: setup, hold at FF   +29.1 ps, +10.0 ps  +36.4 ps, +10.0 ps
+final stage: setup at SS          +26.3 ps            +26.2 ps
+final stage: hold at FF, SS       -4.1 ps, +27.3 ps   +0.8 ps, +16.2 ps
+final stage: slew pins at SS      15                  2
+ECO stage time                    5,937 s             8,401 s
+================================  ==================  ==================
+
+The hold miss is gone. Two pins that were just under the slew limit before
+the pass are over it after (``wire2063/A`` 333.7 ps, from 295.6 ps on the
+routed database, and ``u_output_reorder/wire2980/A`` 330.1 ps, from
+317.6 ps), which the slew step, taking only pins over the limit, did not
+see. Commit 07b1f28 takes every pin within the ECO's 15% electrical margin
+(141 pins on r24's routed database against 32 over the limit). Sign-off
+and the project's own checks of this database were running when this
+record was written.
 
 Probe x12: chains by clock group
 ================================
