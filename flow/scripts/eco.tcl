@@ -206,14 +206,18 @@ if {$route_clock_groups} {
     eco_clock_delay_ $route_clock_delay_limit {global_route -start_incremental} {global_route -end_incremental}]
   show_clock_groups "clock groups and gates after balance"
 
+  # A delay buffer on a unit's clock gate is placed in the unit's module, so
+  # its name carries the unit's path, and the writer may add a number to it.
+  # In run r24 the match without the path missed the gates' buffers, and
+  # their source net was read from the SPEF with pins it no longer had.
   set fed_nets {}
   foreach inst [$block getInsts] {
-    if {[string match eco_clock_delay_* [$inst getName]]} {
+    if {[string match *eco_clock_delay_* [$inst getName]]} {
       lappend fed_nets [[[$inst findITerm A] getNet] getName]
     }
   }
   if {[llength $fed_nets]} {
-    leave_out_of_spef $fed_nets
+    leave_out_of_spef [lsort -unique $fed_nets]
   }
 }
 
