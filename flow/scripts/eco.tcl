@@ -188,6 +188,107 @@ if {[llength $leaf_moves]} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The design-rule repair below buffers and sizes on estimated wires, and in
+# run r24 it left the pins over the slew limit that the extracted wires put
+# there: reorder nets whose wire runs more than twice the distance between
+# their pins (a 96 um hop with 42 fF, 371 ps at SS) and the tiles' constant
+# ws_engine[2] pins, fed from a tie cell through a buffer 325 um away
+# (1,252 ps). Each input pin over the limit on the extracted wires gets a
+# tie cell of its own where its net is constant, and otherwise a buffer
+# halfway between its driver and itself.
+proc slew_violators {report} {
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && [get_property $pin direction] eq "input" && $name ni $pins} {
+        lappend pins $name
+      }
+    }
+  }
+  return $pins
+}
+
+proc tie_cell {inst} {
+  return [expr {[[$inst getMaster] getName] in [list [lindex $::synth_tie_high 0] [lindex $::synth_tie_low 0]]}]
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+set slew_ties 0
+set slew_repeaters 0
+set slew_nets {}
+set violators [slew_violators $stage_dir/reports/electrical_before.txt]
+if {[llength $violators]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set repeater_cell [lindex $route_slew_buffer_sizes 1]
+  global_route -start_incremental
+  foreach name $violators {
+    set pin [sta::find_pin $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[tie_cell $source]} {
+      continue
+    }
+    set tie_net "NULL"
+    if {[string match BUF* [[$source getMaster] getName]]} {
+      set source_net [[$source findITerm A] getNet]
+      if {$source_net ne "NULL" && [$source_net getFirstOutput] ne "NULL"
+          && [tie_cell [[$source_net getFirstOutput] getInst]]} {
+        set tie_net $source_net
+      }
+    }
+    if {$tie_net ne "NULL"} {
+      lappend slew_nets [$net getName] [$tie_net getName]
+      $iterm disconnect
+      $iterm connect $tie_net
+      incr slew_ties
+      puts "eco: $name takes the tie cell of [$net getName]"
+      if {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $source
+        odb::dbNet_destroy $net
+      }
+      continue
+    }
+    lassign [iterm_xy $driver] driver_x driver_y
+    lassign [iterm_xy $iterm] load_x load_y
+    set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+    lappend slew_nets [$net getName]
+    insert_buffer -buffer_cell $repeater_cell -net [$net getName] -load_pins [list $name] \
+      -location [list $x $y] -buffer_name eco_repeater_$slew_repeaters -net_name eco_repeater_$slew_repeaters
+    puts [format "eco: %s gets a repeater at (%.1f, %.1f) on %s" $name $x $y [$net getName]]
+    incr slew_repeaters
+  }
+  if {$slew_ties} {
+    foreach tie [list $synth_tie_high $synth_tie_low] {
+      repair_tie_fanout -separation $route_tie_separation_um [lindex [get_lib_pins */[join $tie /]] 0]
+    }
+  }
+  global_route -end_incremental
+  leave_out_of_spef [lsort -unique $slew_nets]
+}
+
+# ----------------------------------------------------------------------------
 # Clock groups on extracted wires
 # ----------------------------------------------------------------------------
 
@@ -461,6 +562,8 @@ if {[dict size $touched]} {
 
 set handle [open $stage_dir/reports/summary.txt w]
 puts $handle [format "%-24s %10d" "clock sinks moved" [llength $leaf_moves]]
+puts $handle [format "%-24s %10d" "slew pins on own ties" $slew_ties]
+puts $handle [format "%-24s %10d" "slew repeaters" $slew_repeaters]
 puts $handle [format "%-24s %10d" "clock delay buffers" $clock_delay_count]
 puts $handle [format "%-24s %10d" "cells swapped to SLVT" $fast_vt_cells]
 puts $handle [format "%-24s %10d" "cells swapped to RVT" $slow_vt_cells]
