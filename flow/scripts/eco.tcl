@@ -229,63 +229,78 @@ proc iterm_xy {iterm} {
   return [list $x $y]
 }
 
+# The ties are moved first. Netlist edits leave the parasitics in a state
+# that insert_buffer refuses (EST-0104), so the parasitics are read again
+# before the repeaters.
 set slew_ties 0
 set slew_repeaters 0
-set slew_nets {}
-set violators [slew_violators $stage_dir/reports/electrical_before.txt]
-if {[llength $violators]} {
+set tie_loads {}
+set repeater_loads {}
+foreach name [slew_violators $stage_dir/reports/electrical_before.txt] {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [tie_cell [$driver getInst]]} {
+    continue
+  }
+  set source [$driver getInst]
+  set source_net "NULL"
+  if {[string match BUF* [[$source getMaster] getName]]} {
+    set source_net [[$source findITerm A] getNet]
+  }
+  if {$source_net ne "NULL" && [$source_net getFirstOutput] ne "NULL"
+      && [tie_cell [[$source_net getFirstOutput] getInst]]} {
+    lappend tie_loads $name
+  } else {
+    lappend repeater_loads $name
+  }
+}
+
+if {[llength $tie_loads]} {
+  set changed {}
+  global_route -start_incremental
+  foreach name $tie_loads {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    set net [$iterm getNet]
+    set source [[$net getFirstOutput] getInst]
+    set tie_net [[$source findITerm A] getNet]
+    lappend changed [$net getName] [$tie_net getName]
+    $iterm disconnect
+    $iterm connect $tie_net
+    puts "eco: $name takes the tie cell of [$net getName]"
+    incr slew_ties
+    if {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $source
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach tie [list $synth_tie_high $synth_tie_low] {
+    repair_tie_fanout -separation $route_tie_separation_um [lindex [get_lib_pins */[join $tie /]] 0]
+  }
+  global_route -end_incremental
+  leave_out_of_spef [lsort -unique $changed]
+}
+
+if {[llength $repeater_loads]} {
   set dbu [$block getDbUnitsPerMicron]
   set repeater_cell [lindex $route_slew_buffer_sizes 1]
-  global_route -start_incremental
-  foreach name $violators {
-    set pin [sta::find_pin $name]
-    set iterm [sta::sta_to_db_pin $pin]
+  set changed {}
+  foreach name $repeater_loads {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
     set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set source [$driver getInst]
-    if {[tie_cell $source]} {
-      continue
-    }
-    set tie_net "NULL"
-    if {[string match BUF* [[$source getMaster] getName]]} {
-      set source_net [[$source findITerm A] getNet]
-      if {$source_net ne "NULL" && [$source_net getFirstOutput] ne "NULL"
-          && [tie_cell [[$source_net getFirstOutput] getInst]]} {
-        set tie_net $source_net
-      }
-    }
-    if {$tie_net ne "NULL"} {
-      lappend slew_nets [$net getName] [$tie_net getName]
-      $iterm disconnect
-      $iterm connect $tie_net
-      incr slew_ties
-      puts "eco: $name takes the tie cell of [$net getName]"
-      if {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy $source
-        odb::dbNet_destroy $net
-      }
-      continue
-    }
-    lassign [iterm_xy $driver] driver_x driver_y
+    lassign [iterm_xy [$net getFirstOutput]] driver_x driver_y
     lassign [iterm_xy $iterm] load_x load_y
     set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
     set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
-    lappend slew_nets [$net getName]
+    lappend changed [$net getName]
+    global_route -start_incremental
     insert_buffer -buffer_cell $repeater_cell -net [$net getName] -load_pins [list $name] \
       -location [list $x $y] -buffer_name eco_repeater_$slew_repeaters -net_name eco_repeater_$slew_repeaters
+    global_route -end_incremental
     puts [format "eco: %s gets a repeater at (%.1f, %.1f) on %s" $name $x $y [$net getName]]
     incr slew_repeaters
   }
-  if {$slew_ties} {
-    foreach tie [list $synth_tie_high $synth_tie_low] {
-      repair_tie_fanout -separation $route_tie_separation_um [lindex [get_lib_pins */[join $tie /]] 0]
-    }
-  }
-  global_route -end_incremental
-  leave_out_of_spef [lsort -unique $slew_nets]
+  leave_out_of_spef [lsort -unique $changed]
 }
 
 # ----------------------------------------------------------------------------
