@@ -9,12 +9,12 @@ top (`portree_mlse`) holds the input aligner, the preamble estimator with its
 channel memory, the output reorder and the configuration decoder, with 11 SRAM
 macros in all.
 
-<img src="runs/images/r19_portree_mlse_routed.png" width="640" alt="routed detector top">
+<img src="runs/images/r24_portree_mlse_routed.png" width="640" alt="routed detector top">
 
-*Routed top with its eight tiles, M2 to M7, from the final GDS of run r19
-(ECO and final stages at commit 83b51de). The aligner fills the west strip,
-the estimator and the configuration decoder the south strip, and the
-channel memory and reorder buffers the east strip.*
+*Routed top with its eight tiles, M2 to M7, from the final GDS of run r24
+(second ECO pass and final stage at commit d5bf861). The aligner fills the
+west strip, the estimator and the configuration decoder the south strip,
+and the channel memory and reorder buffers the east strip.*
 
 **Status: not signed off. RTL frozen at commit 089ed2b.** The tile passes
 sign-off (SIGNOFF PASS, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps), most
@@ -23,16 +23,15 @@ rebuilt it from an empty folder to the same netlist as runs r17 and r20, and
 it passes `signoff run --release` on that database.
 
 Run r24's top (`runs/r24_clean_signoff.rst`) was routed with no violation
-and taken through the ECO stage, whose routing also ended with no
-violation. Its sign-off after the first ECO pass reads SIGNOFF FAIL with 25
-checks passing, drc, lvs, IR drop (1.93% on VDD), clock slew (46.3 ps at TT)
-and port skew among them, and three failures, each traced to its cause:
-the tiles' constant `ws_engine[2]` pins fed across the die through a buffer
-(1,252 ps of slew), nine reorder pins on nets whose wire runs more than
-twice their pins' distance (371 ps), and one hold miss of 4.1 ps at FF
-behind a clock gate whose delay buffer the ECO's parasitics step missed.
-The ECO stage now has a slew step and the parasitics fix, and a second ECO
-pass on the same routed database was running when this was written.
+and taken through the ECO stage twice from the same routed database. After
+the second pass it meets setup (+26.2 ps) and hold (+0.8 ps at FF) at
+sign-off in both modes and at every corner, and flat through the tiles, and
+drc, lvs, IR drop, clock slew, port skew, the scan shift, the four-state
+reset and the layout check pass. Two pins stay over the 320 ps slew limit
+(333.7 ps at most), pushed there by the pass's own changes, the flat clock
+skew is 117.1 ps against 100 ps, and the top's timing views miss the
+views check by up to 24.0 ps on the scan ports of the tiles' chains. Each
+has its cause in the run record and in `signoff/pending`.
 
 Run r25 (`runs/r25_top_slew_tables.rst`) rebuilds the top on timing views
 whose checks and clock-to-output arcs are tables of the pins' slews, with
@@ -47,28 +46,29 @@ Figures come from the runs named, at the commits in the runs table
 (`runs/runs.rst`). Slacks are at SS with 5% OCV and 27 ps setup uncertainty,
 hold at FF with 8 ps, as the sign-off command reads them. Paths through the
 SRAMs rest on the platform's typical-only views with a 10% derate, so they
-are estimates. The top's figures are those of run r19 after its ECO and
-final stages (sign-off run and the project's own checks on its database).
+are estimates. The top's figures are those of run r24 after its second ECO
+pass and final stage (sign-off run and the project's own checks on its
+database).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 1.107 GHz (0.903 ns) | setup +18.6 ps, hold +9.9 ps (signoff, every corner and mode) | r17 |
-| Core clock, top | 1.107 GHz (0.903 ns) | setup +18.6 ps, hold +8.1 ps (signoff, every corner and mode); flat through the tiles +3.5 ps setup at SS, +8.3 ps hold at FF | r19 |
+| Core clock, top | 1.107 GHz (0.903 ns) | setup +26.2 ps, hold +0.8 ps (signoff, every corner and mode); flat through the tiles +26.2 ps setup at SS, +0.8 ps hold at FF | r24 |
 | Add-compare-select loop in one cycle | setup met | +49.5 ps routed and flat (tile of r15), LVT only | r15, r16 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
 | Cells, tile | about 25,000 | 25,927 synthesized, 28,610 routed | r17 |
-| Cells, top | about 16,000 | 26,045 synthesized (r18), 37,155 placed cells (r16) | r16, r18 |
+| Cells, top | about 16,000 | 26,045 synthesized, 40,664 placed standard cells | r24 |
 | Tile utilization | 58%, near square | 57.9% routed, 87.48 x 86.94 um (7,605.5 um2, goal 7,450 to 7,750) | r17 |
 | Channels between tiles | at most 12 um | 10.152 um and 10.260 um | r16 |
-| SLVT share | at most 25% of cells | tile 0%, top 2.5% (1,023 cells swapped by the ECO) | r17, r19 |
+| SLVT share | at most 25% of cells | tile 0%, top 3.3% (1,353 cells swapped by the ECO) | r17, r24 |
 | Tile clock | at most 240 ps, skew at most 25 ps | latency 199.8 ps, skew 16.9 ps (signoff) | r17 |
-| Clock to a tile pin | at most 300 ps | 252.8 to 288.0 ps | r19 |
-| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 493.2 ps, skew 119.4 ps (routed database of r23 before its ECO; 170.4 ps in r19) | r23 |
-| Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 43.7 ps at sign-off (r19), 75.0 ps on 3 pins of r23 before its ECO | r15, r19, r23 |
-| Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.77% VDD, 1.28% VSS (routed database of r23 before its ECO; 3.47% VDD in r19) | r15, r23 |
+| Clock to a tile pin | at most 300 ps | 251.4 to 262.6 ps | r24 |
+| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 505.1 ps, skew 117.1 ps (119.4 ps in r23, 170.4 ps in r19) | r24 |
+| Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 45.6 ps at TT (signoff) | r15, r24 |
+| Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.93% VDD, 1.36% VSS (signoff) | r15, r24 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
 | Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r15 |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (r20, and r24 from a clean clone); top (r19): SIGNOFF FAIL with 24 checks passing, drc, lvs, routing, setup and hold among them, while slew on 8 pins, port skew at the reorder's outputs and IR drop on VDD fail | r20, r24, r19 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (r20, and r24 from a clean clone, also with `--release`); top: SIGNOFF FAIL with 26 checks passing, drc, lvs, routing, IR drop, setup and hold among them, slew open on 2 pins (333.7 ps), and the clock check failing only on a pending row that its clone still held for the clock slew, which passes | r20, r24 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
 the estimator and the reorder each came out above their planned sizes, and
@@ -89,59 +89,56 @@ Closed:
   leaves (spread 17.9 ps), repair at SS and FF, routing with no violations,
   an ECO stage on the routed database, fill, extraction, hand-off views
   written one corner per session, utilization 57.9%.
-- The top from RTL to GDS (run r16) on the signed-off tile: clock built in
+- The top from RTL to GDS (run r24) on the signed-off tile: clock built in
   groups (a hand-placed trunk to the tiles, a tree per strip, delay buffers
-  that balance each group against the tiles' internal latency, the tile
-  pairs balanced again on the global routes), each top SRAM on a clock
-  buffer of its own, repair at global routing with margins, routing with
-  no violations, and sign-off's drc, lvs, routing, IR drop (1.89%), port
-  skew, levels and register matching passing.
+  that balance each group against the tiles' internal latency, balanced
+  again on the global routes), each top SRAM on a clock buffer of its own,
+  repair at global routing with margins, routing with no violations, and
+  sign-off's drc, lvs, routing, IR drop (1.93%), setup, hold, clock slew,
+  port skew, levels and register matching passing.
 - An ECO stage on the routed database at both levels, with extraction in
   a session of its own (run r14 found that extraction in the ECO session
-  breaks the router). It first swaps the cells of each failing path to
-  another threshold voltage, which keeps every wire (run r21 on the tile,
-  run r19 on the top), and only what that leaves is buffered and routed
-  again. At the top it first moves far clock sinks to the nearest leaf and
-  balances the clock groups again on the extracted wires. When the router
-  finds a pin without an access point, every wire is routed again from the
-  global routes.
+  breaks the router). At the top it first moves far clock sinks to the
+  nearest leaf, gives each pin over the slew limit on the extracted wires
+  a tie cell of its own on a constant net or a repeater halfway from its
+  driver, and balances the clock groups again on the extracted wires. It
+  then swaps the cells of each failing path to another threshold voltage,
+  which keeps every wire (run r21 on the tile, runs r19 and r24 on the
+  top), and only what that leaves is buffered and routed again. When the
+  router finds a pin without an access point, every wire is routed again
+  from the global routes.
 - The project's own checks, each seen to fail on a bad input: the scan shift
   through all 28 chains of the routed top, the four-state reset, flat timing
-  and the flat clock, and the layout check (SLVT share, utilization,
-  channels, slices, and sign-off's power sources on the top's M9 straps).
+  across the hierarchy in both modes at SS and FF, and the layout check
+  (SLVT share, utilization, channels, slices, and sign-off's power sources
+  on the top's M9 straps), all passing on run r24; the flat clock and the
+  views check, which fail there (below).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slew on 12 pins at SS on r23's routed database before its ECO (worst
-  395.8 ps against 320 ps), which the ECO's design-rule repair, now at a
-  15% margin, is to remove (r19's ECO, at no margin, left 8 pins).
-- Clock slew on three pins of one west-strip leaf in r23 (75.0 ps at TT
-  against 60 ps), from a flop 46.4 um from its leaf buffer. The tree
-  builder formed the same leaf at a cluster diameter of 30 um, so the ECO
-  stage moves such sinks to the nearest leaf; not yet measured on a routed
-  top.
-- The flat clock skew: 119.4 ps on r23's routed database (170.4 ps in
-  r19), against 100 ps. Every group came 15 to 67 ps earlier on the
-  extracted wires than on the global routes, and the balances had counted
-  the tile's latency 30 to 38 ps short. The ECO stage now balances on the
-  extracted wires with the measured latency; not yet measured on a routed
-  top.
-- The top's timing views against its layout (`make check-views`): every
-  port of r19's models is within 0.3 ps of the layout with ideal ports,
-  except the scan ports of the tiles' chains (up to 39.7 ps), because the
-  tile's model is written at ideal port slews while those pins see up to
-  374 ps at the top. The models now carry the kit's 320 ps input slew
-  limit, so that the top repairs those nets. The tile's views pass.
-- One `make signoff` from a clean checkout has not ended. Run r24 is the
-  first: its tile passed, and its top was routed with no violation after
-  1.9 hours of stages to global routing (5,227 s of them global routing) and
-  7,843 s of detailed routing. With the ECO stage's own full routing pass
-  and sign-off, the run is longer than the five to six hours aimed at.
-- The clock stage places about 6,000 hold buffers on the aligner's scan
-  inputs for the shift mode (5,888 in r24), where chains stitched by place
-  cross between the gated and ungated trees. Chains stitched one clock group
-  after another took the clock stage to 1,920 hold buffers in probe x12;
-  that change changes the top's placement stage and is not yet in the flow.
+- Slew on 2 pins of run r24 (333.7 ps at most, against 320 ps), which were
+  under the limit before its second ECO pass and over it after. The ECO's
+  slew step now takes every pin within its 15% margin of the limit.
+- The flat clock skew: 117.1 ps in r24 (119.4 ps in r23, 170.4 ps in r19)
+  against 100 ps, with 505.1 ps of insertion. About 47 ps is the 5% derate
+  on a 450 ps path, and 58.3 ps lies between the groups' late arrivals: the
+  clock stage overshoots its target on the shortest trees (the
+  configuration decoder's, delayed from 224 to 505 ps), and the later
+  balances can only add delay. Removing delay buffers from a late group is
+  the next step.
+- The top's timing views against its layout (`make check-views`): r24's
+  models miss by up to 24.0 ps on the scan ports of the tiles' chains (39.7
+  ps in r19), because the tile's model held each check for one ideal slew.
+  The models now hold tables of the data and clock slews (the tile's views
+  check falls from 8.6 to 3.0 ps), and run r25 is the first top built on
+  them.
+- No `make signoff` from a clean checkout has given SIGNOFF PASS. Run r24
+  was the first to end: its tile passed, and its top took 1.9 hours of
+  stages to global routing, 2.2 hours of detailed routing, 1.6 to 2.3 hours
+  for an ECO pass and about 1.4 hours of sign-off, longer than the five to
+  six hours aimed at. Run r25 cut the clock stage's hold buffers from 6,048
+  to 1,871 and global routing from 5,227 to 4,041 s, and was in detailed
+  routing when this was written.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
