@@ -168,7 +168,7 @@ targets of its run that passed and that failed or did not run.
 (`make handoff`, into `build/handoff/`), runs the sign-off command on each
 level with `--record` (the tile's beside the top's build), and then the project's own checks and their failing
 cases (`check-scan-shift`, `check-reset-x`, `check-flat-timing`,
-`check-clock-flat`, `check-layout`, each with a `-bad` twin). It takes hours.
+`check-clock-flat`, `check-layout`, `check-views`, each with a `-bad` twin). It takes hours.
 `make tile-gds` and `make top-gds` build one level; `make help` lists the
 stages. Each stage saves a database under `build/` and reruns only when the
 content of its inputs changes. The thread counts are fixed in the Makefile
