@@ -245,9 +245,59 @@ the pass are over it after (``wire2063/A`` 333.7 ps, from 295.6 ps on the
 routed database, and ``u_output_reorder/wire2980/A`` 330.1 ps, from
 317.6 ps), which the slew step, taking only pins over the limit, did not
 see. Commit 07b1f28 takes every pin within the ECO's 15% electrical margin
-(141 pins on r24's routed database against 32 over the limit). Sign-off
-and the project's own checks of this database were running when this
-record was written.
+(141 pins on r24's routed database against 32 over the limit).
+
+Sign-off of the second pass
+===========================
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 495 s
+           fail slew/func/SS: 2 pins over; worst wire2063/A 0.3337 ns (at most 0.32), u_output_reorder/wire2980/A 0.3301 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 498 s
+   FAIL  clocks       16 of 17 items passed, 822 s
+           fail pending/slew/*: nothing fails under the pending row portree_mlse:clocks:slew/*: remove the row
+   PASS  ir           2 of 2 items passed, 1198 s
+   PASS  drc          3 of 3 items passed, 4468 s
+   SIGNOFF FAIL portree_mlse (not signed off): 26 passed; failed: clocks; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Setup is +26.2 ps at SS (``u_input_aligner/sample_valid_reg`` to the
+estimator's ``partial[10][1]``) and hold +0.8 ps at FF, in both modes. The
+clock check fails only on its pending row, which the clone's checkout at
+commit d5bf861 still held: the clock slew is 45.6 ps at TT at most, and
+main has dropped the row. IR drop is 1.93% on VDD and 1.36% on VSS against
+2%, port skew 7.2 ps at SS, and sign-off took 4,750 s, 4,468 s of it the
+drc deck.
+
+The project's own checks on the same database, run beside sign-off:
+
+=========================  ========  ==============================================
+Check                      Result    Figures
+=========================  ========  ==============================================
+scan shift and bad case    pass      28 chains
+four-state reset and bad   pass
+flat timing and bad case   pass      SS func setup +26.2 ps, loop +49.5 ps; FF
+                                     func hold +0.8 ps, FF shift hold +6.9 ps
+flat clock                 fail      insertion 505.1 ps, skew 117.1 ps against
+                                     100 ps, tile pins 251.4 to 262.6 ps
+flat clock bad case        pass
+layout and bad case        pass      top SLVT 3.3% (1,353 of 40,664 cells)
+views                      fail      top scan ports up to 24.0 ps at SS with
+                                     drivers, 17.6 ps ideal; tile passes
+=========================  ========  ==============================================
+
+The flat clock's skew runs from the top flops' latest late arrival (505.1
+ps) to tile 2's earliest early arrival (388.0 ps). The groups' late
+arrivals lie 58.3 ps apart and the 5% derate takes about 47 ps on a 450 ps
+path. The clock stage delays each group to one target, and it overshoots
+on the shortest trees: the configuration decoder's group went from 223.6
+to 505.5 ps against a target near 477 ps, the reset synchronizers' from
+152.1 to 496.4 ps. Global routing left both above its target (496.3 ps) and
+the ECO's balance (473.1 ps), since a balance can only add delay, so they
+and the reorder's SRAM clocks stayed the latest groups. The views check
+fails on the tiles' scan ports, because these views hold each of the
+tile's checks for one ideal slew (integration notes, section 8); run r25 is
+built on the slew tables.
 
 Probe x12: chains by clock group
 ================================
