@@ -266,8 +266,8 @@ estimator's ``partial[10][1]``) and hold +0.8 ps at FF, in both modes. The
 clock check fails only on its pending row, which the clone's checkout at
 commit d5bf861 still held: the clock slew is 45.6 ps at TT at most, and
 main has dropped the row. IR drop is 1.93% on VDD and 1.36% on VSS against
-2%, port skew 7.2 ps at SS, and sign-off took 4,750 s, 4,468 s of it the
-drc deck.
+2%, port skew 7.2 ps at SS, and sign-off took 75 minutes on 6 jobs, the
+length of its drc deck (4,468 s).
 
 The project's own checks on the same database, run beside sign-off:
 
