@@ -78,6 +78,8 @@ r24    c589f7b  ``mlse_tile``  GDS, sign-off     +18.6     0        +9.9 FF     
 r24    c589f7b  top            detailed routing  -31.3 GR  -386.5   +8.1 FF GR   0         0      49,627 instances, r24 tile
 r24    c682726  top            GDS, sign-off     +26.3     0        -4.1 FF      n/a       0      first ECO pass; 98,791 um2
                                (FAIL)                                                             die, 15 slew pins
+r24    d5bf861  top            GDS, sign-off     +26.2     0        +0.8 FF      n/a       0      second ECO pass; 40,664
+                               (FAIL)                                                             cells, 2 slew pins
 r24    c682726  ``mlse_tile``  release sign-off  +18.6     0        +9.9 FF      n/a       0      ``signoff run --release``:
                                                                                                   SIGNOFF PASS, 28 passed
 r25    a18790c  top            clock tree        +8.0      0        +9.7 FF      not run   not    42,047 instances, slew-table
@@ -103,8 +105,9 @@ extracted wires before the ECO stage, which stopped twice on DRT-1231 and
 was then ended without a result. Run r24 is ``make signoff`` from a clean
 clone. Its top's first row gives global routing (GR), whose overflow column
 is the global router's, which wrote no congestion report, and its second
-row the final stage and sign-off after the first ECO pass, whose routing
-ended with no violation. The tile's release row is ``signoff run
+and third rows the final stage and sign-off after the first and the second
+ECO pass on the same routed database, whose routing ended with no
+violation each time. The tile's release row is ``signoff run
 --release`` on the same tile database, at commit c682726. Run r25's row is
 its clock stage at commit a18790c. Run
 r21 is a probe of the ECO stage on run r20's routed database with raised
