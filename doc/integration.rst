@@ -103,46 +103,47 @@ registers, which the port budgets count from (section 4), and the port
 skew, which is the largest distance of the arrival at a port register from
 that mean. The project's flat clock check (``make check-clock-flat``) times each
 clock from its port through the tiles' netlists and parasitics at SS with
-the 5% derate. The table gives both for run r19.
+the 5% derate. The table gives both for runs r19 and r24 (after its second
+ECO pass).
 
-=====================================  ==========  =================================  ======
-Figure                                 Limit       Run r19                            Result
-=====================================  ==========  =================================  ======
-``core_clk`` mean arrival              none        449.9 ps SS, 344.2 ps TT,
-                                                   283.1 ps FF
-``fab_clk`` mean arrival               none        117.2 ps SS, 87.8 ps TT,
-                                                   71.6 ps FF
-``core_clk`` port skew                 45.15 ps    68.3 ps SS, 52.2 ps TT,            fail
-                                                   43.3 ps FF
-``fab_clk`` port skew                  125 ps      5.0 ps SS                          pass
-Clock slew at TT                       60 ps       43.7 ps                            pass
-``core_clk`` insertion, flat           595 ps      526.0 ps                           pass
-``core_clk`` skew, flat                100 ps      170.4 ps                           fail
-``core_clk`` at a tile clock pin       300 ps      252.8 to 288.0 ps                  pass
-``fab_clk`` insertion, flat            595 ps      132.4 ps                           pass
-``fab_clk`` skew, flat                 100 ps      26.5 ps                            pass
-=====================================  ==========  =================================  ======
+==============================  ==========  =========================  =========================  ======
+Figure                          Limit       Run r19                    Run r24                    r24
+==============================  ==========  =========================  =========================  ======
+``core_clk`` mean arrival       none        449.9 ps SS, 344.2 ps TT,  447.2 ps SS, 343.0 ps TT,
+                                            283.1 ps FF                282.8 ps FF
+``fab_clk`` mean arrival        none        117.2 ps SS, 87.8 ps TT,   112.6 ps SS, 85.7 ps TT,
+                                            71.6 ps FF                 70.7 ps FF
+``core_clk`` port skew          45.15 ps    68.3 ps SS, 52.2 ps TT,    7.2 ps SS, 6.7 ps TT,      pass
+                                            43.3 ps FF                 7.5 ps FF
+``fab_clk`` port skew           125 ps      5.0 ps SS                  4.2 ps SS                  pass
+Clock slew at TT                60 ps       43.7 ps                    45.6 ps                    pass
+``core_clk`` insertion, flat    595 ps      526.0 ps                   505.1 ps                   pass
+``core_clk`` skew, flat         100 ps      170.4 ps                   117.1 ps                   fail
+``core_clk`` at a tile pin      300 ps      252.8 to 288.0 ps          251.4 to 262.6 ps          pass
+``fab_clk`` insertion, flat     595 ps      132.4 ps                   127.6 ps                   pass
+``fab_clk`` skew, flat          100 ps      26.5 ps                    26.7 ps                    pass
+==============================  ==========  =========================  =========================  ======
 
 The port skew limits are those of mode ``func``. In mode ``shift`` the limit
-is 500 ps, which both clocks meet. The sign-off report also records a clock
-skew figure of 109.6 ps, which it does not judge.
+is 500 ps, which both clocks meet.
 
-Two clock figures miss their limits. The port skew of ``core_clk`` is over
-its limit at SS and TT, with 75 of 234 port registers over. The earliest are
-the reorder's output registers (``u_output_reorder/dec_data[11]_reg`` at
-381.6 ps against a mean of 449.9 ps at SS), because run r19 balanced only
-its tile pairs and clock gates on the global routes and left the reorder's
-tree 40 ps early. The flat skew is 170.4 ps against 100 ps. The flops of the
-top arrive from 407.6 to 526.0 ps late, and the south row of tiles about
-30 ps later than the north row. The global-route stage now balances every
-clock group to one target. On the routed database of run r23, before its
-ECO stage, that balance gives 33.2 ps of port skew at SS, within the limit,
-and 119.4 ps of flat skew, still over it, because every group came 15 to
-67 ps earlier on the extracted wires than on the global routes and the tile's
-latency had been taken 30 to 38 ps short from its model. The ECO stage now
-balances the groups again on the extracted wires against the tile's latency
-measured under its own constraints. On r23's database it expects 83.4 ps
-(run r23's record, probe x11), and no routed top has been measured with it.
+In run r19 the port skew of ``core_clk`` was over its limit, with the
+reorder's output registers 68.3 ps early at SS, because that run balanced
+only its tile pairs and clock gates on the global routes. The global-route
+stage now balances every clock group to one target, and the ECO stage
+balances them again on the extracted wires against the tile's latency
+measured under its own constraints, so the port registers of run r24 lie
+within 7.5 ps of their mean.
+
+The flat skew is still over its limit. In run r24 it runs from the top
+flops' latest late arrival (505.1 ps) to tile 2's earliest early arrival
+(388.0 ps). About 47 ps of it is the 5% derate on a 450 ps path, and 58.3
+ps lies between the groups' late arrivals. The clock stage overshoots its
+target on the shortest trees (the configuration decoder's group was
+delayed from 223.6 to 505.5 ps against a target near 477 ps), and the later
+balances can only add delay, so that group and the reorder's SRAM clocks
+stay the latest. An integrator who times the block flat should count on
+117.1 ps of skew between its earliest and latest registers.
 
 4 Port budgets
 ==============
