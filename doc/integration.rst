@@ -269,6 +269,9 @@ top    r19    VDD    3.47% (24.3 mV)  2%     ``u_output_reorder/u_reorder_1.u_re
                                              (433.588, 171.6)
 top    r19    VSS    1.65% (11.6 mV)  2%     ``u_output_reorder/u_reorder_0.u_regfile``  pass
                                              (433.588, 102.48)
+top    r24    VDD    1.93% (13.5 mV)  2%     ``u_output_reorder/u_reorder_1.u_regfile``  pass
+                                             (433.588, 171.6)
+top    r24    VSS    1.36% (9.5 mV)   2%     ``u_tile_5`` (175.464, 170.91)              pass
 tile   r20    VDD    0.23% (1.62 mV)  1%     ``clock_sram_27864`` (10.584, 58.59)        pass
 tile   r20    VSS    0.22% (1.52 mV)  1%     ``clock_sram_27864`` (10.584, 58.32)        pass
 =====  =====  =====  ===============  =====  ==========================================  ======
@@ -281,7 +284,11 @@ on both sides of them (2.0 um west and 0.4 um east), dropped 11.3 and
 11.6 mV there. The power grid now shifts the M7 straps so that a VDD and
 VSS pair stands over the register files' centre line. On the routed
 database of run r23, before its ECO stage, the drop is 1.77% on VDD
-(12.4 mV at the register files) and 1.28% on VSS, with the bumps unchanged.
+(12.4 mV at the register files) and 1.28% on VSS, with the bumps unchanged,
+and on run r24 after its ECO stage 1.93% and 1.36%. The VDD drop leaves
+0.07% of the top's 2% share, so a heavier SRAM current than the 2.0 mW
+that the specification counts would break it first at the east register
+files.
 
 7 Test
 ======
