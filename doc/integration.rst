@@ -418,11 +418,10 @@ The first models of run r19 had measured the early output arcs 263
 clocks asynchronous, and the figures above are those of the models
 written again in that way.
 
-The top's views of run r19 were written, but ``make handoff`` stopped after
-the tile's files, because it copied two SDC files of the same name. The
-recipe now copies only the constraints file of both modes, and the hand-off
-has not been run again. No hand-off of the top exists. No view of the top
-is released, because its sign-off fails (section 11).
+``make handoff`` built every view of both levels from run r24's final
+databases (second ECO pass, commit d5bf861) into ``build/handoff/``. Those
+views are not released, because the top's sign-off fails (section 11), and
+its timing models hold the tile's checks for one ideal slew.
 
 9 Estimates from the SRAM views
 ===============================
