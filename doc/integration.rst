@@ -472,30 +472,28 @@ The table gives the verdicts.
 =====  =====  ============  ==========================================================
 Level  Run    Verdict       Figures
 =====  =====  ============  ==========================================================
-tile   r20    SIGNOFF PASS  28 checks pass, setup +18.6 ps, hold +9.9 ps, clock skew
-                            16.9 ps, IR drop 0.23%
-top    r19    SIGNOFF FAIL  24 checks pass, drc, lvs and routing among them, setup
-                            +18.6 ps at SS and hold +8.1 ps at FF, the worst of both modes
+tile   r24    SIGNOFF PASS  27 checks pass, setup +18.6 ps, hold +9.9 ps, clock skew
+                            16.9 ps, IR drop 0.23%; 28 with ``--release``
+top    r24    SIGNOFF FAIL  26 checks pass, drc, lvs, routing, IR drop and clock slew
+                            among them, setup +26.2 ps at SS and hold +0.8 ps at FF,
+                            the worst of both modes
 =====  =====  ============  ==========================================================
 
-The top of run r19 is not signed off. The table gives the items that fail
-or are open, with the project's flat clock check on the same database.
+The top of run r24 is not signed off. The table gives the items that fail
+or are open, with the project's own checks on the same database.
 
 =======================  ====================================================  ========  ======
-Item                     Run r19                                               Limit     Result
+Item                     Run r24, second ECO pass                              Limit     Result
 =======================  ====================================================  ========  ======
-IR drop on VDD           3.47% at ``u_output_reorder/u_reorder_1.u_regfile``   2%        fail
-Port skew, ``core_clk``  68.3 ps at SS, 52.2 ps at TT                          45.15 ps  fail
-Slew                     8 pins at SS (worst 357.7 ps at                       320 ps    open
-                         ``u_output_reorder/_5642_/B1``), 4 at TT, 3 at FF,
-                         in both modes
-Flat clock skew          170.4 ps                                              100 ps    fail
+Slew                     2 pins at SS (worst 333.7 ps at ``wire2063/A``), 2    320 ps    open
+                         at TT, 1 at FF, in both modes
+Flat clock skew          117.1 ps                                              100 ps    fail
+Views check              24.0 ps on the tiles' scan ports at SS                10 ps     fail
 =======================  ====================================================  ========  ======
 
-The slack check of the sign-off fails only on its pending rows for setup and
-hold, which no longer match a failing item, and its clock check fails on
-port skew and on such a row for clock slew. The project's flat timing check
-passes, with +3.5 ps setup and +13.2 ps hold at SS and +8.3 ps hold at FF in
-mode ``func``, and +3.2 ps hold at FF in mode ``shift``. The layout check
-and the scan shift check pass as well. The stage commits of run r19 are
-given in *Implementation runs*.
+The clock check of that sign-off fails only on its pending row for clock
+slew, which the clone's checkout still held and which no longer matches a
+failing item. The project's flat timing check passes, with +26.2 ps setup
+at SS and +0.8 ps hold at FF in mode ``func`` and +6.9 ps hold at FF in
+mode ``shift``, and so do the layout, scan shift and four-state reset
+checks. The stage commits of run r24 are given in *Implementation runs*.
