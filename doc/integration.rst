@@ -20,7 +20,7 @@ The figures in these notes come from run r19, the routed top of
 87.48 x 86.94 um (7,605.5 um2), where a section names no other run. The top
 of run r19 was built on the views of the tile of run r17. Its sign-off and
 the project's checks read the tile's final files of run r20, whose netlist
-and DEF are the same files as those of run r17 and r24. The clock, power,
+and DEF are the same files as those of runs r17 and r24. The clock, power,
 views and sign-off figures of run r24, whose top has the same floorplan,
 are given beside them in sections 3, 6, 8 and 11.
 
