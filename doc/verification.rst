@@ -358,4 +358,10 @@ layout                     SLVT share, tile utilization and      slice sites mov
                            sign-off's power sources on each      strap and no VSS bumps
                            rail's M9 straps, in 16 um pads on a  (``tests/cases/power_sources_bad.toml``)
                            50 um grid
+views                      sta on each level's late and early    the tile's models with the rise of
+                           models, placed once, against its      ``rs_valid`` 10% slower, in the late
+                           routed netlist and parasitics, at SS  and then in the early model, which
+                           and FF, with the constraints'         must fail on that arc alone
+                           drivers and with ideal ports, every
+                           arc within 10 ps
 =========================  ====================================  ==========================================
