@@ -388,14 +388,21 @@ top (run r19)                   SS      drivers and loads  39.7 ps             f
 top (run r19)                   SS      ideal              38.6 ps             fail
 top (run r19)                   FF      drivers and loads  34.9 ps             fail
 top (run r19)                   FF      ideal              29.4 ps             fail
+top (run r24)                   SS      drivers and loads  24.0 ps             fail
+top (run r24)                   SS      ideal              17.6 ps             fail
+top (run r24)                   FF      drivers and loads  16.6 ps             fail
+top (run r24)                   FF      ideal              12.0 ps             fail
 ==============================  ======  =================  ==================  ============
 
 The rows marked with slew tables are the models of commit 7bc522a, written
 in run r25's views stage from run r24's tile database (the same netlist as
 runs r17 and r20). With the slew tables the failing case, the tile's models
 with ``rs_valid`` 10% slower, fails on that arc alone (37.5 ps late, 37.6 ps
-early), as it must. The top rows are those of run r19's models, written
-before the slew tables.
+early), as it must. The top rows are those of runs r19 and r24, whose
+models were written before the slew tables. Run r24's tile models give
+every input pin the kit's 320 ps limit, and every difference over the
+limit there is again on a scan port of a tile's chain (``scan_in[8]`` setup
+and hold, and ``scan_out`` at SS).
 
 Every difference over the limit at the top is on a scan port of a tile's
 chain (``scan_in[12]`` setup and hold at both corners, and ``scan_out`` at
