@@ -282,8 +282,8 @@ flat clock                 fail      insertion 505.1 ps, skew 117.1 ps against
                                      100 ps, tile pins 251.4 to 262.6 ps
 flat clock bad case        pass
 layout and bad case        pass      top SLVT 3.3% (1,353 of 40,664 cells)
-views                      fail      top scan ports up to 24.0 ps at SS with
-                                     drivers, 17.6 ps ideal; tile passes
+views                      fail      top scan ports up to 24.0 ps at SS and
+                                     16.6 ps at FF with drivers; tile passes
 =========================  ========  ==============================================
 
 The flat clock's skew runs from the top flops' latest late arrival (505.1
