@@ -54,12 +54,12 @@ database).
 |---|---|---|---|
 | Core clock, tile | 1.107 GHz (0.903 ns) | setup +18.6 ps, hold +9.9 ps (signoff, every corner and mode) | r17 |
 | Core clock, top | 1.107 GHz (0.903 ns) | setup +26.2 ps, hold +0.8 ps (signoff, every corner and mode); flat through the tiles +26.2 ps setup at SS, +0.8 ps hold at FF | r24 |
-| Add-compare-select loop in one cycle | setup met | +49.5 ps routed and flat (tile of r15), LVT only | r15, r16 |
+| Add-compare-select loop in one cycle | setup met | +49.5 ps routed and flat, LVT only | r24 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
 | Cells, tile | about 25,000 | 25,927 synthesized, 28,610 routed | r17 |
 | Cells, top | about 16,000 | 26,045 synthesized, 40,664 placed standard cells | r24 |
 | Tile utilization | 58%, near square | 57.9% routed, 87.48 x 86.94 um (7,605.5 um2, goal 7,450 to 7,750) | r17 |
-| Channels between tiles | at most 12 um | 10.152 um and 10.260 um | r16 |
+| Channels between tiles | at most 12 um | 10.152 um and 10.260 um | r24 |
 | SLVT share | at most 25% of cells | tile 0%, top 3.3% (1,353 cells swapped by the ECO) | r17, r24 |
 | Tile clock | at most 240 ps, skew at most 25 ps | latency 199.8 ps, skew 16.9 ps (signoff) | r17 |
 | Clock to a tile pin | at most 300 ps | 251.4 to 262.6 ps | r24 |
@@ -67,7 +67,7 @@ database).
 | Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 45.6 ps at TT (signoff) | r15, r24 |
 | Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.93% VDD, 1.36% VSS (signoff) | r15, r24 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
-| Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, fixed | r15 |
+| Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, in their orientation, fixed | r24 |
 | Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (r20, and r24 from a clean clone, also with `--release`); top: SIGNOFF FAIL with 26 checks passing, drc, lvs, routing, IR drop, setup and hold among them, slew open on 2 pins (333.7 ps), and the clock check failing only on a pending row that its clone still held for the clock slew, which passes | r20, r24 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
