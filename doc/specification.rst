@@ -789,6 +789,15 @@ pairs most. After that balance the SPEF is read without the nets that fed
 the delayed roots, which keep placement estimates like every net that the
 ECO changes.
 
+A balance only adds delay, so a group that one stage leaves late stays
+late. The clock stage delays the shortest trees by the most, and in runs
+r24 and r25 it overshot on them: the configuration decoder's group went
+from about 224 ps to 505 ps against a target near 477 ps, and the reset
+synchronizers' from 152 ps to 496 ps. On run r24's extracted wires after the
+ECO those groups and the reorder's SRAM clocks were still the latest, and
+the flat skew was 117.1 ps against 100 ps (*portree-mlse integration notes*,
+section 3).
+
 Clock gates sit behind the ``clock_gate`` wrapper: two per engine (its
 pipeline and its level register), one per level bank, and in the aligner
 one per staging storage block and one for the previous input word. The
