@@ -83,7 +83,7 @@ r24    d5bf861  top            GDS, sign-off     +26.2     0        +0.8 FF     
 r24    c682726  ``mlse_tile``  release sign-off  +18.6     0        +9.9 FF      n/a       0      ``signoff run --release``:
                                                                                                   SIGNOFF PASS, 28 passed
 r25    a18790c  top            global routing    -8.5 GR   -10.1    +14.0 FF GR  0         not    44,045 instances, slew-table
-                               (routing running)                                            run    views, chains by group
+                               (route running)                                              run    views, chains by group
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
