@@ -102,3 +102,36 @@ stage time                 5,227 s             4,041 s
 
 Detailed routing waits for run r24's second ECO pass, since two detailed
 routing sessions of the top do not fit in the machine's memory together.
+
+Probe x13: delay buffers removed after legalization
+===================================================
+
+The clock stage measures each delay buffer at its root, before the one
+legalization that follows the balance, and legalization spreads the chain:
+in r25's clock database the configuration decoder's root has 14 delay
+buffers ahead of it over 26.4 um of chain. After legalization its group was
+27 ps after the target (504.2 against 476.8 ps), the reset synchronizers'
+20 ps and the estimator's 15 ps, and no later balance can make a group
+earlier. Probe x13 (branch x13, commit c29b193, run on r25's placed
+database at 12 threads beside r25's routing) removes the buffer next to
+the root of a group that legalization leaves later than the target by half
+its last step, and legalizes again. The log reads ``clock delay buffers
+removed after legalization: 3``, and the table gives the groups' mean late
+arrivals at SS on placement estimates.
+
+====================  =====================  =====================
+Group                 r25                    x13
+====================  =====================  =====================
+tiles                 476.8 ps               476.8 ps
+gates                 477.0 ps               477.0 ps
+input_aligner         477.4 ps               477.4 ps
+preamble_estimator    491.7 ps               473.1 ps
+reset_control         496.4 ps               476.9 ps
+config_unit           504.2 ps               484.2 ps
+channel_memory        480.7 ps               480.7 ps
+output_reorder        483.3 ps               483.3 ps
+spread of the means   27.4 ps                11.1 ps
+====================  =====================  =====================
+
+No stage after the clock tree was run from x13's database, so its effect on
+the flat skew at global routing and after the ECO is not measured.
