@@ -133,5 +133,11 @@ output_reorder        483.3 ps               483.3 ps
 spread of the means   27.4 ps                11.1 ps
 ====================  =====================  =====================
 
-No stage after the clock tree was run from x13's database, so its effect on
-the flat skew at global routing and after the ECO is not measured.
+At the end of the clock stage (735 s) x13 reads -8.1 ps of setup at SS
+(TNS -84.4 ps) against r25's +8.0 ps, +9.7 ps of hold at FF as in r25, and
+1,906 hold buffers. The estimator's clock, 18.6 ps earlier, takes that much
+from the paths into it, among them the aligner's sample register to the
+partial sums, which were the top's worst paths before. No stage after the
+clock tree was run from x13's database, so its effect on the flat skew at
+global routing and after the ECO is not measured, and main's clock stage
+is left as r25 ran it.
