@@ -225,6 +225,7 @@ foreach group [dict keys $group_roots] {
   set target [expr {max($target, [group_mean $group])}]
 }
 set delay_count 0
+set group_steps {}
 foreach group [dict keys $group_roots] {
   set step 0.0
   while {1} {
@@ -236,10 +237,41 @@ foreach group [dict keys $group_roots] {
     delay_group_root $group $cts_delay_buffer clock_delay_$delay_count
     estimate_parasitics -placement
     set step [expr {[group_mean $group] - $before}]
+    dict set group_steps $group $step
     incr delay_count
   }
 }
 puts "clock delay buffers: $delay_count"
+detailed_placement
+estimate_parasitics -placement
+show_clock_groups "clock groups after legalization"
+
+# Every buffer of a chain is inserted at its root and measured there, and
+# legalization then spreads the chain: in run r25 the configuration
+# decoder's 14 buffers spread over 26.4 um and its group ended 27 ps after
+# the target. A group later than the target by half a step loses the
+# buffer next to its root until it is not, and the chains are legalized
+# again.
+set removed_delays 0
+dict for {group step} $group_steps {
+  set root [$block findInst [dict get $group_roots $group]]
+  while {[group_mean $group] - $target >= max($step / 2.0, 4.0)} {
+    set root_input [$root findITerm [expr {[is_clock_gate $root] ? "CLK" : "A"}]]
+    set chain_net [$root_input getNet]
+    set delay [[$chain_net getFirstOutput] getInst]
+    if {![string match *clock_delay_* [$delay getName]]} {
+      break
+    }
+    set source_net [[$delay findITerm A] getNet]
+    $root_input disconnect
+    $root_input connect $source_net
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $chain_net
+    estimate_parasitics -placement
+    incr removed_delays
+  }
+}
+puts "clock delay buffers removed after legalization: $removed_delays"
 detailed_placement
 estimate_parasitics -placement
 show_clock_groups "clock groups after balance"
