@@ -82,6 +82,8 @@ r24    d5bf861  top            GDS, sign-off     +26.2     0        +0.8 FF     
                                (FAIL)                                                             cells, 2 slew pins
 r24    c682726  ``mlse_tile``  release sign-off  +18.6     0        +9.9 FF      n/a       0      ``signoff run --release``:
                                                                                                   SIGNOFF PASS, 28 passed
+x13    c29b193  top            clock tree        -8.1      -84.4    +9.7 FF      not run   not    42,068 instances, r25
+                                                                                            run    placement, delays removed
 r25    a18790c  top            global routing    -8.5 GR   -10.1    +14.0 FF GR  0         not    44,045 instances, slew-table
                                (route running)                                              run    views, chains by group
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
@@ -100,7 +102,7 @@ Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 three threads, ``r23_top_m7_one_target.rst``, which records probes x9,
 x10 and x11, ``r24_clean_signoff.rst``, which records probe x12, run
 at commit 0a6fc80 with the change of the scan stitching that run r25 took,
-and ``r25_top_slew_tables.rst``. Run r23's figures are those of its
+and ``r25_top_slew_tables.rst``, which records probe x13. Run r23's figures are those of its
 extracted wires before the ECO stage, which stopped twice on DRT-1231 and
 was then ended without a result. Run r24 is ``make signoff`` from a clean
 clone. Its top's first row gives global routing (GR), whose overflow column
