@@ -100,8 +100,12 @@ instances                  49,627              44,045
 stage time                 5,227 s             4,041 s
 =========================  ==================  ==================
 
-Detailed routing waits for run r24's second ECO pass, since two detailed
-routing sessions of the top do not fit in the machine's memory together.
+Detailed routing waited for run r24's second ECO pass, since two detailed
+routing sessions of the top do not fit in the machine's memory together,
+and started once that pass's routing had ended, beside r24's sign-off and
+own checks. Its first three iterations left 14,829, 2,821 and 2,294
+violations (r24: 17,850, 3,970 and 3,430), and it was still running when
+this record was written.
 
 Probe x13: delay buffers removed after legalization
 ===================================================
