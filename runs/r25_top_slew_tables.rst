@@ -104,8 +104,10 @@ Detailed routing waited for run r24's second ECO pass, since two detailed
 routing sessions of the top do not fit in the machine's memory together,
 and started once that pass's routing had ended, beside r24's sign-off and
 own checks. Its first three iterations left 14,829, 2,821 and 2,294
-violations (r24: 17,850, 3,970 and 3,430), and it was still running when
-this record was written.
+violations (r24: 17,850, 3,970 and 3,430). It ended with no violation
+after 9 iterations (14,829, 2,821, 2,294, 73, 9, 7, 6, 6, 0) in 8,768 s, against r24's 7,843 s on a machine
+it did not share. The ECO stage had not started when this record was
+written.
 
 Probe x13: delay buffers removed after legalization
 ===================================================

@@ -84,8 +84,8 @@ r24    c682726  ``mlse_tile``  release sign-off  +18.6     0        +9.9 FF     
                                                                                                   SIGNOFF PASS, 28 passed
 x13    c29b193  top            clock tree        -8.1      -84.4    +9.7 FF      not run   not    42,068 instances, r25
                                                                                             run    placement, delays removed
-r25    a18790c  top            global routing    -8.5 GR   -10.1    +14.0 FF GR  0         not    44,045 instances, slew-table
-                               (route running)                                              run    views, chains by group
+r25    a18790c  top            detailed routing  -8.5 GR   -10.1    +14.0 FF GR  0         0      44,045 instances, slew-table
+                                                                                                   views, chains by group
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
@@ -111,8 +111,8 @@ and third rows the final stage and sign-off after the first and the second
 ECO pass on the same routed database, whose routing ended with no
 violation each time. The tile's release row is ``signoff run
 --release`` on the same tile database, at commit c682726. Run r25's row is
-its global routing at commit a18790c, whose detailed routing was running
-when the table was written. Run
+its global routing at commit a18790c, with the violation count of its
+detailed routing, which ended clean; its ECO stage had not run. Run
 r21 is a probe of the ECO stage on run r20's routed database with raised
 margins, and its figures are sign-off's (placement, lvs, routing, equiv,
 slack and drc only). Run r19 ran

@@ -137,8 +137,8 @@ Open, each listed in `signoff/pending` with its figure:
   stages to global routing, 2.2 hours of detailed routing, 1.6 to 2.3 hours
   for an ECO pass and 1.25 hours of sign-off, longer than the five to
   six hours aimed at. Run r25 cut the clock stage's hold buffers from 6,048
-  to 1,871 and global routing from 5,227 to 4,041 s, and was in detailed
-  routing when this was written.
+  to 1,871 and global routing from 5,227 to 4,041 s, and its detailed
+  routing ended with no violation; its ECO stage has not run.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
