@@ -220,17 +220,18 @@ test-flow: ci-flow
 -include flow/checks_sim.mk
 -include flow/checks_layout.mk
 
-# Every level rebuilt to GDS, the sign-off command on each, then the
-# project's own checks. The tile's sign-off runs beside the top's build
-# under make -j 2, on its own share of the cores. Each step runs even when
-# an earlier one failed, and the target fails at the end if any did.
+# Every level rebuilt to GDS, the sign-off command on each, and the
+# project's own checks. Under make -j 3 the tile's sign-off runs beside the
+# top's build, and the own checks beside the top's sign-off, each on its own
+# share of the cores. Each step runs even when an earlier one failed, and
+# the target fails at the end if any did.
 OWN_CHECKS     := check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
                   check-flat-timing check-flat-timing-bad check-clock-flat check-clock-flat-bad \
                   check-layout check-layout-bad check-views check-views-bad
 TILE_SIGNOFF_CORES := 3
 TOP_SIGNOFF_CORES  := 6
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top own-checks
 
 # $(call signoff_level,NAME,CORES): the run's verdict line, and a mark of
 # its status for the summary
@@ -247,14 +248,21 @@ signoff-tile: tile-gds
 signoff-top: handoff
 	$(call signoff_level,portree_mlse,$(TOP_SIGNOFF_CORES))
 
-signoff: signoff-tile signoff-top
-	@failed=""; \
-	for level in mlse_tile portree_mlse; do \
-	  [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] || failed="$$failed $$level"; \
-	done; \
+# own checks in turn, the failed ones listed in own_checks.failed
+own-checks: handoff
+	@mkdir -p $(BUILD)/signoff; \
+	rm -f $(BUILD)/signoff/own_checks.failed; \
+	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 \
 	    && echo "$$check: pass" || { echo "$$check: FAIL"; failed="$$failed $$check"; }; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "$$failed" > $(BUILD)/signoff/own_checks.failed
+
+signoff: signoff-tile signoff-top own-checks
+	@failed="$$(cat $(BUILD)/signoff/own_checks.failed || echo own-checks)"; \
+	for level in mlse_tile portree_mlse; do \
+	  [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$${failed// /}" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"

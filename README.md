@@ -164,10 +164,10 @@ scan check on the placed tile and its failure on a bad settings file; and
 target leaves a mark when it passes, and CI's closing line counts the
 targets of its run that passed and that failed or did not run.
 
-`make -j 2 signoff` rebuilds both levels to GDS and the hand-off views
+`make -j 3 signoff` rebuilds both levels to GDS and the hand-off views
 (`make handoff`, into `build/handoff/`), runs the sign-off command on each
-level with `--record` (the tile's beside the top's build), and then the project's own checks and their failing
-cases (`check-scan-shift`, `check-reset-x`, `check-flat-timing`,
+level with `--record` (the tile's beside the top's build), and the
+project's own checks beside the top's sign-off (`check-scan-shift`, `check-reset-x`, `check-flat-timing`,
 `check-clock-flat`, `check-layout`, `check-views`, each with a `-bad` twin). It takes hours.
 `make tile-gds` and `make top-gds` build one level; `make help` lists the
 stages. Each stage saves a database under `build/` and reruns only when the
