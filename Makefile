@@ -231,7 +231,7 @@ OWN_CHECKS     := check-scan-shift check-scan-shift-bad check-reset-x check-rese
 TILE_SIGNOFF_CORES := 3
 TOP_SIGNOFF_CORES  := 6
 
-.PHONY: signoff signoff-tile signoff-top own-checks
+.PHONY: signoff signoff-tile signoff-top signoff-top-after-tile own-checks
 
 # $(call signoff_level,NAME,CORES): the run's verdict line, and a mark of
 # its status for the summary
@@ -248,6 +248,11 @@ signoff-tile: tile-gds
 signoff-top: handoff
 	$(call signoff_level,portree_mlse,$(TOP_SIGNOFF_CORES))
 
+# The top's check of its levels reads the tile's run, so within make
+# signoff the top's sign-off waits for it.
+signoff-top-after-tile: signoff-tile handoff
+	$(call signoff_level,portree_mlse,$(TOP_SIGNOFF_CORES))
+
 # own checks in turn, the failed ones listed in own_checks.failed
 own-checks: handoff
 	@mkdir -p $(BUILD)/signoff; \
@@ -259,7 +264,7 @@ own-checks: handoff
 	done; \
 	echo "$$failed" > $(BUILD)/signoff/own_checks.failed
 
-signoff: signoff-tile signoff-top own-checks
+signoff: signoff-top-after-tile own-checks
 	@failed="$$(cat $(BUILD)/signoff/own_checks.failed || echo own-checks)"; \
 	for level in mlse_tile portree_mlse; do \
 	  [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] || failed="$$failed $$level"; \
