@@ -565,31 +565,41 @@ write_summary $stage_dir/reports/summary_repaired.txt
 # removed, again in iteration 2 on another, after 1.2 hours each time. The
 # routing stage, which starts with no wires, never met it. So on that error
 # every signal wire is removed and the routing starts again from the global
-# routes alone.
+# routes alone, in a session of its own: in run r25 a second detailed_route
+# in the session that had stopped ended with 1,657 violations that its
+# iterations no longer touched. The procedure returns the database that the
+# fresh session wrote, or an empty string when this session routed.
 proc route_eco {attempts} {
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::stage_dir/reports/route_drc.rpt \
-        -droute_end_iter $::route_end_iteration -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-      error $message
-    }
-    set removed 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr removed
-      }
-    }
-    puts "eco: no access point for $pin, wires of all $removed routed nets removed"
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::stage_dir/reports/route_drc.rpt \
+      -droute_end_iter $::route_end_iteration -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return ""
   }
+  if {$attempts < 2 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    error $message
+  }
+
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "eco: no access point for $pin, wires of all $removed routed nets removed, routed again in a new session"
+  set unrouted $::stage_dir/eco_unrouted.odb
+  write_db $unrouted
+  set route_dir $::stage_dir/route
+  file mkdir $route_dir/reports
+  exec env STAGE_DIR=$route_dir STAGE_INPUT_DB=$unrouted ROUTE_END_ITERATION=$::route_end_iteration \
+    openroad -threads [thread_count] -exit -no_init -log $route_dir/route.log \
+    $::env(FLOW_SCRIPTS)/detail_route.tcl >@ stdout 2>@ stderr
+  return $route_dir/routed.odb
 }
 
 # The router keeps some markers on the tree's rule-spaced nets beside the
@@ -599,9 +609,19 @@ proc route_eco {attempts} {
 # routed wires stand as they are.
 set route_end_iteration 10
 set violations "not routed"
+set routed_db ""
 if {[dict size $touched]} {
-  route_eco $eco_route_attempts
-  set violations [detailed_route_num_drvs]
+  set routed_db [route_eco $eco_route_attempts]
+  if {$routed_db eq ""} {
+    set violations [detailed_route_num_drvs]
+  } else {
+    set handle [open [file dirname $routed_db]/reports/summary.txt]
+    set text [read $handle]
+    close $handle
+    if {![regexp {routing violations\s+(\d+)} $text -> violations]} {
+      error "eco: no violation count in the new session's routing summary"
+    }
+  }
 }
 
 set handle [open $stage_dir/reports/summary.txt w]
@@ -617,4 +637,8 @@ puts $handle [format "%-24s %10d" "nets rerouted" [dict size $touched]]
 puts $handle [format "%-24s %10s" "routing violations" $violations]
 close $handle
 
-write_db $stage_dir/eco.odb
+if {$routed_db eq ""} {
+  write_db $stage_dir/eco.odb
+} else {
+  file copy -force $routed_db $stage_dir/eco.odb
+}
