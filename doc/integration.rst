@@ -105,25 +105,25 @@ registers, which the port budgets count from (section 4), and the port
 skew, which is the largest distance of the arrival at a port register from
 that mean. The project's flat clock check (``make check-clock-flat``) times each
 clock from its port through the tiles' netlists and parasitics at SS with
-the 5% derate. The table gives both for runs r19 and r24 (after its second
-ECO pass).
+the 5% derate. The table gives both for runs r24 (after its second ECO
+pass) and r25 (after its ECO stage).
 
 ==============================  ==========  =========================  =========================  ======
-Figure                          Limit       Run r19                    Run r24                    r24
+Figure                          Limit       Run r24                    Run r25                    r25
 ==============================  ==========  =========================  =========================  ======
-``core_clk`` mean arrival       none        449.9 ps SS, 344.2 ps TT,  447.2 ps SS, 343.0 ps TT,
-                                            283.1 ps FF                282.8 ps FF
-``fab_clk`` mean arrival        none        117.2 ps SS, 87.8 ps TT,   112.6 ps SS, 85.7 ps TT,
-                                            71.6 ps FF                 70.7 ps FF
-``core_clk`` port skew          45.15 ps    68.3 ps SS, 52.2 ps TT,    7.2 ps SS, 6.7 ps TT,      pass
-                                            43.3 ps FF                 7.5 ps FF
-``fab_clk`` port skew           125 ps      5.0 ps SS                  4.2 ps SS                  pass
-Clock slew at TT                60 ps       43.7 ps                    45.6 ps                    pass
-``core_clk`` insertion, flat    595 ps      526.0 ps                   505.1 ps                   pass
-``core_clk`` skew, flat         100 ps      170.4 ps                   117.1 ps                   fail
-``core_clk`` at a tile pin      300 ps      252.8 to 288.0 ps          251.4 to 262.6 ps          pass
-``fab_clk`` insertion, flat     595 ps      132.4 ps                   127.6 ps                   pass
-``fab_clk`` skew, flat          100 ps      26.5 ps                    26.7 ps                    pass
+``core_clk`` mean arrival       none        447.2 ps SS, 343.0 ps TT,  452.3 ps SS, 347.6 ps TT,
+                                            282.8 ps FF                286.9 ps FF
+``fab_clk`` mean arrival        none        112.6 ps SS, 85.7 ps TT,   110.9 ps SS, 84.6 ps TT,
+                                            70.7 ps FF                 69.9 ps FF
+``core_clk`` port skew          45.15 ps    7.2 ps SS, 6.7 ps TT,      12.7 ps SS, 10.2 ps TT,    pass
+                                            7.5 ps FF                  9.1 ps FF
+``fab_clk`` port skew           125 ps      4.2 ps SS                  3.4 ps SS                  pass
+Clock slew at TT                60 ps       45.6 ps                    42.3 ps                    pass
+``core_clk`` insertion, flat    595 ps      505.1 ps                   506.5 ps                   pass
+``core_clk`` skew, flat         100 ps      117.1 ps                   108.5 ps                   fail
+``core_clk`` at a tile pin      300 ps      251.4 to 262.6 ps          262.3 to 275.9 ps          pass
+``fab_clk`` insertion, flat     595 ps      127.6 ps                   125.5 ps                   pass
+``fab_clk`` skew, flat          100 ps      26.7 ps                    26.0 ps                    pass
 ==============================  ==========  =========================  =========================  ======
 
 The port skew limits are those of mode ``func``. In mode ``shift`` the limit
@@ -135,17 +135,17 @@ only its tile pairs and clock gates on the global routes. The global-route
 stage now balances every clock group to one target, and the ECO stage
 balances them again on the extracted wires against the tile's latency
 measured under its own constraints, so the port registers of run r24 lie
-within 7.5 ps of their mean.
+within 7.5 ps of their mean in run r24 and 12.7 ps in run r25.
 
-The flat skew is still over its limit. In run r24 it runs from the top
-flops' latest late arrival (505.1 ps) to tile 2's earliest early arrival
-(388.0 ps). About 47 ps of it is the 5% derate on a 450 ps path, and 58.3
+The flat skew is still over its limit. In run r25 it runs from the top
+SRAMs' latest late arrival (506.5 ps) to tile 6's earliest early arrival
+(398.0 ps). About 47 ps of it is the 5% derate on a 450 ps path, and 48.2
 ps lies between the groups' late arrivals. The clock stage overshoots its
-target on the shortest trees (the configuration decoder's group was
-delayed from 223.6 to 505.5 ps against a target near 477 ps), and the later
-balances can only add delay, so that group and the reorder's SRAM clocks
-stay the latest. An integrator who times the block flat should count on
-117.1 ps of skew between its earliest and latest registers.
+target on the shortest trees (in run r24 the configuration decoder's group
+was delayed from 223.6 to 505.5 ps against a target near 477 ps), and the
+later balances can only add delay. Run r19 read 170.4 ps. An integrator who
+times the block flat should count on 108.5 ps of skew between its earliest
+and latest registers.
 
 4 Port budgets
 ==============
@@ -392,14 +392,22 @@ top (run r24)                   SS      drivers and loads  24.0 ps             f
 top (run r24)                   SS      ideal              17.6 ps             fail
 top (run r24)                   FF      drivers and loads  16.6 ps             fail
 top (run r24)                   FF      ideal              12.0 ps             fail
+top (r25, slew tables)          SS      drivers and loads  12.1 ps             fail
+top (r25, slew tables)          SS      ideal              15.3 ps             fail
+top (r25, slew tables)          FF      drivers and loads  8.8 ps              pass
+top (r25, slew tables)          FF      ideal              9.0 ps              pass
 ==============================  ======  =================  ==================  ============
 
 The rows marked with slew tables are the models of commit 7bc522a, written
 in run r25's views stage from run r24's tile database (the same netlist as
 runs r17 and r20). With the slew tables the failing case, the tile's models
 with ``rs_valid`` 10% slower, fails on that arc alone (37.5 ps late, 37.6 ps
-early), as it must. The top rows are those of runs r19 and r24, whose
-models were written before the slew tables. Run r24's tile models give
+early), as it must. The top rows of runs r19 and r24 come from models
+written before the slew tables, and those of run r25 from a top built on
+them. In run r25 the largest differences at SS are on ``scan_out[4]`` from
+``scan_mode`` (15.3 ps, a combinational arc through a tile, which the
+tile's model holds for one 5 ps input slew) and on the setup checks of
+``scan_in[8]`` (12.1 ps) and ``scan_en`` (11.6 ps). Run r24's tile models give
 every input pin the kit's 320 ps limit, and every difference over the
 limit there is again on a scan port of a tile's chain (``scan_in[8]`` setup
 and hold, and ``scan_out`` at SS).
@@ -478,31 +486,32 @@ The following were not checked, or were checked only in part:
 The sign-off command was run on the final database and GDS of each level.
 The table gives the verdicts.
 
-=====  =====  ============  ==========================================================
-Level  Run    Verdict       Figures
-=====  =====  ============  ==========================================================
-tile   r24    SIGNOFF PASS  27 checks pass, setup +18.6 ps, hold +9.9 ps, clock skew
-                            16.9 ps, IR drop 0.23%; 28 with ``--release``
-top    r24    SIGNOFF FAIL  26 checks pass, drc, lvs, routing, IR drop and clock slew
-                            among them, setup +26.2 ps at SS and hold +0.8 ps at FF,
-                            the worst of both modes
-=====  =====  ============  ==========================================================
+=====  =====  ==============  ========================================================
+Level  Run    Verdict         Figures
+=====  =====  ==============  ========================================================
+tile   r25    SIGNOFF PASS    28 checks pass, setup +18.6 ps, hold +9.9 ps, clock skew
+                              16.9 ps, IR drop 0.23%; 29 with ``--release``
+top    r25    SIGNOFF         25 checks pass, lvs, routing, IR drop and clocks among
+              PARTIAL         them, setup +14.2 ps at SS and hold +10.2 ps at FF, the
+                              worst of both modes; drc run by itself
+=====  =====  ==============  ========================================================
 
-The top of run r24 is not signed off. The table gives the items that fail
-or are open, with the project's own checks on the same database.
+The top of run r25 is not signed off. Its sign-off ran without drc and
+mutants, and drc by itself (``--only``). The table gives the items that
+fail or are open, with the project's own checks on the same database.
 
 =======================  ====================================================  ========  ======
-Item                     Run r24, second ECO pass                              Limit     Result
+Item                     Run r25, after the ECO stage                          Limit     Result
 =======================  ====================================================  ========  ======
-Slew                     2 pins at SS (worst 333.7 ps at ``wire2063/A``), 2    320 ps    open
-                         at TT, 1 at FF, in both modes
-Flat clock skew          117.1 ps                                              100 ps    fail
-Views check              24.0 ps on the tiles' scan ports at SS                10 ps     fail
+Slew                     2 pins at SS (worst 337.3 ps at                       320 ps    open
+                         ``u_output_reorder/wire2962/A``), 1 at TT, 1 at FF,
+                         in both modes
+Flat clock skew          108.5 ps                                              100 ps    fail
+Views check              12.1 ps on the scan ports at SS (15.3 ps with ideal   10 ps     fail
+                         ports)
 =======================  ====================================================  ========  ======
 
-The clock check of that sign-off fails only on its pending row for clock
-slew, which the clone's checkout still held and which no longer matches a
-failing item. The project's flat timing check passes, with +26.2 ps setup
-at SS and +0.8 ps hold at FF in mode ``func`` and +6.9 ps hold at FF in
-mode ``shift``, and so do the layout, scan shift and four-state reset
-checks. The stage commits of run r24 are given in *Implementation runs*.
+The project's flat timing check passes, with +14.2 ps setup at SS and
++8.4 ps hold at FF in mode ``func``, and so do the layout, scan shift and
+four-state reset checks. The stage commits of run r25 are given in
+*Implementation runs*.

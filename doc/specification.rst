@@ -846,6 +846,16 @@ to 371 ps. Since commit a18790c the floorplan removes the buffers that
 synthesis places after a tie cell, so that the global-route stage gives
 each constant load a tie cell of its own.
 
+The ECO stage routes only after all its changes, and only the nets that
+it changed lose their wires. The router can stop on a pin without an
+access point (DRT-1231) on a net that the ECO did not touch. The stage
+then removes every signal wire and routes the design again from the
+global routes, with the routing stage's script, in a session of its own,
+because in run r25 a second routing in the stopped session kept 1,657
+violations that its last iterations no longer changed. A pin that was
+under the slew step's threshold on the first routing can go over the limit
+on the second, as two of the reorder's pins did in run r25.
+
 14 Scan
 =======
 

@@ -9,36 +9,33 @@ top (`portree_mlse`) holds the input aligner, the preamble estimator with its
 channel memory, the output reorder and the configuration decoder, with 11 SRAM
 macros in all.
 
-<img src="runs/images/r24_portree_mlse_routed.png" width="640" alt="routed detector top">
+<img src="runs/images/r25_portree_mlse_routed.png" width="640" alt="routed detector top">
 
-*Routed top with its eight tiles, M2 to M7, from the final GDS of run r24
-(second ECO pass and final stage at commit d5bf861). The aligner fills the
-west strip, the estimator and the configuration decoder the south strip,
-and the channel memory and reorder buffers the east strip.*
+*Routed top with its eight tiles, M2 to M7, from the final GDS of run r25
+(ECO and final stages at commit eca8a1a). The aligner fills the west
+strip, the estimator and the configuration decoder the south strip, and
+the channel memory and reorder buffers the east strip.*
 
 **Status: not signed off. RTL frozen at commit 089ed2b.** The tile passes
-sign-off (SIGNOFF PASS, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps), most
-recently in run r24, the first `make signoff` from a clean clone, which
-rebuilt it from an empty folder to the same netlist as runs r17 and r20, and
-it passes `signoff run --release` on that database.
+sign-off (SIGNOFF PASS, setup +18.6 ps, hold +9.9 ps, skew 16.9 ps) and
+`signoff run --release`, most recently in run r25 at commit 0c8174e, in a
+clone where sign-off's lock check ran, on the tile database that run r24
+rebuilt from an empty folder.
 
-Run r24's top (`runs/r24_clean_signoff.rst`) was routed with no violation
-and taken through the ECO stage twice from the same routed database. After
-the second pass it meets setup (+26.2 ps) and hold (+0.8 ps at FF) at
-sign-off in both modes and at every corner, and flat through the tiles, and
-drc, lvs, IR drop, clock slew, port skew, the scan shift, the four-state
-reset and the layout check pass. Two pins stay over the 320 ps slew limit
-(333.7 ps at most), pushed there by the pass's own changes, the flat clock
-skew is 117.1 ps against 100 ps, and the top's timing views miss the
-views check by up to 24.0 ps on the scan ports of the tiles' chains. Each
-has its cause in the run record and in `signoff/pending`.
-
-Run r25 (`runs/r25_top_slew_tables.rst`) rebuilds the top on timing views
-whose checks and clock-to-output arcs are tables of the pins' slews, with
-the top's scan chains stitched one clock group after another and the
-constants' buffers removed at the floorplan. Its clock stage placed 1,871
-hold buffers (r24: 6,048), and its global routing ended at -8.5 ps setup
-and +14.0 ps hold at FF (r24: -31.3 ps and +8.1 ps).
+Run r25's top (`runs/r25_top_slew_tables.rst`) was built on timing views
+whose checks are tables of the pins' slews, with the scan chains stitched
+one clock group after another. After its ECO stage it meets setup (+14.2
+ps) and hold (+10.2 ps at FF) at sign-off in both modes and at every
+corner, and flat through the tiles, and sign-off's lvs, routing, IR drop,
+clock, level and equivalence checks pass, as do the scan shift, the
+four-state reset and the layout check. Two pins stay over the 320 ps slew
+limit (337.3 ps at most), the flat clock skew is 108.5 ps against 100 ps,
+and the top's timing views miss the views check by up to 15.3 ps on the
+scan ports. The ECO's routing stopped on a pin without an access point and
+routed again from the global routes in the same session, whose router
+reported 1,657 violations that sign-off's routing check does not find; the
+stage now routes again in a session of its own. Each open item has its
+cause in the run record and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -46,28 +43,28 @@ Figures come from the runs named, at the commits in the runs table
 (`runs/runs.rst`). Slacks are at SS with 5% OCV and 27 ps setup uncertainty,
 hold at FF with 8 ps, as the sign-off command reads them. Paths through the
 SRAMs rest on the platform's typical-only views with a 10% derate, so they
-are estimates. The top's figures are those of run r24 after its second ECO
-pass and final stage (sign-off run and the project's own checks on its
-database).
+are estimates. The top's figures are those of run r25 after its ECO and
+final stages (sign-off run without drc and mutants, drc by itself, and the
+project's own checks on its database).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 1.107 GHz (0.903 ns) | setup +18.6 ps, hold +9.9 ps (signoff, every corner and mode) | r17 |
-| Core clock, top | 1.107 GHz (0.903 ns) | setup +26.2 ps, hold +0.8 ps (signoff, every corner and mode); flat through the tiles +26.2 ps setup at SS, +0.8 ps hold at FF | r24 |
-| Add-compare-select loop in one cycle | setup met | +49.5 ps routed and flat, LVT only | r24 |
+| Core clock, top | 1.107 GHz (0.903 ns) | setup +14.2 ps, hold +10.2 ps (signoff, every corner and mode); flat through the tiles +14.2 ps setup at SS, +8.4 ps hold at FF | r25 |
+| Add-compare-select loop in one cycle | setup met | +49.5 ps routed and flat, LVT only | r25 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
 | Cells, tile | about 25,000 | 25,927 synthesized, 28,610 routed | r17 |
-| Cells, top | about 16,000 | 26,045 synthesized, 40,664 placed standard cells | r24 |
+| Cells, top | about 16,000 | 26,045 synthesized, 35,056 placed standard cells | r25 |
 | Tile utilization | 58%, near square | 57.9% routed, 87.48 x 86.94 um (7,605.5 um2, goal 7,450 to 7,750) | r17 |
-| Channels between tiles | at most 12 um | 10.152 um and 10.260 um | r24 |
-| SLVT share | at most 25% of cells | tile 0%, top 3.3% (1,353 cells swapped by the ECO) | r17, r24 |
+| Channels between tiles | at most 12 um | 10.152 um and 10.260 um | r25 |
+| SLVT share | at most 25% of cells | tile 0%, top 1.1% (401 cells swapped by the ECO) | r17, r25 |
 | Tile clock | at most 240 ps, skew at most 25 ps | latency 199.8 ps, skew 16.9 ps (signoff) | r17 |
-| Clock to a tile pin | at most 300 ps | 251.4 to 262.6 ps | r24 |
-| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 505.1 ps, skew 117.1 ps (119.4 ps in r23, 170.4 ps in r19) | r24 |
-| Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 45.6 ps at TT (signoff) | r15, r24 |
-| Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.93% VDD, 1.36% VSS (signoff) | r15, r24 |
+| Clock to a tile pin | at most 300 ps | 262.3 to 275.9 ps | r25 |
+| Clock insertion and skew, flat | at most 595 ps, skew at most 100 ps | 506.5 ps, skew 108.5 ps (117.1 ps in r24, 119.4 ps in r23, 170.4 ps in r19) | r25 |
+| Clock slew | at most 60 ps (kit) | tile 52.8 ps; top 42.3 ps at TT (signoff) | r15, r25 |
+| Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.93% VDD, 1.36% VSS (signoff) | r15, r25 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
-| Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, in their orientation, fixed | r24 |
+| Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, in their orientation, fixed | r25 |
 | Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (r20, and r24 from a clean clone, also with `--release`); top: SIGNOFF FAIL with 26 checks passing, drc, lvs, routing, IR drop, setup and hold among them, slew open on 2 pins (333.7 ps), and the clock check failing only on a pending row that its clone still held for the clock slew, which passes | r20, r24 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
@@ -89,13 +86,14 @@ Closed:
   leaves (spread 17.9 ps), repair at SS and FF, routing with no violations,
   an ECO stage on the routed database, fill, extraction, hand-off views
   written one corner per session, utilization 57.9%.
-- The top from RTL to GDS (run r24) on the signed-off tile: clock built in
+- The top from RTL to GDS (runs r24 and r25) on the signed-off tile: clock built in
   groups (a hand-placed trunk to the tiles, a tree per strip, delay buffers
   that balance each group against the tiles' internal latency, balanced
   again on the global routes), each top SRAM on a clock buffer of its own,
   repair at global routing with margins, routing with no violations, and
-  sign-off's drc, lvs, routing, IR drop (1.93%), setup, hold, clock slew,
-  port skew, levels and register matching passing.
+  sign-off's lvs, routing, IR drop (1.93%), setup, hold, clock slew,
+  port skew, levels and register matching passing (r24 and r25), and drc
+  (r24).
 - An ECO stage on the routed database at both levels, with extraction in
   a session of its own (run r14 found that extraction in the ECO session
   breaks the router). At the top it first moves far clock sinks to the
@@ -106,39 +104,45 @@ Closed:
   which keeps every wire (run r21 on the tile, runs r19 and r24 on the
   top), and only what that leaves is buffered and routed again. When the
   router finds a pin without an access point, every wire is routed again
-  from the global routes.
+  from the global routes, in a session of its own (commit dc8a3fb; run r25
+  routed so in the stopped session, whose router kept 1,657 violations
+  that sign-off's routing check does not find).
 - The project's own checks, each seen to fail on a bad input: the scan shift
   through all 28 chains of the routed top, the four-state reset, flat timing
   across the hierarchy in both modes at SS and FF, and the layout check
   (SLVT share, utilization, channels, slices, and sign-off's power sources
-  on the top's M9 straps), all passing on run r24; the flat clock and the
-  views check, which fail there (below).
+  on the top's M9 straps), all passing on runs r24 and r25; the flat clock
+  and the views check, which fail there (below).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Slew on 2 pins of run r24 (333.7 ps at most, against 320 ps), which were
-  under the limit before its second ECO pass and over it after. The ECO's
-  slew step now takes every pin within its 15% margin of the limit.
-- The flat clock skew: 117.1 ps in r24 (119.4 ps in r23, 170.4 ps in r19)
-  against 100 ps, with 505.1 ps of insertion. About 47 ps is the 5% derate
-  on a 450 ps path, and 58.3 ps lies between the groups' late arrivals: the
-  clock stage overshoots its target on the shortest trees (the
-  configuration decoder's, delayed from 224 to 505 ps), and the later
-  balances can only add delay. Removing delay buffers from a late group is
-  the next step.
-- The top's timing views against its layout (`make check-views`): r24's
-  models miss by up to 24.0 ps on the scan ports of the tiles' chains (39.7
-  ps in r19), because the tile's model held each check for one ideal slew.
-  The models now hold tables of the data and clock slews (the tile's views
-  check falls from 8.6 to 3.0 ps), and run r25 is the first top built on
-  them.
+- Slew on 2 pins of run r25 (337.3 ps at most, against 320 ps), which were
+  under the ECO slew step's 272 ps on the routed database and went over
+  on the wires of the ECO's second routing from the global routes. Run
+  r24 left 2 pins (333.7 ps).
+- The flat clock skew: 108.5 ps in r25 (117.1 ps in r24, 119.4 ps in r23,
+  170.4 ps in r19) against 100 ps, with 506.5 ps of insertion. About 47 ps
+  is the 5% derate on a 450 ps path, and 48.2 ps lies between the groups'
+  late arrivals: the clock stage overshoots its target on the shortest
+  trees, since it measures each delay buffer at the root before
+  legalization spreads the chain, and the later balances can only add
+  delay. Removing delay buffers after legalization (probe x13) is the next
+  step.
+- The top's timing views against its layout (`make check-views`): r25's
+  models, the first on the tile's slew tables, miss by up to 12.1 ps at SS
+  with the constraints' drivers and 15.3 ps with ideal ports, on the scan
+  ports (24.0 ps in r24, 39.7 ps in r19), and pass at FF.
+- DRC of run r25's top: sign-off's drc ran by itself after the rest and had not ended when this was written.
 - No `make signoff` from a clean checkout has given SIGNOFF PASS. Run r24
   was the first to end: its tile passed, and its top took 1.9 hours of
   stages to global routing, 2.2 hours of detailed routing, 1.6 to 2.3 hours
   for an ECO pass and 1.25 hours of sign-off, longer than the five to
   six hours aimed at. Run r25 cut the clock stage's hold buffers from 6,048
-  to 1,871 and global routing from 5,227 to 4,041 s, and its detailed
-  routing ended with no violation; its ECO stage has not run.
+  to 1,871 and global routing from 5,227 to 4,041 s, but its ECO stage
+  took 9,395 s, since its routing stopped on DRT-1231 and started again
+  from the global routes. The ECO stage's routing visits every part of the
+  die in each iteration, so even a small change costs about half an hour
+  an iteration at the top.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
