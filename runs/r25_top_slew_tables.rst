@@ -106,8 +106,7 @@ and started once that pass's routing had ended, beside r24's sign-off and
 own checks. Its first three iterations left 14,829, 2,821 and 2,294
 violations (r24: 17,850, 3,970 and 3,430). It ended with no violation
 after 9 iterations (14,829, 2,821, 2,294, 73, 9, 7, 6, 6, 0) in 8,768 s, against r24's 7,843 s on a machine
-it did not share. The ECO stage had not started when this record was
-written.
+it did not share.
 
 Probe x13: delay buffers removed after legalization
 ===================================================
@@ -147,3 +146,193 @@ partial sums, which were the top's worst paths before. No stage after the
 clock tree was run from x13's database, so its effect on the flat skew at
 global routing and after the ECO is not measured, and main's clock stage
 is left as r25 ran it.
+
+Tile sign-off and release run
+=============================
+
+The clone lies under the project's parent folder, so sign-off's lock
+check ran there and passed. The tile's sign-off and its release run, on
+the database of run r24, read:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mlse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run (``signoff run signoff/mlse_tile.toml --release -j 3``,
+1,995 s, beside the top's ECO stage) passed its bars for mutants and
+coverage and compared its figures with ``runs/signoff.csv`` within 2%
+(record, 15 items).
+
+ECO stage
+=========
+
+The ECO stage and everything after it ran in a clean clone at commit
+eca8a1a, under ``make -j3 signoff`` (commit 0c8174e, which changes only
+the order of the sign-off targets, was pulled before any sign-off target
+started). Every stage up to detailed routing was up to date under its
+stamp. The tile's ECO stage ran again, since ``eco.tcl`` is among its
+inputs, and its database left the tile's final stage up to date. The
+tile's sign-off ran beside the top's ECO stage.
+
+On the extracted wires of the routed database the top read -114.2 ps of
+setup at SS (TNS -868.7 ps) and +8.9 ps of hold at FF, against -8.5 ps and
++14.0 ps on the global routes. The slew step found 75 pins within its 15%
+margin of the 320 ps limit (the worst 364.7 ps, at ``wire1973/A``), none
+of them on a constant net, and gave their 47 nets a repeater each. The balance on the
+extracted wires then expected a flat skew of 78.4 ps:
+
+.. code-block:: text
+
+   clock balance target 481.5 ps: flat skew 78.4 ps and latest arrival 499.7 ps expected with 5% derate
+   clock balance pass 0: 7 delay buffers
+   clock balance pass 1: 0 delay buffers
+   eco: setup swap round 0, 38 endpoints under 10.0 ps, 401 cells swapped, setup 1.6 ps, hold 3.6 ps
+   eco: hold swap round 0, 4 endpoints under 10.0 ps, 5 cells swapped, setup 1.6 ps, hold 9.6 ps
+   eco: 133 cells added, resized or moved, 239 nets touched, 42 wires removed
+
+The table gives the stage's own figures (``reports/summary_*.txt``) at SS
+for setup and at FF for hold.
+
+=====================  ==========  ==========  ============
+Step                   setup WNS   setup TNS   hold at FF
+=====================  ==========  ==========  ============
+routed, extracted      -114.2 ps   -868.7 ps   +8.9 ps
+after the swaps        +1.6 ps     0           +9.6 ps
+after the repairs      +18.5 ps    0           +10.1 ps
+=====================  ==========  ==========  ============
+
+The routing of the 239 changed nets stopped 19.5 minutes in, at 60% of
+the first iteration, on a pin that the repair had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_input_aligner/g_slot\[1\].u_staging_slot.g_block\[3\].block_data\[125\]_reg/SE does not have access point
+   eco: no access point for u_input_aligner/g_slot\[1\].u_staging_slot.g_block\[3\].block_data\[125\]_reg/SE, wires of all 35643 routed nets removed
+
+The stage's fallback for this error (run r23 met it twice, on two
+different flops) removes every signal wire and routes again from the
+global routes, so the stage took a whole detailed routing more. The flop
+sits among 15 scan flops of the aligner's staging blocks within 3 um, in
+the densest part of the west strip.
+
+The second routing ran in the session that had stopped. Its iterations
+left 16,612, 4,687, 3,905, 1,758, 1,660 and then 1,657 violations, and
+iterations 6 to 10 took no time and changed nothing, so the stage ended
+after 9,395 s with 1,657 violations in its summary (346 shorts on M2, 246
+on M3, 175 on M4). The routing stage, which routed the same guides in a
+session of its own, ended with none. Sign-off's routing check found no
+rule violation and no short on the final database, which suggests that
+the router still held shapes of the stopped routing whose wires had been
+removed from the database. Commit dc8a3fb routes in a new session after
+DRT-1231, from a database written with every signal wire removed, and
+takes the count from that session. Probe x14 below routes r25's ECO
+database so.
+
+Sign-off and own checks
+=======================
+
+``make -j3 signoff`` started the top's sign-off and the own checks once
+the final stage and the views had ended (final 110 s, views 128 to 139 s a
+corner). With the router's count in the ECO summary, the full sign-off
+was stopped after a minute and run without drc and mutants (``--only``,
+``-j 3``, its own ``--out``), and drc was run by itself after it. The
+mutants are those of the RTL, which passed in run r24 and in the tile's
+release run above.
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL portree_mlse (not signed off): 25 passed; open: electrical; not run: lock, mutants, frozen, antenna, drc, rebuilt, faults, record
+   fail slew/func/SS: 2 pins over; worst u_output_reorder/wire2962/A 0.3373 ns (at most 0.32), u_output_reorder/wire3128/A 0.3214 ns (at most 0.32)
+   setup_slack_ns=0.014191 hold_slack_ns=0.010214 die_area_um2=98791 power_mw=202.65
+
+Every slack, clock, routing, IR drop, lvs, equivalence and level item
+passed. The two slew pins were under the slew step's 272 ps on the routed
+database, so the step gave them no repeater, and went over the limit on
+the wires of the second routing. ``wire2962`` is a BUFx12 that
+``wire2963`` drives across 97.6 um of the reorder's region. The table
+gives the top's sign-off figures against run r24's after its second ECO
+pass.
+
+===============================  ==================  ==================
+Figure                           r24                 r25
+===============================  ==================  ==================
+setup at SS                      +26.2 ps            +14.2 ps
+hold at FF                       +0.8 ps             +10.2 ps
+slew pins over 320 ps            2 (333.7 ps)        2 (337.3 ps)
+clock slew at TT                 45.6 ps             42.3 ps
+port skew, core_clk at SS        7.5 ps              12.7 ps
+IR drop, VDD and VSS             1.93%, 1.36%        1.93%, 1.36%
+power at TT (workload)           203.4 mW            202.7 mW
+wire length                      755,491 um          697,936 um
+cell area                        6,092.5 um2         5,641 um2
+===============================  ==================  ==================
+
+The project's own checks ran beside the sign-off. The scan shift through
+all 28 chains, the four-state reset, flat timing and the layout check
+pass, and each failing case fails as it must. Flat timing reads +14.2 ps
+of setup at SS and +8.4 ps of hold at FF in the functional mode, +49.5 ps
+on the add-compare-select loop, and 28.7 ps of hold at SS in shift. The
+layout check counts 401 SLVT cells among the top's 35,056 standard cells
+(1.1%). Two checks fail:
+
+.. code-block:: text
+
+   FAIL  core_clk skew              108.5 ps, limit 100
+         core_clk late spread        48.2 ps
+   ok    core_clk insertion         506.5 ps, limit 595
+   views top SS ideal:  largest difference 15.3 ps, limit 10.0 (scan_out[4] from scan_mode, min)
+   views top SS sdc:    largest difference 12.1 ps, limit 10.0 (scan_in[8] setup)
+
+The table gives the flat clock's groups at SS with derate (early minimum,
+late minimum and late maximum arrival).
+
+=================  =======  =========  =========  =========
+Group              Sinks    Early min  Late min   Late max
+=================  =======  =========  =========  =========
+top flops          5,709    405.6 ps   462.9 ps   500.5 ps
+top SRAMs          5        439.4 ps   500.9 ps   506.5 ps
+tile SRAMs         16       409.1 ps   466.2 ps   483.4 ps
+tile flops         31,024   398.0 ps   458.3 ps   493.7 ps
+=================  =======  =========  =========  =========
+
+The skew runs from the top SRAMs' latest late arrival (506.5 ps) to tile
+6's earliest early one (398.0 ps). It is 108.5 ps against r24's 117.1 ps,
+the fourth attempt that misses the limit, and stays in
+``signoff/pending``. The views check's largest differences at SS fell from
+24.0 to 12.1 ps with the constraints' drivers and from 17.6 to 15.3 ps
+with ideal ports, and at FF they pass (8.8 and 9.0 ps). The check also
+stays in ``signoff/pending``.
+
+Probe x15: routing only the changed nets
+========================================
+
+The ECO stage's router reads the global routes of every net and, in its
+first iteration, routes every net again, so a pass that changes 239 nets
+costs as much as the routing stage. Probe x15 tried the tile's routed
+database (run r24) at two threads: the wires of 50 signal nets were
+removed, as an ECO would, and the guides of the 28,152 nets that kept
+their wires were cleared, so that the router had guides for the 50 nets
+alone. Its track assignment then took 7,572 and 5,168 wires instead of the
+whole design's, and its first iteration took 51 CPU minutes and left 322
+violations, against 83 CPU minutes and 10,296 violations in the tile's
+routing stage. Its second iteration still visited every part of the die
+(70% in 19 minutes), so the probe was stopped there, with its routing
+unfinished and not checked. About half of each iteration's time is saved
+this way, which was not taken into the ECO stage.
+
+Drc
+===
+
+Sign-off's drc was started by itself (``--only drc``, ``-j 3``) once the
+rest had run, beside probe x14. It had checked 113 of its 203 windows
+after 80 minutes, and had not ended when this record was written.
+
+Probe x14: the ECO's second routing in a session of its own
+===========================================================
+
+Probe x14 removes every signal wire from r25's ECO database and routes it
+with the routing stage's script in a new session at twelve threads, which
+is what the ECO stage of commit dc8a3fb does after DRT-1231. Its first
+iterations left 14,955, 3,030 and 2,248 violations (the routing stage:
+14,829, 2,821 and 2,294). It had not ended when this record was written.

@@ -86,6 +86,13 @@ x13    c29b193  top            clock tree        -8.1      -84.4    +9.7 FF     
                                                                                             run    placement, delays removed
 r25    a18790c  top            detailed routing  -8.5 GR   -10.1    +14.0 FF GR  0         0      44,045 instances, slew-table
                                                                                                    views, chains by group
+r25    0c8174e  ``mlse_tile``  release sign-off  +18.6     0        +9.9 FF      n/a       0      ``signoff run --release``:
+                                                                                                  SIGNOFF PASS, 29 passed
+r25    eca8a1a  top            GDS, sign-off     +14.2     0        +10.2 FF     n/a       1,657  ECO routed again after
+                               (no drc)                                                    (0)    DRT-1231; 98,791 um2 die,
+                                                                                                  2 slew pins
+x15    0c8174e  ``mlse_tile``  ECO routing       not       not      not timed    n/a       322    r24 routed tile, 50 nets
+                               (stopped)         timed     timed                                     rerouted, first iteration
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
@@ -102,7 +109,7 @@ Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 three threads, ``r23_top_m7_one_target.rst``, which records probes x9,
 x10 and x11, ``r24_clean_signoff.rst``, which records probe x12, run
 at commit 0a6fc80 with the change of the scan stitching that run r25 took,
-and ``r25_top_slew_tables.rst``, which records probe x13. Run r23's figures are those of its
+and ``r25_top_slew_tables.rst``, which records probes x13, x14 and x15. Run r23's figures are those of its
 extracted wires before the ECO stage, which stopped twice on DRT-1231 and
 was then ended without a result. Run r24 is ``make signoff`` from a clean
 clone. Its top's first row gives global routing (GR), whose overflow column
@@ -110,9 +117,13 @@ is the global router's, which wrote no congestion report, and its second
 and third rows the final stage and sign-off after the first and the second
 ECO pass on the same routed database, whose routing ended with no
 violation each time. The tile's release row is ``signoff run
---release`` on the same tile database, at commit c682726. Run r25's row is
+--release`` on the same tile database, at commit c682726. Run r25's first row is
 its global routing at commit a18790c, with the violation count of its
-detailed routing, which ended clean; its ECO stage had not run. Run
+detailed routing, which ended clean. Its second row is the tile's release
+run at commit 0c8174e, in a clone where the lock check ran, and its third
+the ECO and final stages at commit eca8a1a with sign-off's figures; its
+DRC column gives the ECO router's count and, in parentheses, sign-off's
+routing check's. Run
 r21 is a probe of the ECO stage on run r20's routed database with raised
 margins, and its figures are sign-off's (placement, lvs, routing, equiv,
 slack and drc only). Run r19 ran

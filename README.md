@@ -65,7 +65,7 @@ project's own checks on its database).
 | Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.93% VDD, 1.36% VSS (signoff) | r15, r25 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
 | Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, in their orientation, fixed | r25 |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (r20, and r24 from a clean clone, also with `--release`); top: SIGNOFF FAIL with 26 checks passing, drc, lvs, routing, IR drop, setup and hold among them, slew open on 2 pins (333.7 ps), and the clock check failing only on a pending row that its clone still held for the clock slew, which passes | r20, r24 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (r20, r24, and r25 with the lock check, also with `--release`); top: SIGNOFF PARTIAL without drc and mutants, 25 checks passing, lvs, routing, IR drop, clocks, setup and hold among them, slew open on 2 pins (337.3 ps); drc by itself not ended when this was written | r25 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
 the estimator and the reorder each came out above their planned sizes, and
