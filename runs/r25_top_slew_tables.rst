@@ -333,6 +333,6 @@ Probe x14: the ECO's second routing in a session of its own
 
 Probe x14 removes every signal wire from r25's ECO database and routes it
 with the routing stage's script in a new session at twelve threads, which
-is what the ECO stage of commit dc8a3fb does after DRT-1231. Its first
+is what the ECO stage of commit dc8a3fb does after DRT-1231. Its first three
 iterations left 14,955, 3,030 and 2,248 violations (the routing stage:
 14,829, 2,821 and 2,294). It had not ended when this record was written.
