@@ -850,9 +850,10 @@ The ECO stage routes only after all its changes, and only the nets that
 it changed lose their wires. The router can stop on a pin without an
 access point (DRT-1231) on a net that the ECO did not touch. The stage
 then removes every signal wire and routes the design again from the
-global routes, with the routing stage's script, in a session of its own,
-because in run r25 a second routing in the stopped session kept 1,657
-violations that its last iterations no longer changed. A pin that was
+global routes, with the routing stage's script, in a session of its own.
+In run r25 a second routing in the stopped session counted the stopped
+routing's 1,657 markers in every iteration, although its wires came out
+the same as in a session of its own. A pin that was
 under the slew step's threshold on the first routing can go over the limit
 on the second, as two of the reorder's pins did in run r25.
 

@@ -566,9 +566,10 @@ write_summary $stage_dir/reports/summary_repaired.txt
 # routing stage, which starts with no wires, never met it. So on that error
 # every signal wire is removed and the routing starts again from the global
 # routes alone, in a session of its own: in run r25 a second detailed_route
-# in the session that had stopped ended with 1,657 violations that its
-# iterations no longer touched. The procedure returns the database that the
-# fresh session wrote, or an empty string when this session routed.
+# in the session that had stopped counted that routing's 1,657 markers in
+# every iteration, though its wires were those of a new session. The
+# procedure returns the database that the fresh session wrote, or an empty
+# string when this session routed.
 proc route_eco {attempts} {
   set block [ord::get_db_block]
   utl::teeStringBegin

@@ -32,10 +32,12 @@ four-state reset and the layout check. Two pins stay over the 320 ps slew
 limit (337.3 ps at most), the flat clock skew is 108.5 ps against 100 ps,
 and the top's timing views miss the views check by up to 15.3 ps on the
 scan ports. The ECO's routing stopped on a pin without an access point and
-routed again from the global routes in the same session, whose router
-reported 1,657 violations that sign-off's routing check does not find; the
-stage now routes again in a session of its own. Each open item has its
-cause in the run record and in `signoff/pending`.
+routed again from the global routes in the same session. That router's
+count kept 1,657 markers of the stopped routing, which sign-off's routing
+check does not find; the same routing in a session of its own (probe x14)
+ended with none and gave the same slews and slacks, and the stage now
+routes so. Each open item has its cause in the run record and in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -105,8 +107,8 @@ Closed:
   top), and only what that leaves is buffered and routed again. When the
   router finds a pin without an access point, every wire is routed again
   from the global routes, in a session of its own (commit dc8a3fb; run r25
-  routed so in the stopped session, whose router kept 1,657 violations
-  that sign-off's routing check does not find).
+  routed so in the stopped session, whose count kept the stopped
+  routing's 1,657 markers).
 - The project's own checks, each seen to fail on a bad input: the scan shift
   through all 28 chains of the routed top, the four-state reset, flat timing
   across the hierarchy in both modes at SS and FF, and the layout check
