@@ -352,5 +352,12 @@ as r25's sign-off:
 
 So the ECO stage of commit dc8a3fb, run on r25's routed database, would
 give the same layout with a clean count, and the two slew pins would
-remain. They need a change before the routing: the 98 um hop between two
-of the global-route stage's wire buffers is where a repeater is missing.
+remain. On the routed database's extracted wires the two pins read 261.1
+and 249.9 ps, under the slew step's 272 ps, and the routing from the
+global routes raised them by 76 and 72 ps. Both are BUFx12 to BUFx12 hops
+of 96 to 99 um in the reorder's region, where x14's wires give ten such
+hops over 265 ps at SS; of the 1,625 BUFx12 nets longer than 90 um on the
+top, most read under 100 ps, so length alone does not mark them. Routing
+from the global routes invalidates the slew step's reading of the routed
+wires, so after such a routing the stage needs to extract and take the
+slew step again before it ends, which it does not yet do.
