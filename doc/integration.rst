@@ -493,11 +493,11 @@ tile   r25    SIGNOFF PASS    28 checks pass, setup +18.6 ps, hold +9.9 ps, cloc
                               16.9 ps, IR drop 0.23%; 29 with ``--release``
 top    r25    SIGNOFF         25 checks pass, lvs, routing, IR drop and clocks among
               PARTIAL         them, setup +14.2 ps at SS and hold +10.2 ps at FF, the
-                              worst of both modes; drc run by itself
+                              worst of both modes; drc, run by itself, passes
 =====  =====  ==============  ========================================================
 
-The top of run r25 is not signed off. Its sign-off ran without drc and
-mutants, and drc by itself (``--only``). The table gives the items that
+The top of run r25 is not signed off. Its sign-off ran without drc, lock
+and mutants, and drc by itself (``--only``), which passed. The table gives the items that
 fail or are open, with the project's own checks on the same database.
 
 =======================  ====================================================  ========  ======

@@ -236,7 +236,7 @@ Sign-off and own checks
 ``make -j3 signoff`` started the top's sign-off and the own checks once
 the final stage and the views had ended (final 110 s, views 128 to 139 s a
 corner). With the router's count in the ECO summary, the full sign-off
-was stopped after a minute and run without drc and mutants (``--only``,
+was stopped after a minute and run without drc, lock and mutants (``--only``,
 ``-j 3``, its own ``--out``), and drc was run by itself after it. The
 mutants are those of the RTL, which passed in run r24 and in the tile's
 release run above.
@@ -325,9 +325,19 @@ this way, which was not taken into the ECO stage.
 Drc
 ===
 
-Sign-off's drc was started by itself (``--only drc``, ``-j 3``) once the
-rest had run, beside probe x14. It had checked 113 of its 203 windows
-after 80 minutes, and had not ended when this record was written.
+Sign-off's drc was run by itself (``--only drc``, ``-j 3``, its own
+``--out``) once the rest had run, beside probe x14 and the own checks, and
+passed in 7,715 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7715 s
+           note: the deck ran on 203 of the die's 1012 windows; --seed draws others
+           note: 156130 markers lie in 20 rules that stock blocks break too, and are not judged
+
+With drc, 26 of sign-off's checks pass on r25's top, and the two slew pins
+are its only open item. The lock check and the mutants were not run on
+the top in this run (the tile's release run ran both).
 
 Probe x14: the ECO's second routing in a session of its own
 ===========================================================

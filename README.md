@@ -26,8 +26,8 @@ Run r25's top (`runs/r25_top_slew_tables.rst`) was built on timing views
 whose checks are tables of the pins' slews, with the scan chains stitched
 one clock group after another. After its ECO stage it meets setup (+14.2
 ps) and hold (+10.2 ps at FF) at sign-off in both modes and at every
-corner, and flat through the tiles, and sign-off's lvs, routing, IR drop,
-clock, level and equivalence checks pass, as do the scan shift, the
+corner, and flat through the tiles, and sign-off's drc, lvs, routing, IR
+drop, clock, level and equivalence checks pass, as do the scan shift, the
 four-state reset and the layout check. Two pins stay over the 320 ps slew
 limit (337.3 ps at most), the flat clock skew is 108.5 ps against 100 ps,
 and the top's timing views miss the views check by up to 15.3 ps on the
@@ -46,7 +46,7 @@ Figures come from the runs named, at the commits in the runs table
 hold at FF with 8 ps, as the sign-off command reads them. Paths through the
 SRAMs rest on the platform's typical-only views with a 10% derate, so they
 are estimates. The top's figures are those of run r25 after its ECO and
-final stages (sign-off run without drc and mutants, drc by itself, and the
+final stages (sign-off run without drc, lock and mutants, drc by itself, and the
 project's own checks on its database).
 
 | Target | Required | Measured | Source |
@@ -67,7 +67,7 @@ project's own checks on its database).
 | Static IR drop | 1% tile, 2% top per rail | tile 0.23%; top 1.93% VDD, 1.36% VSS (signoff) | r15, r25 |
 | Level latency | within 8 cycles | 7 edges, held by an RTL assertion | bench, all runs |
 | Bit slices intact after routing | every register at its site | all 672 of each tile at their sites, in their orientation, fixed | r25 |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (r20, r24, and r25 with the lock check, also with `--release`); top: SIGNOFF PARTIAL without drc and mutants, 25 checks passing, lvs, routing, IR drop, clocks, setup and hold among them, slew open on 2 pins (337.3 ps); drc by itself not ended when this was written | r25 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (r20, r24, and r25 with the lock check, also with `--release`); top: SIGNOFF PARTIAL without drc, lock and mutants, 25 checks passing, lvs, routing, IR drop, clocks, setup and hold among them, slew open on 2 pins (337.3 ps); drc by itself passes, so the two slew pins are the top's only open sign-off item | r25 |
 
 The top's cell count is 1.6 times the plan's 16,000 at synthesis: the aligner,
 the estimator and the reorder each came out above their planned sizes, and
@@ -93,9 +93,8 @@ Closed:
   that balance each group against the tiles' internal latency, balanced
   again on the global routes), each top SRAM on a clock buffer of its own,
   repair at global routing with margins, routing with no violations, and
-  sign-off's lvs, routing, IR drop (1.93%), setup, hold, clock slew,
-  port skew, levels and register matching passing (r24 and r25), and drc
-  (r24).
+  sign-off's drc, lvs, routing, IR drop (1.93%), setup, hold, clock slew,
+  port skew, levels and register matching passing (r24 and r25).
 - An ECO stage on the routed database at both levels, with extraction in
   a session of its own (run r14 found that extraction in the ECO session
   breaks the router). At the top it first moves far clock sinks to the
@@ -134,7 +133,6 @@ Open, each listed in `signoff/pending` with its figure:
   models, the first on the tile's slew tables, miss by up to 12.1 ps at SS
   with the constraints' drivers and 15.3 ps with ideal ports, on the scan
   ports (24.0 ps in r24, 39.7 ps in r19), and pass at FF.
-- DRC of run r25's top: sign-off's drc ran by itself after the rest and had not ended when this was written.
 - No `make signoff` from a clean checkout has given SIGNOFF PASS. Run r24
   was the first to end: its tile passed, and its top took 1.9 hours of
   stages to global routing, 2.2 hours of detailed routing, 1.6 to 2.3 hours
