@@ -298,7 +298,11 @@ tile flops         31,024   398.0 ps   458.3 ps   493.7 ps
 =================  =======  =========  =========  =========
 
 The skew runs from the top SRAMs' latest late arrival (506.5 ps) to tile
-6's earliest early one (398.0 ps). It is 108.5 ps against r24's 117.1 ps,
+6's earliest early one (398.0 ps). The ECO's balance had expected 78.4 ps
+with a latest arrival of 499.7 ps, so its estimate of the earliest early
+arrival (about 421 ps) was about 23 ps later than the flat check's, and
+its latest arrival 6.8 ps earlier; the balance's estimate of the tiles'
+early arrival is where the two part. It is 108.5 ps against r24's 117.1 ps,
 the fourth attempt that misses the limit, and stays in
 ``signoff/pending``. The views check's largest differences at SS fell from
 24.0 to 12.1 ps with the constraints' drivers and from 17.6 to 15.3 ps
