@@ -142,10 +142,29 @@ At the end of the clock stage (735 s) x13 reads -8.1 ps of setup at SS
 (TNS -84.4 ps) against r25's +8.0 ps, +9.7 ps of hold at FF as in r25, and
 1,906 hold buffers. The estimator's clock, 18.6 ps earlier, takes that much
 from the paths into it, among them the aligner's sample register to the
-partial sums, which were the top's worst paths before. No stage after the
-clock tree was run from x13's database, so its effect on the flat skew at
-global routing and after the ECO is not measured, and main's clock stage
-is left as r25 ran it.
+partial sums, which were the top's worst paths before. Global routing was then run from x13's clock database at the same commit
+(2,107 s on a machine it did not share). The table gives its figures
+against r25's global routing, with the range of late arrivals over the
+clock groups after the stage's balance.
+
+==============================  ======================  ======================
+Figure                          r25                     x13
+==============================  ======================  ======================
+setup at SS, WNS                -8.5 ps                 -3.8 ps
+setup at SS, TNS                -10.1 ps                -3.8 ps
+hold at FF                      +14.0 ps                +11.3 ps
+balance target                  504.4 ps                484.5 ps
+flat skew expected              81.8 ps                 79.2 ps
+late arrivals of the groups     490.8 to 528.0 ps       471.2 to 507.0 ps
+configuration decoder group     519.7 to 522.9 ps       499.0 to 502.4 ps
+instances                       44,045                  43,899
+==============================  ======================  ======================
+
+The removal moves the whole tree about 20 ps earlier and costs no setup
+at global routing, but the spread of the late arrivals narrows by only
+1.4 ps, and the configuration decoder's group is still among the latest,
+so the expected flat skew falls by 2.6 ps. No stage after global routing
+was run from x13, and main's clock stage is left as r25 ran it.
 
 Tile sign-off and release run
 =============================
@@ -302,7 +321,11 @@ The skew runs from the top SRAMs' latest late arrival (506.5 ps) to tile
 with a latest arrival of 499.7 ps, so its estimate of the earliest early
 arrival (about 421 ps) was about 23 ps later than the flat check's, and
 its latest arrival 6.8 ps earlier; the balance's estimate of the tiles'
-early arrival is where the two part. It is 108.5 ps against r24's 117.1 ps,
+early arrival is where the two part. The tiles' own flops span 398.0 to
+493.7 ps with derate, 95.7 ps of the 100 ps, so the skew meets its limit
+only if every top register's late arrival stays under about 498 ps. The
+top SRAMs (500.9 to 506.5 ps) and the latest top flops (500.5 ps) are
+over it by up to 8.5 ps. It is 108.5 ps against r24's 117.1 ps,
 the fourth attempt that misses the limit, and stays in
 ``signoff/pending``. The views check's largest differences at SS fell from
 24.0 to 12.1 ps with the constraints' drivers and from 17.6 to 15.3 ps

@@ -91,6 +91,8 @@ r25    0c8174e  ``mlse_tile``  release sign-off  +18.6     0        +9.9 FF     
 r25    eca8a1a  top            GDS, sign-off     +14.2     0        +10.2 FF     n/a       1,657  ECO routed again after
                                (drc apart)                                                 (0)    DRT-1231; 98,791 um2 die,
                                                                                                   2 slew pins, drc passes
+x13    c29b193  top            global routing    -3.8      -3.8     +11.3 FF     n/r       not    43,899 instances, expected
+                                                                                            run    flat skew 79.2 ps
 x14    0c8174e  top            ECO routing in    +14.2     0        +10.2 FF     n/a       0      r25 ECO database, every
                                a new session                                                      wire routed again
 x15    0c8174e  ``mlse_tile``  ECO routing       not       not      not timed    n/a       322    r24 routed tile, 50 nets

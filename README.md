@@ -127,8 +127,11 @@ Open, each listed in `signoff/pending` with its figure:
   late arrivals: the clock stage overshoots its target on the shortest
   trees, since it measures each delay buffer at the root before
   legalization spreads the chain, and the later balances can only add
-  delay. Removing delay buffers after legalization (probe x13) is the next
-  step.
+  delay. The tiles' own flops span 398.0 to 493.7 ps with derate, so
+  every top register must arrive by about 498 ps late; the top SRAMs (up to
+  506.5 ps) and the latest top flops (500.5 ps) do not. Removing delay
+  buffers after legalization (probe x13) narrowed the groups' spread at
+  global routing by only 1.4 ps.
 - The top's timing views against its layout (`make check-views`): r25's
   models, the first on the tile's slew tables, miss by up to 12.1 ps at SS
   with the constraints' drivers and 15.3 ps with ideal ports, on the scan
