@@ -233,12 +233,12 @@ TOP_SIGNOFF_CORES  := 6
 
 .PHONY: signoff signoff-tile signoff-top signoff-top-after-tile own-checks
 
-# $(call signoff_level,NAME,CORES): the run's verdict line, and a mark of
-# its status for the summary
+# $(call signoff_level,NAME,CORES): the run, whose log the summary reads,
+# and its verdict line
 define signoff_level
 	@mkdir -p $(BUILD)/signoff; \
 	$(SIGNOFF) run signoff/$(1).toml -j $(2) --record --out $(BUILD)/signoff/$(1) \
-	  > $(BUILD)/signoff/$(1).log 2>&1; echo $$? > $(BUILD)/signoff/$(1).status; \
+	  > $(BUILD)/signoff/$(1).log 2>&1; \
 	tail -1 $(BUILD)/signoff/$(1).log
 endef
 
@@ -264,10 +264,16 @@ own-checks: handoff
 	done; \
 	echo "$$failed" > $(BUILD)/signoff/own_checks.failed
 
+# A level passes on its verdict line alone. signoff run exits with 0 on
+# SIGNOFF OPEN too, which leaves items open under pending rows.
 signoff: signoff-top-after-tile own-checks
 	@failed="$$(cat $(BUILD)/signoff/own_checks.failed || echo own-checks)"; \
 	for level in mlse_tile portree_mlse; do \
-	  [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] || failed="$$failed $$level"; \
+	  verdict="$$(grep -E '^SIGNOFF [A-Z]+ ' $(BUILD)/signoff/$$level.log | tail -1)"; \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS $$level:"*) ;; \
+	    *) echo "make signoff: $$level: $${verdict:-no verdict line}"; failed="$$failed $$level";; \
+	  esac; \
 	done; \
 	if [ -n "$${failed// /}" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every level and check passed"
+	echo "make signoff: every level gave SIGNOFF PASS and every own check passed"
