@@ -74,13 +74,13 @@ payload windows gives 4N words. ``dec_first`` is 1 on its first word and
 ``dec_last`` on its last, and ``dec_source`` carries its source ID on every
 word. While ``dec_valid`` is 0, ``dec_first`` and ``dec_last`` are 0, and
 ``dec_source`` and ``dec_data`` hold the values of the last word emitted (0
-after a core reset). There is no back-pressure.
+from the edge at which a core reset acts). There is no back-pressure.
 
 Across a core reset, a burst that was in progress emits a prefix of its
 words before the reset acts and none after it.
 
 Each word of window w is emitted within 260 cycles of the last sample of
-window w reaching ``smp_data``, at full input rate. During a long burst at
+window w reaching ``smp_data``, at any input rate. During a long burst at
 full input rate ``dec_valid`` is high on average for 24 of every 32 cycles.
 
 5 Configuration port
@@ -106,12 +106,12 @@ and 0x02 writes one source's level row.
 -----------------------------------
 
 A ``payload_windows`` write is in force for every slot marker that reaches
-the input register at least 12 ``core_clk`` cycles after the header was
-taken. A marker sooner than that sees the old or the new value. A row write
-is in force for every burst whose marker comes at least 16 ``core_clk``
-cycles after the fourth data word was taken, unless the estimator holds the
-channel memory then, in which case it is in force after that burst's
-write-back (section 6).
+the input register from the 12th ``core_clk`` edge after the ``fab_clk``
+edge that takes the header. A marker sooner than that sees the old or the
+new value. A row write is in force for every burst whose marker comes from
+the 16th ``core_clk`` edge after the ``fab_clk`` edge that takes the fourth
+data word, unless the estimator holds the channel memory then, in which case
+it is in force after that burst's write-back (section 6).
 
 6 Requests that meet on one resource
 ====================================

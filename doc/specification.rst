@@ -94,7 +94,8 @@ Reset           Cycles of ``core_clk``      Cycles of ``fab_clk``
 
 ``core_rst_n`` must therefore be low for at least 7.5 ns and ``fab_rst_n``
 for at least 10.84 ns. The resets may be asserted alone or together, in any
-phase of either clock.
+phase of either clock. Each pin may be high for any time between two
+pulses.
 
 2.3 Reset of one domain alone
 -----------------------------
@@ -105,7 +106,8 @@ counter, the level bank selector and the live configuration register
 ``payload_windows`` return to their reset values (0, 0 and 8). While the core
 domain is in reset, samples and slot markers are ignored, ``dec_valid`` is
 low and ``cfg_ready`` is low (from at most three ``fab_clk`` edges after the
-core logic enters reset). The contents of the channel memory and of the
+core logic enters reset). Section 9.3 gives when a configuration word can be
+taken again after the reset. The contents of the channel memory and of the
 sample and reorder buffers are kept, but the reorder buffers' written flags
 are cleared. The tiles' level banks hold no defined value after a core
 reset, since every burst broadcasts its levels before its first window
@@ -429,10 +431,13 @@ the crossing is idle (request low and synchronized acknowledge low), and
 ``cfg_ready`` is low from the last word of a packet that hands over a
 transfer (a 0x01 packet with a nonzero value, or the fourth data word of a
 0x02 packet) until the crossing is idle again. A discarded packet hands over
-nothing and leaves ``cfg_ready`` high. The core raises its acknowledge when it takes a request and
-lowers it only after the write is done and the request is low. A transfer
-cut by ``fab_rst_n`` is therefore performed intact, since the holding
-registers are not reloaded before the core's acknowledge falls. A transfer
+nothing and leaves ``cfg_ready`` high. The core raises its acknowledge when
+it takes a request and lowers it only after the write is done and the
+request is low. A transfer cut by ``fab_rst_n`` is therefore performed
+intact, since the holding registers are not reloaded before the core's
+acknowledge falls, unless the core domain is in reset after the handover and
+before the transfer is written, and ``fab_rst_n`` acts before the core domain
+leaves that reset, in which case the transfer is not performed. A transfer
 cut by ``core_rst_n`` is either written whole before the reset acts, or
 performed after the core reset ends if the request is still high then, or not
 performed at all. ``payload_windows`` returns to 8 with every core reset, even
@@ -441,8 +446,18 @@ when a write of it was performed just before.
 ``cfg_ready`` is 1 only while the fabric domain is out of reset, the core
 domain is out of reset (as seen through a synchronizer), and the crossing is
 idle or a packet is still being received. After ``fab_rst_n`` rises, the
-first word is taken at the sixth rising edge of ``fab_clk`` at which the pin
-is high, at the earliest.
+first word is taken at the sixth rising edge of ``fab_clk`` counted from the
+first at which the pin is sampled high (section 2.1), at the earliest.
+
+Without a reset, the next word can be taken at the ninth ``fab_clk`` edge
+after the word that hands over a transfer was taken, at the latest. When a
+row write waits for the estimator, the bound is the later of that edge and
+the sixth ``fab_clk`` edge after edge 4 of section 5, after which the
+estimator writes back its refined row. After ``core_rst_n`` rises while the
+fabric domain is out of reset and no transfer is pending, the first word can
+be taken at the sixth ``fab_clk`` edge after the rise at the latest. In each
+count, the first ``fab_clk`` edge after the edge or rise that it starts from
+is edge 1.
 
 10 Memories
 ===========
@@ -462,8 +477,12 @@ Instance                   Macro                   Count  Level  Use
 11 Throughput
 =============
 
-The 32 engines decode 32 x 128 / 168 = 24.4 or more core symbols per cycle
-against 24 arriving. The sustained workload sends one burst of at least 300
+The 32 engines decode 32 x 128 / 168 = 24.4 core symbols per cycle against
+24 arriving, since an engine takes a new window 168 cycles after its
+previous start (section 6.3). This misses the requirement of 25.6 symbols
+per cycle (32 x 128 / 160, one trellis step a cycle with no cycle between
+windows), because of the 8 cycles between an engine's windows, and leaves a
+margin of 1.7% over the arriving rate in place of 6.7%. The sustained workload sends one burst of at least 300
 windows at full input rate and reports ``decoded_symbols_per_kcycle``,
 1000 x 128 x 256 symbols over the cycles from the last output word of
 window 31 to the last output word of window 287 of that burst. The goal is

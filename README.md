@@ -55,6 +55,7 @@ project's own checks on its database).
 | Core clock, top | 1.107 GHz (0.903 ns) | setup +14.2 ps, hold +10.2 ps (signoff, every corner and mode); flat through the tiles +14.2 ps setup at SS, +8.4 ps hold at FF | r25 |
 | Add-compare-select loop in one cycle | setup met | +49.5 ps routed and flat, LVT only | r25 |
 | Throughput | at least 23,800 symbols per kcycle | 23,953 | bench `test=workload` |
+| Decode capacity | 32 engines decode 25.6 symbols per cycle (one trellis step a cycle, 6.7% over the 24 arriving) | 24.4 symbols per cycle (32 x 128 / 168), missed: an engine takes a new window 168 cycles after its previous start, 160 steps and 8 cycles between windows, so the margin over 24 arriving is 1.7% | specification 6.3, the start spacing that the aligner enforces |
 | Cells, tile | about 25,000 | 25,927 synthesized, 28,610 routed | r17 |
 | Cells, top | about 16,000 | 26,045 synthesized, 35,056 placed standard cells | r25 |
 | Tile utilization | 58%, near square | 57.9% routed, 87.48 x 86.94 um (7,605.5 um2, goal 7,450 to 7,750) | r17 |
@@ -146,6 +147,13 @@ Open, each listed in `signoff/pending` with its figure:
   from the global routes. The ECO stage's routing visits every part of the
   die in each iteration, so even a small change costs about half an hour
   an iteration at the top.
+- Decode capacity: the 32 engines decode 24.4 symbols per cycle, not the
+  25.6 that the requirements give, since an engine takes a new window 168
+  cycles after its previous start (160 trellis steps and 8 cycles between
+  windows). The ports keep up with the 24 symbols a cycle that arrive, at
+  a margin of 1.7% in place of 6.7%. The RTL is frozen, and meeting the
+  figure needs an engine that starts its next window 160 cycles after the
+  last.
 - Mutant survivors, each argued in `doc/verification.rst`.
 
 ## Tools
