@@ -183,7 +183,10 @@ targets of its run that passed and that failed or did not run.
 (`make handoff`, into `build/handoff/`), runs the sign-off command on each
 level with `--record` (the tile's beside the top's build), and the
 project's own checks beside the top's sign-off (`check-scan-shift`, `check-reset-x`, `check-flat-timing`,
-`check-clock-flat`, `check-layout`, `check-views`, each with a `-bad` twin). It takes hours.
+`check-clock-flat`, `check-layout`, `check-views`, each with a `-bad` twin). It
+passes only when each level's verdict line reads SIGNOFF PASS and every own
+check passes, and it prints the verdict of each level that does not. It
+takes hours.
 `make tile-gds` and `make top-gds` build one level; `make help` lists the
 stages. Each stage saves a database under `build/` and reruns only when the
 content of its inputs changes. The thread counts are fixed in the Makefile
