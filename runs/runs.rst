@@ -97,6 +97,9 @@ x14    0c8174e  top            ECO routing in    +14.2     0        +10.2 FF    
                                a new session                                                      wire routed again
 x15    0c8174e  ``mlse_tile``  ECO routing       not       not      not timed    n/a       322    r24 routed tile, 50 nets
                                (stopped)         timed     timed                                     rerouted, first iteration
+r26    5e36414  top            GDS, sign-off     +14.2     0        +10.2 FF     n/a       0      run r25 rebuilt from an
+                               electrical only                                                    empty folder, same figures;
+                                                                                                  6 slew items fail
 =====  =======  =============  ================  ========  =======  ===========  ========  =====  ===========================
 
 Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
@@ -113,7 +116,7 @@ Records: ``r01_tile_trial.rst``, ``r02_top_trial.rst``,
 three threads, ``r23_top_m7_one_target.rst``, which records probes x9,
 x10 and x11, ``r24_clean_signoff.rst``, which records probe x12, run
 at commit 0a6fc80 with the change of the scan stitching that run r25 took,
-and ``r25_top_slew_tables.rst``, which records probes x13, x14 and x15. Run r23's figures are those of its
+and ``r25_top_slew_tables.rst``, which records probes x13, x14 and x15, and ``r26_electrical_items.rst``. Run r26's slacks are its final stage's, and its sign-off ran the electrical check alone. Run r23's figures are those of its
 extracted wires before the ECO stage, which stopped twice on DRT-1231 and
 was then ended without a result. Run r24 is ``make signoff`` from a clean
 clone. Its top's first row gives global routing (GR), whose overflow column

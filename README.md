@@ -121,7 +121,10 @@ Open, each listed in `signoff/pending` with its figure:
 - Slew on 2 pins of run r25 (337.3 ps at most, against 320 ps), which were
   under the ECO slew step's 272 ps on the routed database and went over
   on the wires of the ECO's second routing from the global routes. Run
-  r24 left 2 pins (333.7 ps).
+  r26 rebuilt r25 from an empty folder with the same figures, and
+  sign-off's electrical check fails there on its six slew items alone
+  (both modes at SS, TT and FF), while capacitance and port buffers pass.
+  Run r24 left 2 pins (333.7 ps).
 - The flat clock skew: 108.5 ps in r25 (117.1 ps in r24, 119.4 ps in r23,
   170.4 ps in r19) against 100 ps, with 506.5 ps of insertion. About 47 ps
   is the 5% derate on a 450 ps path, and 48.2 ps lies between the groups'
